@@ -1,0 +1,158 @@
+Chiemsee-PDC interface
+======================
+
+This page lists what is seen at the ports and registers of ``pdc_top`` and
+of the partition ``pdc_chan``. The formats and the data path are given in
+the implementation plan (doc/plan.rst).
+
+Top-level ports
+---------------
+
+===================  =====  =====  ==========  ==========================================
+Port                 Dir    Width  Clock       Function
+===================  =====  =====  ==========  ==========================================
+clk                  in     1                  core clock, 7.692 ns
+rst_n                in     1      async       core reset, active low
+axi_clk              in     1                  configuration clock, 15.384 ns, rises with clk
+axi_rst_n            in     1      async       AXI reset, active low
+phasor_valid         in     1      clk         qualifies phasor_data and phasor_first
+phasor_first         in     1      clk         first bin pair of a shot
+phasor_data          in     256    clk         frequency f, lane l: I in 64f+32l+31:64f+32l+16, Q in 64f+32l+15:64f+32l
+phase_valid          out    1      clk         qualifies phase_data, phase_first, phase_nochan
+phase_first          out    1      clk         first bin pair of a shot
+phase_data           out    64     clk         lane l in 32l+31:32l
+phase_nochan         out    2      clk         per lane: no usable channel, or a priming shot
+s_axi_awvalid        in     1      axi_clk
+s_axi_awready        out    1      axi_clk
+s_axi_awaddr         in     12     axi_clk
+s_axi_wvalid         in     1      axi_clk
+s_axi_wready         out    1      axi_clk
+s_axi_wdata          in     32     axi_clk
+s_axi_wstrb          in     4      axi_clk
+s_axi_bvalid         out    1      axi_clk
+s_axi_bready         in     1      axi_clk
+s_axi_bresp          out    2      axi_clk     OKAY (0) or SLVERR (2)
+s_axi_arvalid        in     1      axi_clk
+s_axi_arready        out    1      axi_clk
+s_axi_araddr         in     12     axi_clk
+s_axi_rvalid         out    1      axi_clk
+s_axi_rready         in     1      axi_clk
+s_axi_rdata          out    32     axi_clk
+s_axi_rresp          out    2      axi_clk     OKAY (0) or SLVERR (2)
+test_mode            in     1      static      bypasses reset synchronizers, 0 in function
+scan_en              in     1      static      scan shift enable, 0 in function
+scan_in              in     24     clk/axi_clk chains 0-15 partitions (4f+c), 16-22 top clk, 23 top axi_clk
+scan_out             out    24     clk/axi_clk as scan_in
+===================  =====  =====  ==========  ==========================================
+
+Phasor input. There is no back-pressure. A pair is presented in a cycle with
+``phasor_valid`` high, and ``phasor_first`` is read only then.
+
+Phase output. Each output pair comes exactly 28 ``clk`` cycles after the
+west register captured its input pair, with the same ``first`` flag and the
+same gaps as the input.
+
+Partition ports
+---------------
+
+===================  =====  =====  =====================================================
+Port                 Dir    Width  Function
+===================  =====  =====  =====================================================
+clk                  in     1      core clock
+rst_n                in     1      registered copy of the core reset (the pin in test)
+in_valid             in     1      pair valid
+in_first             in     1      first pair of a shot
+in_prime             in     1      pair belongs to a priming shot
+in_data              in     64     lane l: I in 32l+31:32l+16, Q in 32l+15:32l
+cfg_smooth_shift     in     4      snapshot of the smoothing shift
+cfg_fade_enter       in     15     snapshot of the fade enter level
+cfg_fade_exit        in     15     snapshot of the fade exit level
+out_valid            out    1      15 cycles after in_valid
+out_first            out    1
+out_prime            out    1
+out_incr             out    32     lane l in 16l+15:16l, increment
+out_mant             out    32     lane l in 16l+15:16l, weight mantissa
+out_exp              out    12     lane l in 6l+5:6l, weight exponent
+out_fade             out    2      lane l: faded
+test_mode            in     1
+scan_en              in     1
+scan_in              in     4
+scan_out             out    4
+===================  =====  =====  =====================================================
+
+Registers
+---------
+
+The slave decodes a 12-bit byte address. Every register is 32 bits wide.
+
+=======  ===============  ======  ==========  ===============================================
+Offset   Name             Access  Reset       Contents
+=======  ===============  ======  ==========  ===============================================
+0x000    ID               RO      0x50444301  identification
+0x004    BINS             RW      1024        bins per shot, bits 10:0, even, 128 to 1024
+0x008    FADE             RW      0           enter level bits 14:0, exit level bits 30:16
+0x00C    SMOOTH           RW      6           smoothing shift, bits 3:0
+0x010    HPF              RW      0           high-pass shift, bits 3:0, 0 (off) to 12
+0x014    CHAN_EN          RW      0xF         channel enables, bits 3:0
+0x020    SHOTS            RC      0           shots started (phasor_first accepted)
+0x024    FADED0           RC      0           faded bins of channel 0
+0x028    FADED1           RC      0           faded bins of channel 1
+0x02C    FADED2           RC      0           faded bins of channel 2
+0x030    FADED3           RC      0           faded bins of channel 3
+0x034    NOCHAN           RC      0           bins with no usable channel
+0x038    FRAME_ERR        RC      0           framing errors
+=======  ===============  ======  ==========  ===============================================
+
+RW fields read back as written, and unused bits read 0. RC counters count
+modulo 2^32, and a write of any value clears them. Bins counted by FADEDn
+and NOCHAN are those of non-priming shots. Every register resets with the
+core reset, 8 core cycles after ``rst_n`` falls.
+
+Responses:
+
+* OKAY for a read of a listed offset, a write of a RW register with a legal
+  value, and a write to a counter.
+* SLVERR, with no change, for a write to BINS that is odd or outside 128 to
+  1024, a write to HPF above 12, a write to ID, any write whose ``wstrb`` is
+  not 4'hF, and any access to an offset that is not listed or not a multiple
+  of 4. A read with SLVERR returns 0.
+
+Handshakes
+----------
+
+The slave accepts a write when ``s_axi_awvalid`` and ``s_axi_wvalid`` are
+both high, the core is out of reset and no write response is waiting
+(``s_axi_bvalid`` low, or ``s_axi_bready`` high in the same cycle).
+``s_axi_awready`` and ``s_axi_wready`` are high together in the accepting
+cycle and ``s_axi_bvalid`` rises on the next edge. Reads are accepted
+likewise when ``s_axi_rvalid`` is low or ``s_axi_rready`` is high, and
+``s_axi_rvalid`` rises on the next edge with the data as it was on the
+accepting edge. Both channels may accept a transfer in every ``axi_clk``
+cycle.
+
+Requests that meet
+------------------
+
+========================================  ====================================================
+Case                                      Outcome
+========================================  ====================================================
+Read and write of one register accepted   The read returns the value before the write.
+on the same axi_clk edge
+Two writes on consecutive axi_clk edges   Both are performed, in order. Each read after its
+                                          response returns its value.
+Counter increment and clear in the same   The counter becomes the increment (0 or 1): the
+core cycle                                clear wins over the old value, the event is kept.
+Settings write against phasor_first       A write whose handshake ends on axi_clk edge T
+                                          applies to shots whose first is captured on clk
+                                          edge T+1 or later.
+Write to BINS                             The shot that first uses the new value is a
+                                          priming shot.
+Core reset during a transfer              A transfer accepted before the slave stops is
+                                          completed with OKAY and then undone by the reset
+                                          of the registers. No transfer is accepted from
+                                          the second axi_clk edge after rst_n falls until
+                                          the reset has ended.
+AXI reset during a transfer               The transfer is abandoned. The core performs a
+                                          write only if its toggle reached the core before
+                                          the AXI domain entered reset.
+========================================  ====================================================

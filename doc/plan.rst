@@ -1,0 +1,322 @@
+Chiemsee-PDC implementation plan
+================================
+
+Chiemsee-PDC is the phase demodulator and fading-diversity combiner of a
+four-frequency DAS interrogator. It takes one complex phasor per range bin
+and shot from each of four optical probe frequencies, turns the change of
+phase since the previous shot into a phase increment with a weight, combines
+the four increments of a bin, integrates the result into an unwrapped phase
+and removes slow drift. It runs at 130 MHz (7.692 ns) in IHP SG13G2 and takes
+two bins per cycle without stalls.
+
+The block is a top level ``pdc_top`` that holds four copies of one hardened
+partition ``pdc_chan`` (``u_chan0`` to ``u_chan3``, one per frequency), the
+west input stage, the combiner, the integrator, the high-pass, the east output
+stage and the AXI4-Lite configuration slave. Ports and registers are listed in
+the interface description (doc/interface.rst).
+
+Lanes and addressing
+--------------------
+
+Bins are split by parity across two lanes. Bin ``b`` of a shot goes to lane
+``b mod 2`` at memory address ``b/2``, so a bin pair ``k`` carries bin ``2k``
+in lane 0 and bin ``2k+1`` in lane 1, and both lanes use address ``k``. A
+shot has 128 to 1,024 bins (even), which is 64 to 512 pairs. The sizing
+parameter ``LANES`` of the RTL is 2; the architecture accepts 1 or 2.
+
+Every memory is read once and written once per pair and shot, at the same
+address, with the write a fixed number of cycles after the read. The write
+distance is below 64 cycles everywhere, so with at least 64 pairs per shot a
+write always lands before the next shot reads that address. Reads are
+disabled during a priming shot (see below), so an early ``phasor_first``
+can never put a read and a write of one address into one cycle.
+
+Number formats
+--------------
+
+Phase is counted in units of pi/2^15 rad throughout, so 65,536 LSB make one
+turn.
+
+=====================  ========================  =====================================
+Quantity               Format                    Notes
+=====================  ========================  =====================================
+Phasor I, Q            16-bit two's complement
+Conjugate product      33-bit signed re and im   range -2^31 to 2^31
+Normalization index k  5 bits, 0 to 31           MSB position of abs(re) OR abs(im)
+CORDIC x, y            22-bit signed             after normalization to 18 bits
+CORDIC angle z         18-bit, modulo 2^18       pi/2^17 rad per LSB
+Increment              16-bit signed             pi/2^15 rad per LSB
+Weight mantissa        16-bit unsigned           bit 15 set, or 0 for a zero product
+Weight exponent        6-bit unsigned, 0 to 33   weight = mantissa x 2^exponent
+Log amplitude L        15-bit unsigned           exponent x 2^9 + mantissa bits 14:6
+Amplitude state        15-bit, same unit as L    plus a fade bit in the 16-bit word
+Fade thresholds        15-bit, same unit as L    enter and exit level
+Scaled weight          16-bit unsigned
+Referred increment     16-bit signed             modulo 2^16
+Mean increment         16-bit signed             modulo 2^16, sign-extended to 32
+Integrated phase p     32-bit, modulo 2^32       pi/2^15 rad per LSB
+High-pass state e      32-bit signed             12 fraction bits
+Output phase           32-bit signed             p, or e rounded (range -2^19 to 2^19-1)
+=====================  ========================  =====================================
+
+Partition data path
+-------------------
+
+Each lane of a partition works on one bin per cycle. Let ``(I1, Q1)`` be the
+new phasor and ``(I0, Q0)`` the one stored for the same bin in the previous
+shot. In a priming shot ``(I0, Q0)`` is replaced by ``(I1, Q1)``.
+
+Conjugate product::
+
+    re = I1*I0 + Q1*Q0
+    im = Q1*I0 - I1*Q0
+
+Normalization. Let ``u = abs(re) | abs(im)`` (32 bits). If ``u`` is zero the
+increment, mantissa, exponent and log amplitude are all zero. Otherwise ``k``
+is the position of the most significant one of ``u`` and ``s = k - 17``. Both
+parts are shifted so that the larger one has 18 significant bits, with an
+arithmetic right shift (rounding towards minus infinity) for ``s >= 0`` and a
+left shift otherwise::
+
+    x0 = (s >= 0) ? re >>> s : re << -s
+    y0 = (s >= 0) ? im >>> s : im << -s
+
+CORDIC, vectoring mode. The angle ``z`` is kept modulo 2^18 in units of
+pi/2^17. A vector in the left half plane is first turned by a quarter turn::
+
+    if x0 < 0 and y0 >= 0:  (x, y, z) = ( y0, -x0,  65536)
+    if x0 < 0 and y0 <  0:  (x, y, z) = (-y0,  x0, -65536)
+    otherwise:              (x, y, z) = ( x0,  y0,  0)
+
+Then 16 rotations ``i = 0 .. 15`` follow, two per cycle, with
+``T[i] = round(atan(2^-i) * 2^17 / pi)``::
+
+    if y >= 0:  (x, y, z) = (x + (y >>> i), y - (x >>> i), z + T[i])
+    else:       (x, y, z) = (x - (y >>> i), y + (x >>> i), z - T[i])
+
+The table holds 32768, 19344, 10221, 5188, 2604, 1303, 652, 326, 163, 81,
+41, 20, 10, 5, 3 and 1. The increment is bits 17 to 2 of ``(z + 2) mod 2^18``,
+read as a signed number, which is ``z`` rounded to pi/2^15 and wrapped to
+16 bits.
+
+Weight. Let ``j`` be the position of the most significant one of the final
+``x`` (17 to 19). The mantissa is ``x >> (j - 15)`` and the exponent is
+``k + j - 17``. The CORDIC gain (about 1.647) is in every channel's weight,
+so it cancels in the combiner's mean. A weak channel keeps its true small
+weight because the exponent carries the normalization shift.
+
+Log amplitude. ``L = exponent * 512 + mantissa[14:6]``, which is log2 of the
+product magnitude with a piecewise-linear fraction of 9 bits (512 LSB per
+factor of two in magnitude).
+
+Amplitude smoothing and fade. The amplitude memory holds ``{fade, s}`` per
+bin. With the smoothing shift ``sh`` (0 to 15)::
+
+    d  = L - s                                  (16-bit signed)
+    step = (d >= 0) ? ceil(d / 2^sh) : floor(d / 2^sh)
+    s' = s + step
+    fade' = fade ? (s' < exit) : (s' < enter)
+
+The step is rounded away from zero, so any nonzero difference moves the state
+by at least one LSB and the state settles exactly on a constant input. With
+``sh = 0`` the state follows ``L`` at once. In a priming shot the memory is
+not read, ``s' = L`` and ``fade' = 0``. The partition sends the increment,
+mantissa, exponent and ``fade'`` of both lanes to the top.
+
+Top data path
+-------------
+
+The combiner works per lane on the four channels ``f`` with their enables
+``en[f]``. A channel is usable when it is enabled, not faded and its mantissa
+is nonzero. When no channel is usable, the mean is 0 and the bin is flagged
+(``phase_nochan``).
+
+1. The reference ``r`` is the usable channel with the largest weight,
+   compared as the 22-bit number ``{exponent, mantissa}``. A tie goes to the
+   lower channel number.
+2. Each usable channel's scaled weight is ``w[f] = mant[f] >> (exp[r] -
+   exp[f])``, or 0 for a shift of 16 or more. Unusable channels get
+   ``w[f] = 0``. The reference has ``w[r] = mant[r] >= 2^15``.
+3. Each increment is referred to the reference, ``q[f] = (incr[f] -
+   incr[r]) mod 2^16`` as a signed number, so that increments near plus or
+   minus pi on different channels do not cancel.
+4. ``N = sum(q[f] * w[f])`` and ``D = sum(w[f])``. The quotient is
+   ``Q = sign(N) * floor(abs(N) / D)``, rounded towards zero, with
+   ``abs(Q) <= 2^15``.
+5. The mean is ``(incr[r] + Q) mod 2^16`` as a signed 16-bit number. It is
+   wrapped to 16 bits before it is sign-extended for the integrator, so that
+   the same angle never reaches the integrator as two values 2 pi apart.
+
+Integrator. The phase memory holds ``p`` per bin, and ``p' = (p + mean) mod
+2^32``.
+
+High-pass. The drift memory holds ``e = p - d`` per bin with 12 fraction
+bits, where ``d`` is the drift estimate. With the high-pass shift ``hs``
+(1 to 12)::
+
+    u  = (e + mean * 2^12) mod 2^32             (32-bit signed)
+    e' = (u - (u >>> hs)) mod 2^32
+    out = ((e' + 2^11) mod 2^32) >>> 12          (range -2^19 to 2^19 - 1)
+
+Because ``e`` keeps 12 fraction bits, an offset smaller than ``2^hs`` LSB
+still decays. The largest shift is 12 because the word has 32 bits and needs
+as many fraction bits as the shift. The integer part then has 20 bits, so the
+output range is -2^19 to 2^19 - 1 LSB (plus or minus 8 turns). A steady ramp
+of ``a`` LSB per shot settles at ``e = a * (2^hs - 1)``, so ramps up to 127
+LSB per shot stay in range at ``hs = 12``. Larger values wrap modulo 2^32 and
+are not saturated.
+
+With ``hs = 0`` the high-pass is off: the output is the integrated phase
+``p'`` (full 32 bits) and ``e' = 0`` is written.
+
+Priming
+-------
+
+Memories are not reset. The first shot after a core reset, the first shot
+after a framing error and the first shot whose bins-per-shot setting differs
+from the previous shot's are priming shots. A priming bit travels with every
+pair of such a shot through both levels. In a priming shot:
+
+* no memory is read, and every read value is taken as zero;
+* the partition uses the new phasor in place of the previous one, so each
+  bin's amplitude state starts at its own log amplitude with the fade bit
+  clear, and the next shot is valid at once;
+* the mean is 0, ``p' = 0`` and ``e' = 0`` are written, and the outputs are
+  0 with ``phase_nochan`` set in both lanes.
+
+A channel that is enabled in mid-stream needs no priming, because its
+partition keeps running while it is disabled.
+
+Framing
+-------
+
+The west stage counts accepted pairs against the bins-per-shot setting of
+the current shot (``B`` bins, ``B/2`` pairs).
+
+* A pair with ``phasor_first`` starts a shot. If the previous shot is still
+  open with fewer than ``B/2`` pairs, this is a framing error (early first),
+  and the new shot is a priming shot.
+* A pair without ``phasor_first`` is accepted while the shot has fewer than
+  ``B/2`` pairs. A pair after the last one of the shot is a framing error
+  (late first): it is dropped, and so is every pair up to the next
+  ``phasor_first``, whose shot is a priming shot. One error is counted per
+  event.
+* After a core reset every pair is dropped until the first ``phasor_first``.
+  This is not an error.
+
+Gaps in ``phasor_valid`` are allowed anywhere, and the outputs have the same
+gaps.
+
+Settings at shot boundaries
+---------------------------
+
+The live settings are the core-domain registers written over AXI. When a
+pair with ``phasor_first`` leaves the west register, all settings are copied
+into one snapshot (bins per shot, channel enables, fade thresholds, smoothing
+shift and high-pass shift). Each stage that uses a setting keeps its own copy
+and loads it from the snapshot when ``first`` reaches that stage. A shot has
+at least 64 pairs and the pipeline is 28 deep, so the snapshot is never
+overwritten before the last stage has loaded it. A shot therefore never runs
+with a mix of two shots' settings.
+
+A write whose AXI handshake completes on ``axi_clk`` edge ``T`` updates the
+live register on the next ``clk`` edge, ``T + 1`` in core cycles. It applies
+to every shot whose ``phasor_first`` is captured by the west register on edge
+``T + 1`` or later, and to no shot captured on edge ``T`` or earlier.
+
+Latency
+-------
+
+Latency counts the register stages after the west input register up to and
+including the east output register. It is exactly 28: a pair captured by the
+west register on edge ``t`` appears on ``phase_*`` after edge ``t + 28``.
+The specification allows 31.
+
+======================================================  ==========  ======
+Stage                                                   Level       Cycles
+======================================================  ==========  ======
+Partition input register, memory address                pdc_chan    1
+Memory access (address registered in the macro)         pdc_chan    1
+Previous phasor registered beside the memory            pdc_chan    1
+Conjugate product                                       pdc_chan    2
+Normalization                                           pdc_chan    1
+CORDIC, 16 rotations at two per cycle                   pdc_chan    8
+Weight, log amplitude, smoothing, fade, output register pdc_chan    1
+Combiner input register                                 pdc_top     1
+Reference, masking and weight scaling                   pdc_top     1
+Weighted products and sums                              pdc_top     2
+Divider                                                 pdc_top     5
+Reference added back, integrator                        pdc_top     1
+Transport to the drift memories                         pdc_top     1
+High-pass                                               pdc_top     1
+East output register                                    pdc_top     1
+Total                                                               28
+======================================================  ==========  ======
+
+The partition adds 15 stages from its ``in_*`` pins to its ``out_*`` pins,
+and the top 13 from the partitions' outputs to ``phase_*``. The memory access
+stage was not counted in the first estimate of 27. Three stations remain for
+retiming the top-level buses.
+
+Clocks
+------
+
+``clk`` runs at 7.692 ns. ``axi_clk`` is divided from the source of ``clk``
+outside the block and rises with it at the block's pins, with twice the
+period. Every transfer between the two domains is therefore a timed
+synchronous path of one core period, and no crossing needs a synchronizer
+except the reset status paths below. In the ``shift`` mode both clocks run at
+40 ns.
+
+Resets
+------
+
+``rst_n`` resets the core domain and ``axi_rst_n`` the AXI domain. Both are
+active low, assert asynchronously and deassert through a two-stage
+synchronizer in their own domain. Both clocks must run during a reset.
+
+Minimum lengths: ``rst_n`` must stay low for at least 16 ``clk`` cycles and
+``axi_rst_n`` for at least 8 ``axi_clk`` cycles. The core reset needs that
+long because the AXI slave must stop accepting (two ``axi_clk`` cycles)
+before the configuration registers are reset, and the configuration reset
+is delayed by 8 core cycles for that reason.
+
+A core reset alone:
+
+* clears the data path at once. Each partition gets a registered copy of the
+  synchronized reset, so all four leave reset on the same edge;
+* stops the AXI slave within two ``axi_clk`` edges, through two ``axi_clk``
+  flops. A transfer accepted before that completes normally;
+* resets the configuration registers and counters 8 core cycles after the
+  assertion, so that no accepted write can reach a register in reset;
+* after it ends, loads the core's copy of the write toggle from the AXI
+  domain without performing a write, and only then lets the AXI slave accept
+  transfers again (about 16 core cycles after ``rst_n`` rises).
+
+An AXI reset alone clears the slave's handshake state and its write toggle.
+The core sees the AXI domain in reset, stops taking writes and follows the
+toggle until the reset ends, so no write is replayed or invented. Streaming
+and settings are untouched.
+
+Write transfer
+--------------
+
+Each accepted write stores its address and data in the AXI domain and flips
+a toggle bit. The core compares the toggle with its own copy on every cycle
+and performs the write when they differ. A level from the AXI side would last
+two core cycles and back-to-back writes would merge into one level, so a
+toggle is used instead of a level or pulse. Events for the AXI side are held
+in counters that the slave reads directly, which is a timed path.
+
+Test
+----
+
+Scan is full, with mux-D scan flops (``sg13g2_sdfrbp_1``) swapped in after the
+floorplan and stitched by location after global placement. The partition has
+four chains and the top stitches its own chains, one for the ``axi_clk``
+domain and seven for ``clk``, beside the 16 partition chains. Clock gates are
+``sg13g2_slgcp_1`` behind the wrapper ``pdc_clock_gate``, with the test enable
+on ``scan_en``. ``test_mode`` bypasses the reset synchronizers, the
+configuration reset delay and the partitions' registered reset copy, so in
+test each partition's ``rst_n`` is the ``rst_n`` pin. Those flops stay off
+the chains.
