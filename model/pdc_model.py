@@ -294,10 +294,14 @@ class TopModel:
     step() returns the output pair of the input pair captured on that edge, or
     None for an invalid or dropped pair. The output appears on phase_* 28 edges
     later. Edges are numbered by the calls of step(), the first call being edge
-    1. A register write given cycle T reaches the live register on edge T, so
-    it applies to firsts captured on edge T or later (T is the clk edge after
-    the AXI handshake). Counters are exact once the pipeline has drained; a
-    counter clear is applied ahead of the events of pairs captured on its edge.
+    1, and reset() does not restart the numbering.
+
+    write(..., cycle=E) takes E as the clk edge on which the live register
+    changes, which is the edge after the axi_clk edge that ended the handshake.
+    The write then applies to every first captured on edge E or later. With
+    cycle=None it applies from the next step() on. Counters are exact once the
+    pipeline has drained; a counter clear is applied ahead of the events of
+    pairs captured on its edge.
     """
 
     LATENCY = 28
