@@ -1,0 +1,707 @@
+#!/usr/bin/env python3
+"""Writes the stimulus and expected outputs of the pdc_top testbench (tests/cases/top_*.hex)."""
+
+import math
+import os
+import random
+import sys
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+sys.path.insert(0, os.path.join(HERE, "..", "model"))
+
+import pdc_model as pm  # noqa: E402
+from pdc_model import (REG_ID, REG_BINS, REG_FADE, REG_SMOOTH, REG_HPF, REG_CHAN_EN,  # noqa: E402
+                       REG_SHOTS, REG_FADED, REG_NOCHAN, REG_FRAME_ERR, OKAY, SLVERR)
+
+COMMAND = "python3 tests/gen_top_cases.py"
+LATENCY = 28
+DRAIN = 48
+TURN = 65536
+
+OP_WRITE = 0x01
+OP_READ = 0x02
+OP_CORE_RESET = 0x03
+OP_AXI_RESET = 0x04
+OP_WRITE_WAIT = 0x05
+OP_READ_WAIT = 0x06
+OP_END = 0xFF
+
+WAIT_LIMIT = 48
+
+ALL_REGISTERS = [REG_ID, REG_BINS, REG_FADE, REG_SMOOTH, REG_HPF, REG_CHAN_EN,
+                 REG_SHOTS] + list(REG_FADED) + [REG_NOCHAN, REG_FRAME_ERR]
+COUNTERS = [REG_SHOTS] + list(REG_FADED) + [REG_NOCHAN, REG_FRAME_ERR]
+
+
+def logamp_of(amplitude):
+    """Log amplitude of a bin whose phasor keeps the given magnitude."""
+    i = int(round(amplitude))
+    return pm.chan_bin(i, 0, i, 0, 0)[3]
+
+
+def phasor(amplitude, angle):
+    """Phasor with the angle in LSB of pi/2^15, clipped to 16 bits."""
+    radians = angle * math.pi / 32768
+    i = int(round(amplitude * math.cos(radians)))
+    q = int(round(amplitude * math.sin(radians)))
+    return max(-32768, min(32767, i)), max(-32768, min(32767, q))
+
+
+def word256(values):
+    """values[f][lane] = (I, Q)."""
+    word = 0
+    for f in range(4):
+        for lane in range(2):
+            i, q = values[f][lane]
+            word |= pm.phasor_word(i, q) << (64 * f + 32 * lane)
+    return word
+
+
+class Case:
+    """Stimulus per clk edge, scheduled AXI operations and resets, run through the model."""
+
+    def __init__(self, name, seed=1, start=0, core_length=20, axi_length=20):
+        self.name = name
+        self.random = random.Random(seed)
+        self.cycles = []
+        self.ops = []
+        self.start = start
+        self.release = start + max(core_length, axi_length)
+        self.pinned_release = False
+        self.idle(self.release)
+        self.ops.append((OP_CORE_RESET, start, 0, core_length, 0, 0, 0))
+        self.ops.append((OP_AXI_RESET, start, 0, axi_length, 0, 0, 0))
+        self.shot_edges = []
+
+    @property
+    def edge(self):
+        return len(self.cycles)
+
+    def idle(self, count, garbage=True):
+        for _ in range(count):
+            data = self.random.getrandbits(256) if garbage else 0
+            first = self.random.getrandbits(1) if garbage else 0
+            self.cycles.append((0, first, data))
+
+    def pair(self, first, data):
+        self.cycles.append((1, int(first), data))
+
+    def align(self, parity):
+        """Idle until the next pair is captured on an edge of the given parity."""
+        if self.edge % 2 != parity:
+            self.idle(1)
+
+    def shot(self, bins, values, gap=0.0, pairs=None):
+        """values(pair) -> 4x2 phasors. gap: probability of an idle cycle before each pair."""
+        self.shot_edges.append(self.edge)
+        count = bins // 2 if pairs is None else pairs
+        for index in range(count):
+            if index and gap and self.random.random() < gap:
+                self.idle(self.random.randint(1, 3))
+            self.pair(index == 0, word256(values(index)))
+
+    def rest(self, values, start, count):
+        """Pairs without a first that carry on a shot."""
+        for index in range(start, start + count):
+            self.pair(0, word256(values(index)))
+
+    def next_axi_edge(self, at=None):
+        edge = self.edge if at is None else at
+        return edge + (edge % 2)
+
+    def write(self, offset, data, edge=None, strb=0xF, resp=None, wait=False):
+        edge = self.next_axi_edge(edge)
+        self.ops.append((OP_WRITE_WAIT if wait else OP_WRITE, edge, offset, data, 0, resp, strb))
+        return edge
+
+    def read(self, offset, edge=None, wait=False):
+        edge = self.next_axi_edge(edge)
+        self.ops.append((OP_READ_WAIT if wait else OP_READ, edge, offset, 0, None, None, 0xF))
+        return edge
+
+    def core_reset(self, length, edge=None):
+        edge = self.edge - 1 if edge is None else edge
+        self.ops.append((OP_CORE_RESET, edge, 0, length, 0, 0, 0))
+        return edge
+
+    def axi_reset(self, length, edge=None):
+        edge = self.edge - 1 if edge is None else edge
+        self.ops.append((OP_AXI_RESET, edge, 0, length, 0, 0, 0))
+        return edge
+
+    def read_all(self, gap=2):
+        """Reads every register, one per axi_clk cycle, once the pipeline has drained."""
+        self.idle(DRAIN)
+        edge = self.next_axi_edge()
+        for offset in ALL_REGISTERS:
+            self.read(offset, edge)
+            edge += gap
+        self.idle(edge - self.edge + 8)
+
+    # model run
+
+    def run(self):
+        model = pm.TopModel()
+        total = self.edge + LATENCY + 8
+        self.idle(total - self.edge, garbage=False)
+        outputs = [None] * (total + LATENCY + 1)
+        ops = sorted(self.ops, key=lambda op: op[1])
+        resolved = []
+        by_edge = {}
+        for op in ops:
+            by_edge.setdefault(op[1], []).append(op)
+
+        first_edges = [n for n, (valid, first, _) in enumerate(self.cycles) if valid and first]
+        quiet = []
+        reads = []
+        for n in range(total):
+            # reads return the value as on their accepting edge
+            for op in by_edge.get(n, []):
+                kind = op[0]
+                if kind in (OP_READ, OP_READ_WAIT):
+                    reads.append((op, model.read(op[2])))
+            for op in by_edge.get(n, []):
+                kind, edge, offset, data = op[0], op[1], op[2], op[3]
+                if kind in (OP_WRITE, OP_WRITE_WAIT):
+                    delay = WAIT_LIMIT + 2 if kind == OP_WRITE_WAIT else 2
+                    resp = model.write(offset, data, op[6], cycle=edge + delay)
+                    if op[5] is not None:
+                        assert resp == op[5], (self.name, op, resp)
+                    resolved.append(op[:5] + (resp, op[6]))
+                    if kind == OP_WRITE_WAIT:
+                        quiet.append((edge, edge + WAIT_LIMIT + 4))
+                    elif offset in COUNTERS:
+                        quiet.append((edge - DRAIN, edge + 2))
+
+            valid, first, data = self.cycles[n]
+            result = model.step(valid, first, data)
+            if result is not None:
+                outputs[n + LATENCY] = result
+
+            for op in by_edge.get(n, []):
+                if op[0] in (OP_CORE_RESET, OP_AXI_RESET):
+                    resolved.append(op)
+                if op[0] == OP_CORE_RESET and n > self.start:
+                    length = op[3]
+                    model.reset()
+                    model.forget()
+                    for j in range(n, len(outputs)):
+                        outputs[j] = None
+                    if not self.pinned_release:
+                        quiet.append((n, n + length + 8))
+            if n == 0:
+                quiet.append((0, self.release + 8))
+
+        for op, (value, resp) in reads:
+            resolved.append((op[0], op[1], op[2], 0, value, resp, op[6]))
+            if op[2] in COUNTERS:
+                quiet.append((op[1] - DRAIN, op[1] + (WAIT_LIMIT if op[0] == OP_READ_WAIT else 0)))
+
+        # a first may not fall where the bench cannot pin down the timing
+        for low, high in quiet:
+            for edge in first_edges:
+                assert not low <= edge <= high, (self.name, "first at", edge, "near", low, high)
+
+        resolved.append((OP_END, total, 0, 0, 0, 0, 0))
+        self.outputs = outputs[:total]
+        self.resolved = sorted(resolved, key=lambda op: (op[1], op[0]))
+        self.model = model
+        return self
+
+    # files
+
+    def save(self, folder):
+        header = f"// {self.name}: generated by {COMMAND}\n"
+        with open(os.path.join(folder, f"top_{self.name}_in.hex"), "w") as handle:
+            handle.write(header)
+            for valid, first, data in self.cycles:
+                handle.write(f"{valid * 2 + first:x}{data:064x}\n")
+        with open(os.path.join(folder, f"top_{self.name}_out.hex"), "w") as handle:
+            handle.write(header)
+            for result in self.outputs:
+                if result is None:
+                    handle.write("0" * 17 + "\n")
+                else:
+                    flags = 8 | result.first << 2 | result.phase_nochan
+                    handle.write(f"{flags:x}{result.phase_data:016x}\n")
+        with open(os.path.join(folder, f"top_{self.name}_ops.hex"), "w") as handle:
+            handle.write(header)
+            for kind, edge, offset, data, expect, resp, strb in self.resolved:
+                word = (kind << 120 | edge << 96 | offset << 80 | pm.unsigned(data, 32) << 48
+                        | pm.unsigned(expect or 0, 32) << 16 | (resp or 0) << 8 | strb)
+                handle.write(f"{word:032x}\n")
+
+    def summary(self):
+        valid_out = sum(1 for result in self.outputs if result is not None)
+        return f"{self.name}: {self.edge} edges, {len(self.resolved)} operations, {valid_out} output pairs"
+
+
+# phasor scenes
+
+class Scene:
+    """Per bin and channel: amplitude and angle that evolve shot by shot."""
+
+    def __init__(self, pairs, rng):
+        self.pairs = pairs
+        self.rng = rng
+        self.angle = [[[rng.randrange(TURN) for _ in range(2)] for _ in range(4)] for _ in range(pairs)]
+        self.amplitude = [[[8000.0, 8000.0] for _ in range(4)] for _ in range(pairs)]
+
+    def values(self, noise=0.0):
+        def lookup(index):
+            index %= self.pairs
+            result = []
+            for f in range(4):
+                lane_values = []
+                for lane in range(2):
+                    amplitude = self.amplitude[index][f][lane]
+                    angle = self.angle[index][f][lane]
+                    if noise:
+                        angle += self.rng.gauss(0, noise)
+                    lane_values.append(phasor(amplitude, angle))
+                result.append(lane_values)
+            return result
+        return lookup
+
+    def advance(self, increment):
+        """increment(pair, f, lane) -> LSB added to the angle."""
+        for index in range(self.pairs):
+            for f in range(4):
+                for lane in range(2):
+                    self.angle[index][f][lane] += increment(index, f, lane)
+
+
+# cases
+
+def case_workload():
+    case = Case("workload", seed=11)
+    case.write(REG_FADE, logamp_of(700) | logamp_of(900) << 16, 60)
+    case.write(REG_HPF, 10, 62)
+    case.idle(70)
+    rng = random.Random(3)
+    pairs = 512
+    scene = Scene(pairs, rng)
+    signal = [[rng.uniform(0, 2 * math.pi) for _ in range(2)] for _ in range(pairs)]
+    fading = [[[rng.uniform(0, 2 * math.pi) for _ in range(2)] for _ in range(4)] for _ in range(pairs)]
+    for shot in range(7):
+        for index in range(pairs):
+            for f in range(4):
+                for lane in range(2):
+                    # slow Rayleigh-like fading per channel
+                    level = abs(math.sin(fading[index][f][lane] + 0.35 * shot))
+                    scene.amplitude[index][f][lane] = 200 + 14000 * level
+        case.shot(1024, scene.values(noise=40))
+
+        def increment(index, f, lane, shot=shot):
+            strain = 2500 * math.sin(0.9 * shot + signal[index][lane]) + 300 * f
+            return int(strain)
+        scene.advance(increment)
+    case.read_all()
+    return case
+
+
+def case_combiner():
+    case = Case("combiner", seed=12)
+    strong = 20000
+    enter, exit = logamp_of(1000), logamp_of(1400)
+    case.write(REG_BINS, 128, 60)
+    case.write(REG_FADE, enter | exit << 16, 62)
+    case.write(REG_SMOOTH, 1, 64)
+    case.idle(70)
+    rng = random.Random(4)
+    pairs = 64
+    scene = Scene(pairs, rng)
+
+    # bin b = 2 * pair + lane; one scenario per pair, both lanes alike but lane 1 mirrored
+    def scenario(index):
+        return index % 8
+
+    def increments(index, f, lane, shot):
+        kind = scenario(index)
+        sign = 1 if lane == 0 else -1
+        if kind == 0:
+            return sign * 1000
+        if kind == 1:
+            return 32700 if f < 2 else -32700
+        if kind == 2:
+            return (32700, -32700, 32650, -32650)[f] * sign
+        if kind == 3:
+            return (1200, -900, 0, 0)[f] * sign
+        if kind == 4:
+            return (400, 700, 1000, 1300)[f] * sign
+        if kind == 6:
+            return (32700, -32700, 0, 0)[f]
+        return rng.randint(-32768, 32767)
+
+    def amplitudes(index, f, lane, shot):
+        kind = scenario(index)
+        if kind == 3:
+            # 42 dB apart, the rest silent
+            return (32000, 250, 0, 0)[f]
+        if kind == 4:
+            # channel 2 fades away over a few shots and comes back
+            if f == 2:
+                return max(150, strong * 0.25 ** max(0, shot - 1)) if shot < 8 else strong
+            return strong
+        if kind == 5:
+            # every channel below the enter level
+            return 300 + 50 * f
+        if kind == 6:
+            # weight tie: channel 1 moves 2% around channel 0, switching the reference
+            return (strong, strong * (1.01 if shot % 2 else 0.99), 0, 0)[f]
+        if kind == 7:
+            return rng.uniform(50, 30000)
+        return strong
+
+    shots = 12
+    for shot in range(shots):
+        if shot == 9:
+            case.write(REG_CHAN_EN, 0, case.edge - 6)
+        if shot == 10:
+            case.write(REG_CHAN_EN, 0xF, case.edge - 6)
+        for index in range(pairs):
+            for f in range(4):
+                for lane in range(2):
+                    scene.amplitude[index][f][lane] = amplitudes(index, f, lane, shot)
+        case.shot(128, scene.values())
+        scene.advance(lambda index, f, lane, shot=shot: increments(index, f, lane, shot))
+    case.write(REG_CHAN_EN, 0x5, case.edge - 6)
+    case.shot(128, scene.values())
+    case.read_all()
+    return case
+
+
+def case_highpass():
+    case = Case("highpass", seed=13)
+    case.write(REG_BINS, 128, 60)
+    case.write(REG_HPF, 4, 62)
+    case.idle(70)
+    rng = random.Random(5)
+    pairs = 64
+    scene = Scene(pairs, rng)
+
+    def increments(index, f, lane, shot):
+        kind = index % 8
+        bin_number = 2 * index + lane
+        if kind == 0:
+            return 700 if shot == 3 else 0
+        if kind == 1:
+            return -700 if shot == 3 else 0
+        if kind == 2:
+            # 0.1 LSB per shot, offset per bin
+            phase = bin_number * 0.013
+            return int(math.floor(0.1 * (shot + 1) + phase)) - int(math.floor(0.1 * shot + phase))
+        if kind == 3:
+            return 127
+        if kind == 4:
+            return 1000
+        if kind == 5:
+            return 32000
+        if kind == 6:
+            return -127
+        return rng.randint(-3000, 3000) if f == 0 else 0
+
+    for shot in range(64):
+        if shot == 24:
+            case.write(REG_HPF, 12, case.edge - 4)
+        if shot == 58:
+            case.write(REG_HPF, 0, case.edge - 4)
+        if shot == 61:
+            case.write(REG_HPF, 1, case.edge - 4)
+        case.shot(128, scene.values())
+        scene.advance(lambda index, f, lane, shot=shot: increments(index, f, lane, shot))
+    case.read_all()
+    return case
+
+
+def case_framing():
+    case = Case("framing", seed=14)
+    amplitude = 6000
+    level = logamp_of(amplitude)
+    # thresholds at half the product magnitude
+    case.write(REG_BINS, 128, 60)
+    case.write(REG_FADE, (level - 512) | (level - 400) << 16, 62)
+    case.idle(70)
+    rng = random.Random(6)
+    pairs = 64
+    scene = Scene(pairs, rng)
+    for index in range(pairs):
+        for f in range(4):
+            for lane in range(2):
+                scene.amplitude[index][f][lane] = amplitude
+
+    def step():
+        scene.advance(lambda index, f, lane: rng.randint(-2000, 2000))
+
+    # pairs ahead of the first first are dropped without an error
+    for _ in range(5):
+        case.pair(0, rng.getrandbits(256))
+    case.idle(3)
+    case.shot(128, scene.values())
+    step()
+    case.shot(128, scene.values())
+    step()
+    case.shot(128, scene.values(), gap=0.3)
+    step()
+    # early first after 40 pairs
+    case.shot(128, scene.values(), pairs=40)
+    step()
+    case.shot(128, scene.values())
+    step()
+    case.idle(DRAIN)
+    for offset in REG_FADED:
+        case.write(offset, 0)
+        case.idle(2)
+    case.idle(10)
+    case.shot(128, scene.values())
+    step()
+    case.idle(DRAIN)
+    for offset in REG_FADED:
+        case.read(offset)
+        case.idle(2)
+    case.idle(10)
+    # late first: four extra pairs, then a gap, then the next shot
+    case.shot(128, scene.values(), pairs=68)
+    step()
+    case.idle(2)
+    case.shot(128, scene.values())
+    step()
+    case.idle(DRAIN)
+    for offset in REG_FADED:
+        case.write(offset, 0)
+        case.idle(2)
+    case.idle(10)
+    case.shot(128, scene.values(), gap=0.2)
+    step()
+    case.idle(DRAIN)
+    for offset in REG_FADED:
+        case.read(offset)
+        case.idle(2)
+    case.idle(10)
+    # a first that follows the previous first at once
+    case.shot(128, scene.values(), pairs=1)
+    case.shot(128, scene.values())
+    step()
+    case.shot(128, scene.values())
+    case.read_all()
+
+    # the second shot after each framing error holds no faded bin
+    case.run()
+    checked = [op for op in case.resolved if op[0] == OP_READ and op[2] in REG_FADED
+               and op[1] < case.shot_edges[9]]
+    assert len(checked) == 8 and all(op[4] == 0 for op in checked), checked
+    return case
+
+
+def case_settings():
+    case = Case("settings", seed=15)
+    case.write(REG_BINS, 128, 60)
+    case.write(REG_FADE, logamp_of(3000) | logamp_of(4000) << 16, 62)
+    case.write(REG_HPF, 6, 64)
+    case.idle(71)
+    rng = random.Random(7)
+    pairs = 128
+    scene = Scene(pairs, rng)
+
+    def refresh(shot):
+        for index in range(pairs):
+            for f in range(4):
+                for lane in range(2):
+                    base = 2500 + 3000 * ((index + f + lane) % 4)
+                    scene.amplitude[index][f][lane] = base * (1 + 0.6 * math.sin(shot + index + 2 * f))
+
+    def run_shot(shot, bins=128):
+        refresh(shot)
+        case.shot(bins, scene.values())
+        scene.advance(lambda index, f, lane: rng.randint(-6000, 6000) + 2000 * f)
+
+    # each first of the shots below is captured on an odd edge, one after an axi_clk edge
+    case.align(1)
+    shot = 0
+    for _ in range(3):
+        run_shot(shot)
+        shot += 1
+    changes = [(REG_CHAN_EN, 0x6), (REG_SMOOTH, 0), (REG_FADE, logamp_of(6000) | logamp_of(8000) << 16),
+               (REG_HPF, 0), (REG_CHAN_EN, 0xB), (REG_SMOOTH, 4), (REG_HPF, 12)]
+    for number, (offset, value) in enumerate(changes):
+        if number % 2 == 0:
+            # handshake on the edge before the first: applies to this shot
+            case.write(offset, value, case.edge - 1)
+        else:
+            # handshake on the edge after the first: applies to the next shot only
+            case.write(offset, value, case.edge + 1)
+        run_shot(shot)
+        shot += 1
+        run_shot(shot)
+        shot += 1
+    # a handshake on the very edge of the first does not apply to that shot
+    case.align(0)
+    case.write(REG_CHAN_EN, 0xD, case.edge)
+    run_shot(shot)
+    shot += 1
+    case.idle(1)
+    run_shot(shot)
+    shot += 1
+
+    # bins per shot: each change primes the shot that first uses it
+    case.write(REG_BINS, 256, case.edge - 1)
+    run_shot(shot, 256)
+    shot += 1
+    run_shot(shot, 256)
+    shot += 1
+    case.write(REG_BINS, 256, case.edge - 1)
+    run_shot(shot, 256)
+    shot += 1
+    case.write(REG_BINS, 130, case.edge + 1)
+    run_shot(shot, 256)
+    shot += 1
+    run_shot(shot, 130)
+    shot += 1
+    run_shot(shot, 130)
+    shot += 1
+    case.read_all()
+    return case
+
+
+def case_reset_traffic():
+    case = Case("reset_traffic", seed=16)
+    case.write(REG_BINS, 128, 60)
+    case.write(REG_SMOOTH, 3, 62)
+    case.write(REG_HPF, 8, 64)
+    case.idle(70)
+    rng = random.Random(8)
+    scene = Scene(64, rng)
+
+    def shots(count, gap=0.0):
+        for _ in range(count):
+            case.shot(128, scene.values(), gap=gap)
+            scene.advance(lambda index, f, lane: rng.randint(-3000, 3000))
+
+    shots(3)
+    # core reset alone in mid-shot, 20 cycles
+    case.shot(128, scene.values(), pairs=30)
+    reset_edge = case.core_reset(20)
+    case.rest(scene.values(), 30, 34)
+    for _ in range(30):
+        case.pair(0, rng.getrandbits(256))
+    # settings are back at their reset values; the first access comes right after the reset
+    case.read(REG_SMOOTH, reset_edge + 21, wait=True)
+    case.idle(60)
+    case.write(REG_BINS, 128, wait=True)
+    case.idle(60)
+    for offset in ALL_REGISTERS:
+        case.read(offset)
+        case.idle(2)
+    shots(3)
+
+    # AXI reset alone in mid-shot, 8 axi_clk cycles
+    case.shot(128, scene.values(), pairs=20)
+    edge = case.axi_reset(16)
+    case.rest(scene.values(), 20, 44)
+    scene.advance(lambda index, f, lane: rng.randint(-3000, 3000))
+    case.read(REG_HPF, edge + 17, wait=True)
+    case.shot(128, scene.values())
+    scene.advance(lambda index, f, lane: rng.randint(-3000, 3000))
+    case.write(REG_HPF, 3)
+    shots(2)
+
+    # core reset at its minimum length, alone, in traffic
+    case.shot(128, scene.values(), pairs=50)
+    case.core_reset(16)
+    case.idle(20)
+    case.write(REG_BINS, 128, wait=True)
+    case.idle(60)
+    shots(2)
+
+    # both at their minimum lengths together
+    case.shot(128, scene.values(), pairs=10)
+    case.core_reset(16)
+    case.axi_reset(16)
+    case.idle(20)
+    case.write(REG_BINS, 128, wait=True)
+    case.idle(60)
+    case.write(REG_HPF, 5)
+    case.idle(4)
+    shots(2, gap=0.1)
+
+    # three writes, then a core reset alone and an AXI reset alone: nothing replayed or invented
+    case.idle(DRAIN)
+    case.write(REG_SMOOTH, 9)
+    case.idle(2)
+    case.write(REG_CHAN_EN, 0x3)
+    case.idle(2)
+    case.write(REG_FADE, 0x12340567)
+    case.idle(20)
+    case.core_reset(16)
+    case.idle(40)
+    for offset in (REG_SMOOTH, REG_CHAN_EN, REG_FADE, REG_BINS, REG_HPF):
+        case.read(offset)
+        case.idle(2)
+    case.idle(10)
+    case.axi_reset(16)
+    case.idle(20)
+    case.read(REG_SMOOTH, wait=True)
+    case.idle(60)
+    for offset in (REG_SMOOTH, REG_CHAN_EN, REG_FADE, REG_BINS, REG_HPF):
+        case.read(offset)
+        case.idle(2)
+    case.write(REG_BINS, 128)
+    case.idle(20)
+    shots(2)
+    case.read_all()
+    return case
+
+
+def case_random_start():
+    # the bench starts with both resets high and pulses them at their minimum lengths
+    case = Case("random_start", seed=17, start=6, core_length=16, axi_length=16)
+    case.write(REG_BINS, 128, 60)
+    case.write(REG_CHAN_EN, 0xE, 62)
+    case.idle(70)
+    rng = random.Random(9)
+    scene = Scene(64, rng)
+    for _ in range(3):
+        case.shot(128, scene.values(), gap=0.05)
+        scene.advance(lambda index, f, lane: rng.randint(-3000, 3000))
+    case.read_all()
+    return case
+
+
+def case_test_mode():
+    case = Case("test_mode", seed=18)
+    case.pinned_release = True
+    case.write(REG_BINS, 128, 60)
+    case.idle(70)
+    rng = random.Random(10)
+    scene = Scene(64, rng)
+    for _ in range(2):
+        case.shot(128, scene.values())
+        scene.advance(lambda index, f, lane: rng.randint(-3000, 3000))
+    case.idle(DRAIN)
+    # with the synchronizers bypassed the core leaves reset with the pin
+    case.core_reset(16)
+    case.idle(16)
+    for _ in range(3):
+        case.shot(1024, scene.values(), pairs=512)
+        scene.advance(lambda index, f, lane: rng.randint(-3000, 3000))
+    case.read_all()
+    return case
+
+
+CASES = [case_workload, case_combiner, case_highpass, case_framing, case_settings,
+         case_reset_traffic, case_random_start, case_test_mode]
+
+
+def main():
+    folder = os.path.join(HERE, "cases")
+    os.makedirs(folder, exist_ok=True)
+    for build in CASES:
+        case = build()
+        if not hasattr(case, "outputs"):
+            case.run()
+        case.save(folder)
+        print(case.summary())
+
+
+if __name__ == "__main__":
+    main()
