@@ -1,0 +1,1192 @@
+# Floorplan and scan targets of one placed level
+
+# Usage: FP_LEVEL=pdc_chan|pdc_top openroad -exit -no_init scripts/check_floorplan.tcl
+# Optional: FP_DEF (placed DEF), FP_LEFS (LEF files, technology first), FP_SETTINGS (flow settings files).
+
+proc env_or {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+set root [file normalize [file join [file dirname [info script]] ..]]
+set level [env_or FP_LEVEL ""]
+set def_file [env_or FP_DEF [file join $root build $level placed.def]]
+set kit_ref [file join [env_or PDK_ROOT /opt/pdk] ihp-sg13g2 libs.ref]
+set default_lefs [list \
+  [file join $kit_ref sg13g2_stdcell lef sg13g2_tech.lef] \
+  [file join $kit_ref sg13g2_stdcell lef sg13g2_stdcell.lef] \
+  [file join $kit_ref sg13g2_sram lef RM_IHPSG13_2P_512x32_c2_bm_bist.lef] \
+  [file join $kit_ref sg13g2_sram lef RM_IHPSG13_2P_512x16_c2_bm_bist.lef]]
+if {$level eq "pdc_top"} {
+  lappend default_lefs [file join $root build pdc_chan pdc_chan.lef]
+}
+set lef_files [env_or FP_LEFS $default_lefs]
+set settings_files [env_or FP_SETTINGS [lsort [concat \
+  [glob -nocomplain [file join $root flow *.tcl]] \
+  [glob -nocomplain [file join $root flow *.mk]]]]]
+set interface_file [file join $root doc interface.rst]
+
+# Targets
+
+# starting utilization of each level, standard-cell area over the placeable area
+array set utilization_start {pdc_chan 64.0 pdc_top 62.0}
+# The starting figures come from the size estimates and are set again from the first
+# synthesis, so we report the trial figure and fail only 6 points either side. That covers
+# a 10% miss of the cell-area estimate. Past it the outline, frozen at RTL freeze, must be
+# derived again, or the Metal1 to Metal4 channels beside the memories will not route.
+set utilization_band 6.0
+# free runs this narrow between footprints, halos and the core edge are plain channels and
+# strips, because the widest plain channel is 40 um and the narrowest logic area (the
+# 300 um centre gap of the top memory row) is far wider
+set plain_strip_max_um 45.0
+
+# whole outline at 3:2 within 2% (about 60 um of width at 3,160 um)
+set die_aspect 1.5
+set die_aspect_tolerance 0.02
+set die_area_max_mm2 7.0
+
+# keep-out round every memory and partition, which the floorplan cuts the rows to
+set halo_um 10.0
+# a macro stands at a core edge when its outer side is within this distance of it
+set edge_margin_um 25.0
+# partition signal pins sit within this distance of the south-east corner
+set pin_corner_span_um 130.0
+# plain channels between partitions
+set channel_max_um 40.0
+
+# flops per chain, about 1,000 with 10% for the stitcher's balance
+set chain_flops_max 1100
+# mux-D scan flops with asynchronous clear, with and without the complementary output
+set scan_flop_pattern {^sg13g2_sdfrbpq?_[0-9]+$}
+set flop_pattern {^sg13g2_(s?df|dl[hl])}
+# Reset synchronizer, reset copy and configuration reset delay flops stay off the chains.
+# They are found by instance name and their number is bounded, so a renamed flop fails.
+array set exempt_patterns {
+  pdc_chan {}
+  pdc_top {u_reset/* u_reset.*}
+}
+# two synchronizers of two flops, four partition reset copies, the 8-stage configuration
+# reset delay and the 2-flop AXI reset alignment
+array set exempt_max {pdc_chan 0 pdc_top 18}
+
+# highest signal routing layer
+set signal_layer_max Metal5
+
+# Memory and partition masters
+set mem32_master RM_IHPSG13_2P_512x32_c2_bm_bist
+set mem16_master RM_IHPSG13_2P_512x16_c2_bm_bist
+set partition_master pdc_chan
+
+# Reporting
+
+set failures 0
+
+proc report {ok name measured target} {
+  if {!$ok} {
+    incr ::failures
+  }
+  puts [format "%s %-20s %s (target: %s)" [expr {$ok ? "PASS" : "FAIL"}] $name $measured $target]
+}
+
+# Runs one check; an error inside it is a failure of that check.
+proc check {name body} {
+  if {[catch {uplevel 1 $body} message]} {
+    report 0 $name "could not measure: [lindex [split $message \n] 0]" "measurable"
+  }
+}
+
+proc finish {} {
+  puts [format "%d check(s) failed" $::failures]
+  exit [expr {$::failures > 0 ? 1 : 0}]
+}
+
+# Inputs
+
+if {$level ni {pdc_chan pdc_top}} {
+  report 0 inputs "FP_LEVEL is '$level'" "pdc_chan or pdc_top"
+  finish
+}
+foreach file [concat $lef_files [list $def_file $interface_file]] {
+  if {![file readable $file]} {
+    report 0 inputs "cannot read $file" "readable inputs"
+    finish
+  }
+}
+if {[catch {
+  foreach file $lef_files {
+    read_lef $file
+  }
+  read_def $def_file
+} message]} {
+  report 0 inputs "reading failed: $message" "readable inputs"
+  finish
+}
+set db [ord::get_db]
+set block [[$db getChip] getBlock]
+set dbu [$block getDbUnitsPerMicron]
+puts "Checking $level in $def_file"
+
+# Geometry helpers, rectangles as {x0 y0 x1 y1} in database units
+
+proc um {value} {
+  return [expr {double($value) / $::dbu}]
+}
+
+proc dbu_of {microns} {
+  return [expr {round($microns * $::dbu)}]
+}
+
+proc rect_of {box} {
+  return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+proc overlaps {a b} {
+  lassign $a ax0 ay0 ax1 ay1
+  lassign $b bx0 by0 bx1 by1
+  return [expr {$ax0 < $bx1 && $bx0 < $ax1 && $ay0 < $by1 && $by0 < $ay1}]
+}
+
+proc rect_area {r} {
+  lassign $r x0 y0 x1 y1
+  return [expr {double($x1 - $x0) * ($y1 - $y0)}]
+}
+
+proc mm2 {area} {
+  return [expr {$area / $::dbu / $::dbu / 1e6}]
+}
+
+proc rect_um {r} {
+  return [format "(%.1f %.1f %.1f %.1f)" {*}[lmap v $r {um $v}]]
+}
+
+# Classification of instances
+
+set die [rect_of [$block getDieArea]]
+set core [rect_of [$block getCoreArea]]
+set std_cells {}
+set mem32 {}
+set mem16 {}
+set partitions {}
+set macros {}
+set unplaced {}
+set master_has_signal [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set master_name [$master getName]
+  if {![$inst isPlaced]} {
+    lappend unplaced [$inst getName]
+  }
+  if {[$master isBlock]} {
+    lappend macros $inst
+    switch -- $master_name \
+      $mem32_master {lappend mem32 $inst} \
+      $mem16_master {lappend mem16 $inst} \
+      $partition_master {lappend partitions $inst}
+  } elseif {[$master isCore] && [$master getType] ne "CORE_SPACER"} {
+    lappend std_cells $inst
+    if {![dict exists $master_has_signal $master_name]} {
+      set signal 0
+      foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] ni {POWER GROUND}} {
+          set signal 1
+        }
+      }
+      dict set master_has_signal $master_name $signal
+    }
+  }
+}
+
+# Halo of a macro in die coordinates, the larger of the DEF halo and the floorplan's keep-out
+proc halo_rect {inst} {
+  lassign [rect_of [$inst getBBox]] x0 y0 x1 y1
+  set keepout [dbu_of $::halo_um]
+  lassign [list $keepout $keepout $keepout $keepout] left bottom right top
+  if {[$inst getHalo] ne "NULL"} {
+    lassign [rect_of [$inst getTransformedHalo]] def_left def_bottom def_right def_top
+    set left [expr {max($left, $def_left)}]
+    set bottom [expr {max($bottom, $def_bottom)}]
+    set right [expr {max($right, $def_right)}]
+    set top [expr {max($top, $def_top)}]
+  }
+  return [list [expr {$x0 - $left}] [expr {$y0 - $bottom}] [expr {$x1 + $right}] [expr {$y1 + $top}]]
+}
+
+# Side of an instance that its signal pins face: S, N, W, E, or a count of each side.
+proc pin_edge {inst} {
+  lassign [rect_of [$inst getBBox]] x0 y0 x1 y1
+  array set count {S 0 N 0 W 0 E 0}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    lassign [rect_of [$iterm getBBox]] px0 py0 px1 py1
+    set distance [dict create S [expr {$py0 - $y0}] N [expr {$y1 - $py1}] W [expr {$px0 - $x0}] E [expr {$x1 - $px1}]]
+    set side [lindex [lsort -stride 2 -index 1 -integer $distance] 0]
+    incr count($side)
+  }
+  set sides [lmap side {S N W E} {expr {$count($side) > 0 ? $side : [continue]}}]
+  if {[llength $sides] == 1} {
+    return $sides
+  }
+  return [join [lmap side {S N W E} {expr {"$side:$count($side)"}}] " "]
+}
+
+# Signal pin boxes of an instance, as one bounding rectangle.
+proc pin_span {inst} {
+  set span {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set r [rect_of [$iterm getBBox]]
+    if {$span eq ""} {
+      set span $r
+    } else {
+      lassign $span x0 y0 x1 y1
+      lassign $r px0 py0 px1 py1
+      set span [list [expr {min($x0, $px0)}] [expr {min($y0, $py0)}] [expr {max($x1, $px1)}] [expr {max($y1, $py1)}]]
+    }
+  }
+  return $span
+}
+
+proc lane_of {name} {
+  if {[regexp -nocase {lane\D{0,4}(\d+)} $name -> lane] || [regexp {\[(\d+)\]} $name -> lane]} {
+    return $lane
+  }
+  return ""
+}
+
+proc center_of {r} {
+  lassign $r x0 y0 x1 y1
+  return [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]]
+}
+
+# Outline
+
+lassign $die die_x0 die_y0 die_x1 die_y1
+set die_width [um [expr {$die_x1 - $die_x0}]]
+set die_height [um [expr {$die_y1 - $die_y0}]]
+check outline {
+  set aspect [expr {$die_width / $die_height}]
+  set size [format "%.1f x %.1f um" $die_width $die_height]
+  if {$level eq "pdc_top"} {
+    set ok [expr {abs($aspect / $die_aspect - 1.0) <= $die_aspect_tolerance}]
+    report $ok outline_aspect [format "%s, %.3f" $size $aspect] \
+      [format "3:2 wide west-east, %.3f to %.3f" [expr {$die_aspect * (1 - $die_aspect_tolerance)}] [expr {$die_aspect * (1 + $die_aspect_tolerance)}]]
+    set area [mm2 [rect_area $die]]
+    report [expr {$area <= $die_area_max_mm2}] outline_area [format "%.3f mm2" $area] "at most $die_area_max_mm2 mm2"
+  } else {
+    report [expr {$aspect > 1.0}] outline_aspect [format "%s, %.3f" $size $aspect] "wide west-east"
+  }
+}
+
+# Utilization over the placeable area
+
+# Core cut at every edge of the blocked rectangles. Free grid cells in a run no wider than
+# the plain strip limit, along either axis, are plain channels unless a cell sits in them.
+proc placeable_area {core blocked cells} {
+  lassign $core cx0 cy0 cx1 cy1
+  set xs [list $cx0 $cx1]
+  set ys [list $cy0 $cy1]
+  set clipped {}
+  foreach r $blocked {
+    lassign $r x0 y0 x1 y1
+    set r [list [expr {max($x0, $cx0)}] [expr {max($y0, $cy0)}] [expr {min($x1, $cx1)}] [expr {min($y1, $cy1)}]]
+    lassign $r x0 y0 x1 y1
+    if {$x0 < $x1 && $y0 < $y1} {
+      lappend clipped $r
+      lappend xs $x0 $x1
+      lappend ys $y0 $y1
+    }
+  }
+  set xs [lsort -integer -unique $xs]
+  set ys [lsort -integer -unique $ys]
+  set nx [expr {[llength $xs] - 1}]
+  set ny [expr {[llength $ys] - 1}]
+  for {set i 0} {$i < $nx} {incr i} {
+    for {set j 0} {$j < $ny} {incr j} {
+      set blocked_cell($i,$j) 0
+      set plain($i,$j) 0
+    }
+  }
+  foreach r $clipped {
+    lassign $r x0 y0 x1 y1
+    for {set i [lsearch -exact -integer $xs $x0]} {[lindex $xs $i] < $x1} {incr i} {
+      for {set j [lsearch -exact -integer $ys $y0]} {[lindex $ys $j] < $y1} {incr j} {
+        set blocked_cell($i,$j) 1
+      }
+    }
+  }
+  set limit [dbu_of $::plain_strip_max_um]
+  foreach axis {x y} {
+    set outer [expr {$axis eq "x" ? $ny : $nx}]
+    set inner [expr {$axis eq "x" ? $nx : $ny}]
+    set edges [expr {$axis eq "x" ? $xs : $ys}]
+    for {set o 0} {$o < $outer} {incr o} {
+      set start -1
+      for {set k 0} {$k <= $inner} {incr k} {
+        set key [expr {$axis eq "x" ? "$k,$o" : "$o,$k"}]
+        set free [expr {$k < $inner && !$blocked_cell($key)}]
+        if {$free && $start < 0} {
+          set start $k
+        } elseif {!$free && $start >= 0} {
+          if {[lindex $edges $k] - [lindex $edges $start] <= $limit} {
+            for {set m $start} {$m < $k} {incr m} {
+              set plain([expr {$axis eq "x" ? "$m,$o" : "$o,$m"}]) 1
+            }
+          }
+          set start -1
+        }
+      }
+    }
+  }
+  foreach r $cells {
+    lassign $r x0 y0 x1 y1
+    set i0 [expr {max(0, [lsearch -sorted -integer -bisect $xs $x0])}]
+    set j0 [expr {max(0, [lsearch -sorted -integer -bisect $ys $y0])}]
+    for {set i $i0} {$i < $nx && [lindex $xs $i] < $x1} {incr i} {
+      for {set j $j0} {$j < $ny && [lindex $ys $j] < $y1} {incr j} {
+        if {$plain($i,$j) && [lindex $xs [expr {$i + 1}]] > $x0 && [lindex $ys [expr {$j + 1}]] > $y0} {
+          set plain($i,$j) 0
+        }
+      }
+    }
+  }
+  set blocked_area 0.0
+  set plain_area 0.0
+  for {set i 0} {$i < $nx} {incr i} {
+    for {set j 0} {$j < $ny} {incr j} {
+      set area [expr {double([lindex $xs [expr {$i + 1}]] - [lindex $xs $i]) * ([lindex $ys [expr {$j + 1}]] - [lindex $ys $j])}]
+      if {$blocked_cell($i,$j)} {
+        set blocked_area [expr {$blocked_area + $area}]
+      } elseif {$plain($i,$j)} {
+        set plain_area [expr {$plain_area + $area}]
+      }
+    }
+  }
+  return [list [rect_area $core] $blocked_area $plain_area]
+}
+
+check utilization {
+  if {[llength $macros] == 0} {
+    error "no memory or partition in the DEF"
+  }
+  set cell_area 0.0
+  set logic_rects {}
+  foreach inst $std_cells {
+    set r [rect_of [$inst getBBox]]
+    set cell_area [expr {$cell_area + [rect_area $r]}]
+    if {[dict get $master_has_signal [[$inst getMaster] getName]]} {
+      lappend logic_rects $r
+    }
+  }
+  set blocked [lmap inst $macros {halo_rect $inst}]
+  lassign [placeable_area $core $blocked $logic_rects] core_area blocked_area plain_area
+  set placeable [expr {$core_area - $blocked_area - $plain_area}]
+  if {$placeable <= 0} {
+    error "no placeable area"
+  }
+  set value [expr {100.0 * $cell_area / $placeable}]
+  set start $utilization_start($level)
+  set low [expr {$start - $utilization_band}]
+  set high [expr {$start + $utilization_band}]
+  report [expr {$value >= $low && $value <= $high}] utilization \
+    [format "%.1f%%, cells %.3f mm2 over %.3f mm2 (core %.3f, footprints and halos %.3f, plain strips %.3f)" \
+      $value [mm2 $cell_area] [mm2 $placeable] [mm2 $core_area] [mm2 $blocked_area] [mm2 $plain_area]] \
+    [format "start %.0f%%, band %.0f%% to %.0f%%" $start $low $high]
+}
+
+# Memories
+
+lassign $core core_x0 core_y0 core_x1 core_y1
+set edge_margin [dbu_of $edge_margin_um]
+
+proc describe {inst} {
+  return "[string map {\\ ""} [$inst getName]] [$inst getOrient] [rect_um [rect_of [$inst getBBox]]] pins [pin_edge $inst]"
+}
+
+if {$level eq "pdc_chan"} {
+  check memories_north {
+    if {[llength $mem32] != 2} {
+      error "found [llength $mem32] $mem32_master, expected 2"
+    }
+    set problems {}
+    set west_lane {}
+    foreach inst [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $mem32] {
+      lappend west_lane [lane_of [$inst getName]]
+      if {[$inst getOrient] ne "R0"} {
+        lappend problems "[$inst getName] is [$inst getOrient]"
+      }
+      if {$core_y1 - [[$inst getBBox] yMax] > $edge_margin} {
+        lappend problems "[$inst getName] is [format %.1f [um [expr {$core_y1 - [[$inst getBBox] yMax]}]]] um below the north edge"
+      }
+      if {[pin_edge $inst] ne "S"} {
+        lappend problems "[$inst getName] pins face [pin_edge $inst]"
+      }
+    }
+    if {$west_lane ne {0 1}} {
+      lappend problems "lanes from west to east are '$west_lane'"
+    }
+    report [expr {[llength $problems] == 0}] memories_north \
+      [expr {[llength $problems] ? [join $problems "; "] : [join [lmap inst $mem32 {describe $inst}] "; "]}] \
+      "2 x 512x32 at the north edge, R0, pins south, lane 0 west"
+  }
+  check memories_south {
+    if {[llength $mem16] != 2} {
+      error "found [llength $mem16] $mem16_master, expected 2"
+    }
+    set problems {}
+    # side by side from the west edge
+    set reach $core_x0
+    foreach inst [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $mem16] {
+      set gap [expr {[[$inst getBBox] xMin] - $reach}]
+      if {$gap > $edge_margin} {
+        lappend problems "[$inst getName] leaves [format %.1f [um $gap]] um to its west"
+      }
+      set reach [[$inst getBBox] xMax]
+    }
+    foreach inst $mem16 {
+      if {[$inst getOrient] ne "MX"} {
+        lappend problems "[$inst getName] is [$inst getOrient]"
+      }
+      if {[[$inst getBBox] yMin] - $core_y0 > $edge_margin} {
+        lappend problems "[$inst getName] is [format %.1f [um [expr {[[$inst getBBox] yMin] - $core_y0}]]] um above the south edge"
+      }
+      if {[pin_edge $inst] ne "N"} {
+        lappend problems "[$inst getName] pins face [pin_edge $inst]"
+      }
+    }
+    report [expr {[llength $problems] == 0}] memories_south \
+      [expr {[llength $problems] ? [join $problems "; "] : [join [lmap inst $mem16 {describe $inst}] "; "]}] \
+      "2 x 512x16 at the west end of the south edge, MX, pins north"
+  }
+} else {
+  # Partitions in the corners, each with its pin corner towards the die's centre
+  lassign [center_of $core] core_xc core_yc
+  array set corner_of {u_chan0 {R0 W N} u_chan1 {MY E N} u_chan2 {MX W S} u_chan3 {R180 E S}}
+  foreach name [lsort [array names corner_of]] {
+    check placement_$name {
+      lassign $corner_of($name) orient_needed side_x side_y
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        error "no instance $name"
+      }
+      if {[[$inst getMaster] getName] ne $partition_master} {
+        error "$name is a [[$inst getMaster] getName]"
+      }
+      set box [rect_of [$inst getBBox]]
+      lassign [center_of $box] xc yc
+      lassign [center_of [pin_span $inst]] pin_x pin_y
+      set problems {}
+      if {[$inst getOrient] ne $orient_needed} {
+        lappend problems "orientation [$inst getOrient]"
+      }
+      if {($side_x eq "W") != ($xc < $core_xc) || ($side_y eq "S") != ($yc < $core_yc)} {
+        lappend problems "not in the $side_y$side_x corner"
+      }
+      if {($pin_x - $xc) * ($core_xc - $xc) <= 0 || ($pin_y - $yc) * ($core_yc - $yc) <= 0} {
+        lappend problems "pin corner does not face the centre"
+      }
+      report [expr {[llength $problems] == 0}] placement_$name \
+        "[$inst getOrient] [rect_um $box] [join $problems {, }]" "$orient_needed, $side_y$side_x corner, pins towards the centre"
+    }
+  }
+
+  # Memory row north of the spine
+  check memory_row {
+    if {[llength $mem32] != 4} {
+      error "found [llength $mem32] $mem32_master, expected 4"
+    }
+    set north_bottom [expr {min([[[$block findInst u_chan0] getBBox] yMin], [[[$block findInst u_chan1] getBBox] yMin])}]
+    set south_top [expr {max([[[$block findInst u_chan2] getBBox] yMax], [[[$block findInst u_chan3] getBBox] yMax])}]
+    set spine_middle [expr {($north_bottom + $south_top) / 2.0}]
+    set problems {}
+    set rows [lsort -unique [lmap inst $mem32 {[$inst getBBox] yMin}]]
+    if {[lindex $rows end] - [lindex $rows 0] > [dbu_of 1.0]} {
+      lappend problems "not in one row"
+    }
+    foreach inst $mem32 {
+      lassign [rect_of [$inst getBBox]] x0 y0 x1 y1
+      if {$y1 > $north_bottom || $y0 < $south_top || ($y0 + $y1) / 2.0 < $spine_middle} {
+        lappend problems "[$inst getName] is not on the north side of the spine"
+      }
+      if {[pin_edge $inst] ne "S"} {
+        lappend problems "[$inst getName] pins face [pin_edge $inst]"
+      }
+    }
+    set west_end [lindex [lsort -integer [lmap inst $mem32 {
+      expr {[[$inst getBBox] xMax] <= $core_xc ? [[$inst getBBox] xMax] : [continue]}}]] end]
+    set east_start [lindex [lsort -integer [lmap inst $mem32 {
+      expr {[[$inst getBBox] xMin] >= $core_xc ? [[$inst getBBox] xMin] : [continue]}}]] 0]
+    set gap [expr {$west_end ne "" && $east_start ne "" ? [format "centre gap %.1f to %.1f um" [um $west_end] [um $east_start]] : "no centre gap"}]
+    report [expr {[llength $problems] == 0}] memory_row \
+      "$gap; [expr {[llength $problems] ? [join $problems {; }] : [join [lmap inst $mem32 {describe $inst}] {; }]}]" \
+      "4 x 512x32 in one row north of the spine, pins south"
+  }
+}
+
+# Keep-outs
+
+# The DEF keeps no core outline, so the core is the extent of the rows, which can stop
+# up to one row short of the floorplan's core.
+set row_slack 0
+foreach row [$block getRows] {
+  set row_slack [expr {max($row_slack, [[$row getSite] getHeight])}]
+}
+
+check keepouts {
+  set problems {}
+  if {[llength $unplaced] > 0} {
+    lappend problems "[llength $unplaced] unplaced, first [lindex $unplaced 0]"
+  }
+  set halos [lmap inst $macros {halo_rect $inst}]
+  set violations 0
+  set first {}
+  foreach inst $std_cells {
+    set r [rect_of [$inst getBBox]]
+    foreach halo $halos macro $macros {
+      if {[overlaps $r $halo]} {
+        incr violations
+        if {$first eq ""} {
+          set first "[$inst getName] in the halo of [$macro getName]"
+        }
+      }
+    }
+  }
+  if {$violations > 0} {
+    lappend problems "$violations cell(s) in halos, first $first"
+  }
+  for {set a 0} {$a < [llength $macros]} {incr a} {
+    for {set b [expr {$a + 1}]} {$b < [llength $macros]} {incr b} {
+      set first_macro [lindex $macros $a]
+      set second_macro [lindex $macros $b]
+      if {[overlaps [rect_of [$first_macro getBBox]] [rect_of [$second_macro getBBox]]]} {
+        lappend problems "[$first_macro getName] overlaps [$second_macro getName]"
+      }
+    }
+    set r [rect_of [[lindex $macros $a] getBBox]]
+    lassign $r x0 y0 x1 y1
+    if {$x0 < $core_x0 - $row_slack || $y0 < $core_y0 - $row_slack || $x1 > $core_x1 + $row_slack || $y1 > $core_y1 + $row_slack} {
+      lappend problems "[[lindex $macros $a] getName] leaves the core"
+    }
+  }
+  set halo_text [join [lsort -unique [lmap inst $macros halo $halos {
+    lassign [rect_of [$inst getBBox]] x0 y0 x1 y1
+    lassign $halo hx0 hy0 hx1 hy1
+    format "%.1f/%.1f/%.1f/%.1f" [um [expr {$x0 - $hx0}]] [um [expr {$y0 - $hy0}]] [um [expr {$hx1 - $x1}]] [um [expr {$hy1 - $y1}]]
+  }]] ", "]
+  report [expr {[llength $problems] == 0}] keepouts \
+    "[llength $macros] macros, halos (W/S/E/N um) $halo_text, [llength $std_cells] cells[expr {[llength $problems] ? "; [join $problems {; }]" : ""}]" \
+    "no cell in a halo, no macro overlap, every instance placed"
+}
+
+# Pins
+
+# Expected ports and widths, from the port tables of the interface description.
+proc interface_ports {section} {
+  set handle [open $::interface_file]
+  set lines [split [read $handle] \n]
+  close $handle
+  set ports [dict create]
+  set inside 0
+  for {set n 0} {$n < [llength $lines]} {incr n} {
+    set line [lindex $lines $n]
+    if {[string trim $line] eq $section && [string match ---* [lindex $lines [expr {$n + 1}]]]} {
+      set inside 1
+      continue
+    }
+    if {$inside && [string match ---* [lindex $lines [expr {$n + 1}]]] && [string trim $line] ne ""} {
+      break
+    }
+    if {$inside && [regexp {^(\w+)\s+(in|out)\s+(\d+)} $line -> name direction width]} {
+      dict set ports $name $width
+    }
+  }
+  if {[dict size $ports] == 0} {
+    error "no port table under '$section' in the interface description"
+  }
+  return $ports
+}
+
+set signal_pins {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND}} {
+    lappend signal_pins $bterm
+  }
+}
+
+proc pin_sides {bterm} {
+  lassign $::die x0 y0 x1 y1
+  if {[llength [$bterm getBPins]] == 0} {
+    return unplaced
+  }
+  lassign [rect_of [$bterm getBBox]] px0 py0 px1 py1
+  set sides {}
+  if {$py0 <= $y0} {lappend sides S}
+  if {$py1 >= $y1} {lappend sides N}
+  if {$px0 <= $x0} {lappend sides W}
+  if {$px1 >= $x1} {lappend sides E}
+  if {$sides eq ""} {
+    return inside
+  }
+  return $sides
+}
+
+proc base_name {name} {
+  regsub {\[\d+\]$} $name {} name
+  return [string map {\\ ""} $name]
+}
+
+check pin_count {
+  set expected [interface_ports [expr {$level eq "pdc_top" ? "Top-level ports" : "Partition ports"}]]
+  set found [dict create]
+  foreach bterm $signal_pins {
+    dict incr found [base_name [$bterm getName]]
+  }
+  set problems {}
+  dict for {name width} $expected {
+    set count [expr {[dict exists $found $name] ? [dict get $found $name] : 0}]
+    if {$count != $width} {
+      lappend problems "$name $count of $width"
+    }
+  }
+  dict for {name count} $found {
+    if {![dict exists $expected $name]} {
+      lappend problems "$name not in the interface"
+    }
+  }
+  set total [tcl::mathop::+ {*}[dict values $expected]]
+  report [expr {[llength $problems] == 0}] pin_count \
+    "[llength $signal_pins] signal pins[expr {[llength $problems] ? ", [join [lrange $problems 0 7] {, }]" : ""}]" \
+    "$total as in the interface description"
+}
+
+if {$level eq "pdc_chan"} {
+  check pin_sides {
+    set span [dbu_of $pin_corner_span_um]
+    set wrong {}
+    set west_most $die_x1
+    foreach bterm $signal_pins {
+      set sides [pin_sides $bterm]
+      set west_most [expr {min($west_most, [[$bterm getBBox] xMin])}]
+      if {$sides ne "S" || [[$bterm getBBox] xMin] < $die_x1 - $span} {
+        lappend wrong "[$bterm getName] $sides at x [format %.1f [um [[$bterm getBBox] xMin]]]"
+      }
+    }
+    if {[llength $signal_pins] == 0} {
+      error "no signal pins"
+    }
+    report [expr {[llength $wrong] == 0}] pin_sides \
+      "[llength $signal_pins] pins, westmost [format %.1f [um [expr {$die_x1 - $west_most}]]] um from the south-east corner[expr {[llength $wrong] ? ", [llength $wrong] misplaced, first [lindex $wrong 0]" : ""}]" \
+      "all on the south edge within $pin_corner_span_um um of the south-east corner"
+  }
+} else {
+  # Pin groups by edge, and the channels that the north and south groups sit in
+  set channel(N) {}
+  set channel(S) {}
+  foreach {side west east} {N u_chan0 u_chan1 S u_chan2 u_chan3} {
+    set west_inst [$block findInst $west]
+    set east_inst [$block findInst $east]
+    if {$west_inst ne "NULL" && $east_inst ne "NULL"} {
+      set channel($side) [list [[$west_inst getBBox] xMax] [[$east_inst getBBox] xMin]]
+    }
+  }
+  set groups {
+    west  {W}   {phasor_*}
+    east  {E}   {phase_*}
+    north {N}   {s_axi_*}
+    south {S}   {clk rst_n test_mode scan_en scan_in* scan_out*}
+    axi   {N S} {axi_clk axi_rst_n}
+  }
+  set grouped [dict create]
+  foreach {group sides patterns} $groups {
+    check pins_$group {
+      set members {}
+      foreach bterm $signal_pins {
+        set name [string map {\\ ""} [$bterm getName]]
+        foreach pattern $patterns {
+          if {[string match $pattern $name] && ![dict exists $grouped $name]} {
+            lappend members $bterm
+            dict set grouped $name $group
+          }
+        }
+      }
+      if {[llength $members] == 0} {
+        error "no pin matches $patterns"
+      }
+      set wrong {}
+      set x_min $die_x1
+      set x_max $die_x0
+      foreach bterm $members {
+        set found [pin_sides $bterm]
+        if {[llength $found] != 1 || $found ni $sides} {
+          lappend wrong "[$bterm getName] $found"
+        }
+        set x_min [expr {min($x_min, [[$bterm getBBox] xMin])}]
+        set x_max [expr {max($x_max, [[$bterm getBBox] xMax])}]
+      }
+      set target "[join $patterns { }] on edge [join $sides { or }]"
+      set measured "[llength $members] pins"
+      if {$group in {north south}} {
+        set side [string toupper [string index $group 0]]
+        if {$channel($side) eq ""} {
+          lappend wrong "no $group channel"
+        } else {
+          lassign $channel($side) channel_x0 channel_x1
+          append measured [format ", x %.1f to %.1f um in channel %.1f to %.1f um" [um $x_min] [um $x_max] [um $channel_x0] [um $channel_x1]]
+          if {$x_min < $channel_x0 || $x_max > $channel_x1} {
+            lappend wrong "outside the $group channel"
+          }
+        }
+        append target ", within the $group channel"
+      }
+      if {[llength $wrong]} {
+        append measured ", [llength $wrong] wrong, first [lindex $wrong 0]"
+      }
+      report [expr {[llength $wrong] == 0}] pins_$group $measured $target
+    }
+  }
+  check pins_grouped {
+    set loose [lmap bterm $signal_pins {
+      expr {[dict exists $grouped [string map {\\ ""} [$bterm getName]]] ? [continue] : [$bterm getName]}}]
+    report [expr {[llength $loose] == 0}] pins_grouped "[llength $loose] pin(s) outside the groups [lrange $loose 0 4]" "every pin in a group"
+  }
+
+  # Strip in front of each partition's pins, up to the nearest partition or the core edge (DR-9)
+  foreach name {u_chan0 u_chan1 u_chan2 u_chan3} {
+    check pins_facing_$name {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        error "no instance $name"
+      }
+      set side [pin_edge $inst]
+      if {$side ni {S N W E}} {
+        error "pins on more than one side ($side)"
+      }
+      lassign [pin_span $inst] px0 py0 px1 py1
+      lassign [rect_of [$inst getBBox]] x0 y0 x1 y1
+      switch $side {
+        S {set strip [list $px0 $core_y0 $px1 $y0]}
+        N {set strip [list $px0 $y1 $px1 $core_y1]}
+        W {set strip [list $core_x0 $py0 $x0 $py1]}
+        E {set strip [list $x1 $py0 $core_x1 $py1]}
+      }
+      # Cut the strip at the nearest other partition.
+      foreach other $partitions {
+        if {$other eq $inst} {
+          continue
+        }
+        lassign [rect_of [$other getBBox]] ox0 oy0 ox1 oy1
+        lassign $strip sx0 sy0 sx1 sy1
+        if {![overlaps $strip [list $ox0 $oy0 $ox1 $oy1]]} {
+          continue
+        }
+        switch $side {
+          S {set strip [list $sx0 [expr {max($sy0, $oy1)}] $sx1 $sy1]}
+          N {set strip [list $sx0 $sy0 $sx1 [expr {min($sy1, $oy0)}]]}
+          W {set strip [list [expr {max($sx0, $ox1)}] $sy0 $sx1 $sy1]}
+          E {set strip [list $sx0 $sy0 [expr {min($sx1, $ox0)}] $sy1]}
+        }
+      }
+      set facing {}
+      foreach macro $macros {
+        if {[[$macro getMaster] getName] ne $partition_master && [overlaps $strip [halo_rect $macro]]} {
+          lappend facing [$macro getName]
+        }
+      }
+      report [expr {[llength $facing] == 0}] pins_facing_$name \
+        "pins on side $side, strip [rect_um $strip][expr {[llength $facing] ? " holds [join $facing {, }]" : " clear"}]" \
+        "no macro or halo in front of the partition pins"
+    }
+  }
+
+  # Plain channels between partitions in one row, and the strips to the core's side edges
+  check channels {
+    set gaps {}
+    set problems {}
+    foreach {west east} {u_chan0 u_chan1 u_chan2 u_chan3} {
+      set west_inst [$block findInst $west]
+      set east_inst [$block findInst $east]
+      if {$west_inst eq "NULL" || $east_inst eq "NULL"} {
+        error "missing $west or $east"
+      }
+      set gap [um [expr {[[$east_inst getBBox] xMin] - [[$west_inst getBBox] xMax]}]]
+      lappend gaps [format "%s-%s %.1f um" $west $east $gap]
+      if {$gap > $channel_max_um || $gap < 0} {
+        lappend problems "$west-$east"
+      }
+      set west_strip [um [expr {[[$west_inst getBBox] xMin] - $core_x0}]]
+      set east_strip [um [expr {$core_x1 - [[$east_inst getBBox] xMax]}]]
+      lappend gaps [format "core-%s %.1f um" $west $west_strip] [format "%s-core %.1f um" $east $east_strip]
+      foreach strip [list $west_strip $east_strip] {
+        if {$strip > $channel_max_um || $strip < 0} {
+          lappend problems "side strip"
+        }
+      }
+    }
+    set spine [um [expr {
+      min([[[$block findInst u_chan0] getBBox] yMin], [[[$block findInst u_chan1] getBBox] yMin]) -
+      max([[[$block findInst u_chan2] getBBox] yMax], [[[$block findInst u_chan3] getBBox] yMax])}]]
+    report [expr {[llength $problems] == 0}] channels \
+      "[join $gaps {, }]; spine [format %.1f $spine] um" "plain channels and side strips at most $channel_max_um um"
+  }
+}
+
+# Scan
+
+set flops {}
+set scan_flops {}
+set exempt {}
+set plain_flops {}
+foreach inst $std_cells {
+  set master_name [[$inst getMaster] getName]
+  if {![regexp $flop_pattern $master_name]} {
+    continue
+  }
+  lappend flops $inst
+  set name [$inst getName]
+  set is_exempt 0
+  foreach pattern $exempt_patterns($level) {
+    if {[string match $pattern $name]} {
+      set is_exempt 1
+    }
+  }
+  if {$is_exempt} {
+    lappend exempt $inst
+  } elseif {[regexp $scan_flop_pattern $master_name]} {
+    lappend scan_flops $inst
+  } else {
+    lappend plain_flops $inst
+  }
+}
+
+check scan_flops {
+  if {[llength $flops] == 0} {
+    error "no flops"
+  }
+  set problems {}
+  if {[llength $plain_flops]} {
+    lappend problems "[llength $plain_flops] not scan, first [[lindex $plain_flops 0] getName] ([[[lindex $plain_flops 0] getMaster] getName])"
+  }
+  if {[llength $exempt] > $exempt_max($level)} {
+    lappend problems "[llength $exempt] exempt, more than $exempt_max($level)"
+  }
+  report [expr {[llength $problems] == 0}] scan_flops \
+    "[llength $flops] flops, [llength $scan_flops] scan, [llength $exempt] reset flops off the chains[expr {[llength $problems] ? "; [join $problems {; }]" : ""}]" \
+    "every flop but the reset flops is sg13g2_sdfrbp(q), at most $exempt_max($level) reset flops"
+}
+
+# Single-input, single-output cells (buffers, inverters, delay cells) pass scan and clock
+# signals through unchanged in meaning.
+set repeater_cache [dict create]
+proc repeater_pins {inst} {
+  set master [$inst getMaster]
+  set name [$master getName]
+  if {![dict exists $::repeater_cache $name]} {
+    set inputs {}
+    set outputs {}
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getSigType] in {POWER GROUND}} {
+        continue
+      }
+      if {[$mterm getIoType] eq "INPUT"} {
+        lappend inputs [$mterm getName]
+      } else {
+        lappend outputs [$mterm getName]
+      }
+    }
+    set pins {}
+    if {[llength $inputs] == 1 && [llength $outputs] == 1 && ![regexp $::flop_pattern $name] && ![$master isBlock]} {
+      set pins [list [lindex $inputs 0] [lindex $outputs 0]]
+    }
+    dict set ::repeater_cache $name $pins
+  }
+  return [dict get $::repeater_cache $name]
+}
+
+# Scan inputs that a net reaches through repeaters: {flop INST}, {port NAME} or {partition INST INDEX}.
+proc scan_sinks {net} {
+  set sinks {}
+  set queue [list $net]
+  set seen [dict create]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    if {$net eq "NULL" || [dict exists $seen $net]} {
+      continue
+    }
+    dict set seen $net 1
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT"} {
+        lappend sinks [list port [string map {\\ ""} [$bterm getName]]]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set pin [[$iterm getMTerm] getName]
+      set master_name [[$inst getMaster] getName]
+      if {$pin eq "SCD" && [regexp $::scan_flop_pattern $master_name]} {
+        lappend sinks [list flop $inst]
+      } elseif {$master_name eq $::partition_master && [regexp {^scan_in\[(\d+)\]$} $pin -> index]} {
+        lappend sinks [list partition $inst $index]
+      } elseif {[llength [set pins [repeater_pins $inst]]] && $pin eq [lindex $pins 0]} {
+        lappend queue [[$inst findITerm [lindex $pins 1]] getNet]
+      }
+    }
+  }
+  return $sinks
+}
+
+# Clock port that drives a clock pin, through repeaters and clock gates.
+set clock_cache [dict create]
+proc clock_root {iterm} {
+  set net [$iterm getNet]
+  set path {}
+  for {set depth 0} {$depth < 64} {incr depth} {
+    if {$net eq "NULL"} {
+      set root "unconnected"
+      break
+    }
+    if {[dict exists $::clock_cache $net]} {
+      set root [dict get $::clock_cache $net]
+      break
+    }
+    lappend path $net
+    set root ""
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        set root [string map {\\ ""} [$bterm getName]]
+      }
+    }
+    if {$root ne ""} {
+      break
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      set root "undriven net [$net getName]"
+      break
+    }
+    set inst [$driver getInst]
+    set gate_clock [$inst findITerm CLK]
+    set pins [repeater_pins $inst]
+    if {[[$driver getMTerm] getName] eq "GCLK" && $gate_clock ne "NULL"} {
+      set net [$gate_clock getNet]
+    } elseif {[llength $pins]} {
+      set net [[$inst findITerm [lindex $pins 0]] getNet]
+    } else {
+      set root "[[$inst getMaster] getName] [$inst getName]"
+      break
+    }
+  }
+  foreach visited $path {
+    dict set ::clock_cache $visited $root
+  }
+  return $root
+}
+
+check scan_chains {
+  set chain_ports {}
+  foreach bterm $signal_pins {
+    if {[regexp {^scan_in\[(\d+)\]$} [string map {\\ ""} [$bterm getName]] -> index]} {
+      lappend chain_ports $index
+    }
+  }
+  set chain_ports [lsort -integer $chain_ports]
+  if {[llength $chain_ports] == 0} {
+    error "no scan_in ports"
+  }
+  set on_chain [dict create]
+  set problems {}
+  set lengths {}
+  set unstitched {}
+  set total_flops [llength $flops]
+  foreach index $chain_ports {
+    set net [[$block findBTerm "scan_in\[$index\]"] getNet]
+    set count 0
+    set domains {}
+    set through {}
+    set last "scan_in\[$index\]"
+    set end ""
+    for {set step 0} {$step <= $total_flops + 16} {incr step} {
+      set sinks [scan_sinks $net]
+      if {[llength $sinks] != 1} {
+        set end [expr {[llength $sinks] ? "forks after $last" : "ends after $last"}]
+        break
+      }
+      lassign [lindex $sinks 0] kind object partition_index
+      if {$kind eq "port"} {
+        set end $object
+        break
+      }
+      if {$kind eq "partition"} {
+        set part_name [$object getName]
+        lappend through "$part_name.scan_in\[$partition_index\]"
+        lappend domains [clock_root [$object findITerm clk]]
+        if {[regexp {^u_chan(\d+)$} $part_name -> part] && ($part != $index / 4 || $partition_index != $index % 4)} {
+          lappend problems "scan_in\[$index\] enters $part_name.scan_in\[$partition_index\]"
+        }
+        set net [[$object findITerm "scan_out\[$partition_index\]"] getNet]
+        set last "$part_name.scan_out\[$partition_index\]"
+        continue
+      }
+      if {[dict exists $on_chain $object]} {
+        set end "loops at [$object getName]"
+        break
+      }
+      dict set on_chain $object $index
+      incr count
+      lappend domains [clock_root [$object findITerm CLK]]
+      set last [$object getName]
+      set net [[$object findITerm Q] getNet]
+    }
+    set domains [lsort -unique $domains]
+    if {$count == 0 && [llength $through] == 0} {
+      lappend unstitched $index
+      continue
+    }
+    lappend lengths [list $index $count [llength $through] [join $domains /]]
+    if {$end ne "scan_out\[$index\]"} {
+      lappend problems "chain $index [expr {[string match scan_out* $end] ? "ends at $end" : $end}]"
+    }
+    if {$count > $chain_flops_max} {
+      lappend problems "chain $index holds $count flops"
+    }
+    if {[llength $domains] != 1} {
+      lappend problems "chain $index spans clocks [join $domains {, }]"
+    }
+  }
+  set missing [lmap inst $scan_flops {expr {[dict exists $on_chain $inst] ? [continue] : $inst}}]
+  set stray [lmap inst $exempt {expr {[dict exists $on_chain $inst] ? $inst : [continue]}}]
+  if {[llength $missing]} {
+    lappend problems "[llength $missing] scan flops on no chain, first [[lindex $missing 0] getName]"
+  }
+  if {[llength $stray]} {
+    lappend problems "reset flop [[lindex $stray 0] getName] on a chain"
+  }
+  if {[llength $unstitched] == [llength $chain_ports] && [llength $scan_flops] > 0} {
+    report 0 scan_chains "not stitched, no scan_in port reaches a scan input" \
+      "every scan flop on a chain of at most $chain_flops_max flops in one clock domain"
+  } else {
+    if {[llength $unstitched]} {
+      lappend problems "scan_in [join $unstitched {, }] reach no scan input"
+    }
+    set longest [lindex [lsort -integer -index 1 $lengths] end]
+    set through_count [llength [lmap entry $lengths {expr {[lindex $entry 2] ? 1 : [continue]}}]]
+    set per_clock [dict create]
+    foreach entry $lengths {
+      dict incr per_clock [lindex $entry 3]
+    }
+    set summary [format "%d chains, %d flops on them, longest chain %d with %d" \
+      [llength $lengths] [dict size $on_chain] [lindex $longest 0] [lindex $longest 1]]
+    if {$through_count} {
+      append summary ", $through_count through partitions"
+    }
+    append summary ", chains per clock [join [lmap {clock count} $per_clock {format "%s %d" $clock $count}] {, }]"
+    report [expr {[llength $problems] == 0}] scan_chains \
+      "$summary[expr {[llength $problems] ? "; [join [lrange $problems 0 5] {; }]" : ""}]" \
+      "every scan flop on a chain of at most $chain_flops_max flops in one clock domain"
+  }
+}
+
+check scan_enable {
+  set wrong {}
+  foreach inst $scan_flops {
+    set root [clock_root [$inst findITerm SCE]]
+    if {$root ne "scan_en"} {
+      lappend wrong "[$inst getName] from $root"
+    }
+  }
+  report [expr {[llength $wrong] == 0 && [llength $scan_flops] > 0}] scan_enable \
+    "[llength $scan_flops] scan flops, [llength $wrong] not on scan_en[expr {[llength $wrong] ? ", first [lindex $wrong 0]" : ""}]" \
+    "every scan flop's SCE from scan_en"
+}
+
+# Routing layers
+
+set tech [$db getTech]
+set layer_max_level [[$tech findLayer $signal_layer_max] getRoutingLevel]
+
+check routing_settings {
+  set found {}
+  foreach file $settings_files {
+    if {![file readable $file]} {
+      error "cannot read $file"
+    }
+    set handle [open $file]
+    set lines [split [read $handle] \n]
+    close $handle
+    foreach line $lines {
+      regsub {#.*} $line {} line
+      if {[regexp {set_routing_layers.*-signal\s+\S+-(\S+)} $line -> layer] ||
+          [regexp {(?:MAX_ROUTING_LAYER|max_routing_layer|top_routing_layer)\)?\s*(?:\?=|:=|=|\s)\s*["\{]?(\w+)} $line -> layer] ||
+          [regexp {(?:-top_routing_layer|-max_routing_layer)\s+["\{]?(\w+)} $line -> layer]} {
+        lappend found [list [file tail $file] $layer]
+      }
+      foreach {-> option layers} [regexp -all -inline {(-hor_layers|-ver_layers)\s+(\{[^\}]*\}|\S+)} $line] {
+        foreach layer [string trim $layers "{}"] {
+          lappend found [list "[file tail $file] pins" $layer]
+        }
+      }
+    }
+  }
+  if {[llength [lmap entry $found {expr {[string match "* pins" [lindex $entry 0]] ? [continue] : $entry}}]] == 0} {
+    error "no top routing layer in [llength $settings_files] settings file(s)"
+  }
+  set wrong {}
+  foreach entry $found {
+    lassign $entry file layer
+    set layer_object [$tech findLayer $layer]
+    if {$layer_object eq "NULL" || [$layer_object getRoutingLevel] > $layer_max_level} {
+      lappend wrong "$file $layer"
+    }
+  }
+  report [expr {[llength $wrong] == 0}] routing_settings \
+    [join [lsort -unique [lmap entry $found {join $entry ": "}]] ", "] "signal routing up to $signal_layer_max"
+}
+
+check pin_layers {
+  set wrong {}
+  set layers {}
+  foreach bterm $signal_pins {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        set layer [$box getTechLayer]
+        lappend layers [$layer getName]
+        if {[$layer getRoutingLevel] > $layer_max_level || [$layer getRoutingLevel] == 0} {
+          lappend wrong "[$bterm getName] [$layer getName]"
+        }
+      }
+    }
+  }
+  # the partition abstract as the top sees it
+  foreach master [lsort -unique [lmap inst $partitions {$inst getMaster}]] {
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getSigType] in {POWER GROUND}} {
+        continue
+      }
+      foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+          set layer [$box getTechLayer]
+          if {$layer ne "NULL" && [$layer getRoutingLevel] > $layer_max_level} {
+            lappend wrong "[$master getName]/[$mterm getName] [$layer getName]"
+          }
+        }
+      }
+    }
+  }
+  report [expr {[llength $wrong] == 0 && [llength $layers] > 0}] pin_layers \
+    "signal pins on [join [lsort -unique $layers] {, }][expr {[llength $wrong] ? ", [llength $wrong] above, first [lindex $wrong 0]" : ""}]" \
+    "no signal pin above $signal_layer_max"
+}
+
+finish
