@@ -1,0 +1,135 @@
+# Broken copies of the placed DEFs must each fail the floorplan check
+
+set root [file normalize [file join [file dirname [info script]] .. ..]]
+set check [file join $root scripts check_floorplan.tcl]
+set mutate [file join $root tests check_floorplan make_fault.tcl]
+set work [file join $root build check_fp faults]
+file mkdir $work
+set openroad [expr {[info exists ::env(OPENROAD_EXE)] ? $::env(OPENROAD_EXE) : "openroad"}]
+
+# fault, and the check that must turn from PASS to FAIL
+set faults {
+  pdc_chan {
+    half_the_cells_removed utilization
+    routing_above_metal5   routing_settings
+    amplitude_memory_in_r0 memories_south
+    pin_on_north_edge      pin_sides
+    pin_on_topmetal1       pin_layers
+    cell_in_halo           keepouts
+    extra_plain_flop       scan_flops
+    chain_broken           scan_chains
+  }
+  pdc_top {
+    half_the_cells_removed  utilization
+    partition_in_r0         placement_u_chan1
+    top_memory_in_mx        memory_row
+    phasor_pin_on_east_edge pins_west
+    memory_facing_pins      pins_facing_u_chan0
+    channel_widened         channels
+    cell_in_halo            keepouts
+    extra_plain_flop        scan_flops
+  }
+}
+
+# Runs the check and returns its exit code and a dict of check name to PASS or FAIL.
+proc run_check {level def} {
+  set ::env(FP_LEVEL) $level
+  set ::env(FP_DEF) $def
+  set code [catch {exec $::openroad -exit -no_init $::check 2>@1} output options]
+  if {$code} {
+    set code [lindex [dict get $options -errorcode] 2]
+    if {$code eq ""} {
+      set code 1
+    }
+  }
+  set results [dict create]
+  foreach line [split $output \n] {
+    if {[regexp {^(PASS|FAIL) (\S+)} $line -> verdict name]} {
+      dict set results $name $verdict
+    }
+  }
+  return [list $code $results $output]
+}
+
+proc lefs_for {level} {
+  if {[info exists ::env(FP_LEFS_$level)]} {
+    return $::env(FP_LEFS_$level)
+  }
+  set kit [file join [expr {[info exists ::env(PDK_ROOT)] ? $::env(PDK_ROOT) : "/opt/pdk"}] ihp-sg13g2 libs.ref]
+  set lefs [list \
+    $kit/sg13g2_stdcell/lef/sg13g2_tech.lef \
+    $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+    $kit/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef \
+    $kit/sg13g2_sram/lef/RM_IHPSG13_2P_512x16_c2_bm_bist.lef]
+  if {$level eq "pdc_top"} {
+    lappend lefs [file join $::root build pdc_chan pdc_chan.lef]
+  }
+  return $lefs
+}
+
+# settings files as the check finds them
+if {[info exists ::env(FP_SETTINGS)] && $::env(FP_SETTINGS) ne ""} {
+  set settings_files $::env(FP_SETTINGS)
+} else {
+  set settings_files [lsort [concat [glob -nocomplain [file join $root flow *.tcl]] [glob -nocomplain [file join $root flow *.mk]]]]
+}
+set ::env(FP_SETTINGS) $settings_files
+
+set passed 0
+set failed 0
+foreach {level cases} $faults {
+  set def [expr {[info exists ::env(FP_DEF_$level)] ? $::env(FP_DEF_$level) : [file join $root build $level placed.def]}]
+  set ::env(FP_LEFS) [lefs_for $level]
+  if {![file readable $def]} {
+    foreach {fault name} $cases {
+      puts "FAIL $level $fault: no placed DEF at $def"
+      incr failed
+    }
+    continue
+  }
+  lassign [run_check $level $def] code baseline
+  foreach {fault name} $cases {
+    if {$fault eq "routing_above_metal5"} {
+      # the flow settings with Metal5 raised to TopMetal1
+      set settings {}
+      foreach file $settings_files {
+        set copy [file join $work [file tail $file]]
+        set handle [open $file]
+        set text [string map {Metal5 TopMetal1} [read $handle]]
+        close $handle
+        set handle [open $copy w]
+        puts -nonewline $handle $text
+        close $handle
+        lappend settings $copy
+      }
+      set ::env(FP_SETTINGS) $settings
+      lassign [run_check $level $def] code results output
+      set ::env(FP_SETTINGS) $settings_files
+    } else {
+      set out [file join $work $level.$fault.def]
+      file delete $out
+      set ::env(FAULT) $fault
+      set ::env(FAULT_IN) $def
+      set ::env(FAULT_OUT) $out
+      if {[catch {exec $openroad -exit -no_init $mutate 2>@1} message] || ![file exists $out]} {
+        puts "FAIL $level $fault: broken copy not written ([lindex [split [string trim $message] \n] end])"
+        incr failed
+        continue
+      }
+      lassign [run_check $level $out] code results output
+    }
+    set before [expr {[dict exists $baseline $name] ? [dict get $baseline $name] : "missing"}]
+    set after [expr {[dict exists $results $name] ? [dict get $results $name] : "missing"}]
+    set line [lsearch -inline -regexp [split $output \n] "^\\S+ $name "]
+    if {$before eq "PASS" && $after eq "FAIL" && $code != 0} {
+      puts "PASS $level $fault: $name turned FAIL, exit $code"
+      puts "     [string range $line 0 220]"
+      incr passed
+    } else {
+      puts "FAIL $level $fault: $name $before on the placed DEF, $after on the broken copy, exit $code"
+      incr failed
+    }
+  }
+}
+puts "$passed passed, $failed failed"
+exit [expr {$failed > 0 || $passed == 0}]
