@@ -1,0 +1,9 @@
+# Tools of the flow, included by the Makefile
+
+SYNTH = gatesyn
+PNR = laypnr -threads 8 -exit
+VIEWER = QT_QPA_PLATFORM=offscreen openroad -threads 8 -no_init -no_splash -exit
+SIGNOFF = signoff
+
+# Synthesis of one level: $(call synthesize,LEVEL,FILELIST)
+synthesize = $(SYNTH) tools/synth.tcl $(1) $(2) build/$(1)
