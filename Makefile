@@ -1,0 +1,74 @@
+# Chiemsee-PDC implementation flow
+
+include tools/flow.mk
+
+CHAN_FILES ?= rtl/chan/pdc_chan.f
+TOP_FILES ?= rtl/top/pdc_top.f
+CORNERS = slow fast typ
+
+chan = build/pdc_chan
+top = build/pdc_top
+sources = $(shell sed -e 's|//.*||' -e 's|\#.*||' -e '/^[-+]/d' $(1) 2>/dev/null)
+
+.PHONY: all synth place views early images clean
+.SECONDARY:
+.DELETE_ON_ERROR:
+all: place
+
+synth: $(chan)/synth.v $(top)/synth.v
+place: $(chan)/placed.def $(top)/placed.def
+views: $(foreach corner,$(CORNERS),$(chan)/pdc_chan_$(corner).lib) $(chan)/pdc_chan.lef
+images: doc/img/pdc_chan.png doc/img/pdc_top.png
+
+# Synthesis
+$(chan)/synth.v: $(CHAN_FILES) $(call sources,$(CHAN_FILES)) tools/synth.tcl constraints/pdc_chan.sdc constraints/pdc_chan_func.sdc
+	@mkdir -p $(@D)
+	$(call synthesize,pdc_chan,$(CHAN_FILES)) > $(@D)/synth.log 2>&1
+
+$(top)/synth.v: $(TOP_FILES) $(call sources,$(TOP_FILES)) tools/synth.tcl constraints/pdc_top.sdc constraints/pdc_top_func.sdc
+	@mkdir -p $(@D)
+	$(call synthesize,pdc_top,$(TOP_FILES)) > $(@D)/synth.log 2>&1
+
+# Layout stages, each with its database and DEF
+build/%/floorplan.odb: build/%/synth.v flow/common.tcl flow/floorplan.tcl
+	LEVEL=$* $(PNR) flow/floorplan.tcl > build/$*/floorplan.log 2>&1
+
+build/%/scan_swap.odb: build/%/floorplan.odb flow/scan_swap.tcl
+	LEVEL=$* $(PNR) flow/scan_swap.tcl > build/$*/scan_swap.log 2>&1
+
+build/%/pdn.odb: build/%/scan_swap.odb flow/pdn.tcl
+	LEVEL=$* $(PNR) flow/pdn.tcl > build/$*/pdn.log 2>&1
+
+build/%/global.odb: build/%/pdn.odb flow/place.tcl
+	LEVEL=$* PLACE_STEP=global $(PNR) flow/place.tcl > build/$*/global.log 2>&1
+
+build/%/stitched.odb: build/%/global.odb flow/scan_stitch.tcl
+	LEVEL=$* $(PNR) flow/scan_stitch.tcl > build/$*/stitched.log 2>&1
+
+build/%/placed.odb: build/%/stitched.odb flow/place.tcl
+	LEVEL=$* PLACE_STEP=detail $(PNR) flow/place.tcl > build/$*/placed.log 2>&1
+
+build/%/placed.def: build/%/placed.odb
+	@test -f $@
+
+# The top is laid out round the partition's views
+$(top)/floorplan.odb: $(chan)/pdc_chan.lef $(foreach corner,$(CORNERS),$(chan)/pdc_chan_$(corner).lib)
+
+$(chan)/pdc_chan_%.lib: $(chan)/placed.odb flow/views.tcl
+	LEVEL=pdc_chan CORNER=$* $(PNR) flow/views.tcl > $(chan)/views_$*.log 2>&1
+
+$(chan)/pdc_chan.lef: $(chan)/pdc_chan_slow.lib
+	@test -f $@
+
+# Pictures of the placed levels
+doc/img/%.png: build/%/placed.def flow/image.tcl
+	@mkdir -p $(@D)
+	LEVEL=$* $(VIEWER) flow/image.tcl > build/$*/image.log 2>&1
+
+# Early sign-off on the placed levels
+early: $(chan)/placed.def $(top)/placed.def
+	$(SIGNOFF) run signoff/pdc_chan.toml --early $(chan)/placed.def --out build/signoff_chan_early
+	$(SIGNOFF) run signoff/pdc_top.toml --early $(top)/placed.def --out build/signoff_top_early
+
+clean:
+	rm -rf $(chan) $(top)

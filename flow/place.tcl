@@ -1,0 +1,40 @@
+# Placement: global placement before the scan chains are stitched, detailed placement after
+
+source flow/common.tcl
+set step $::env(PLACE_STEP)
+
+if {$step eq "global"} {
+    load_stage pdn
+    read_constraints
+    set_routing_layers -signal Metal2-Metal5
+    global_placement -timing_driven -density 0.72
+    save_stage global
+} else {
+    load_stage stitched
+    read_constraints
+    set_routing_layers -signal Metal2-Metal5
+
+    estimate_parasitics -placement
+    repair_design
+    detailed_placement
+    check_placement
+    save_stage placed
+
+    # Reports at the slow corner, with ideal clocks
+    estimate_parasitics -placement
+    report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
+        -fields {slew cap fanout} -digits 3 > $build/placed_setup.rpt
+    report_checks -path_delay min -group_path_count 5 -digits 3 > $build/placed_hold.rpt
+    report_worst_slack -max > $build/placed_summary.rpt
+    report_tns >> $build/placed_summary.rpt
+    report_design_area >> $build/placed_summary.rpt
+    report_failing_paths -format tsv -max_count 200 -file $build/placed_failing.tsv
+
+    # Congestion estimate by global routing
+    # Metal2 is crowded by the cells' pins and Metal5 is the top signal layer, so both are derated more.
+    set_global_routing_layer_adjustment Metal2 0.5
+    set_global_routing_layer_adjustment Metal3 0.3
+    set_global_routing_layer_adjustment Metal4 0.3
+    set_global_routing_layer_adjustment Metal5 0.3
+    global_route -allow_congestion -congestion_report_file $build/placed_congestion.rpt
+}
