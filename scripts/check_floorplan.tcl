@@ -264,6 +264,25 @@ proc center_of {r} {
   return [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]]
 }
 
+# Partition copy by its instance name. A netlist that names the copies by a generate
+# index (chan[2].u_chan) is accepted, and the line says so.
+proc partition {name} {
+  set inst [$::block findInst $name]
+  if {$inst ne "NULL"} {
+    return $inst
+  }
+  regexp {(\d+)$} $name -> number
+  foreach inst $::partitions {
+    set found [string map {\\ ""} [$inst getName]]
+    if {[regexp "chan\\\[$number\\\]" $found]} {
+      dict set ::partition_aliases $name $found
+      return $inst
+    }
+  }
+  error "no instance $name"
+}
+set partition_aliases [dict create]
+
 # Outline
 
 lassign $die die_x0 die_y0 die_x1 die_y1
@@ -470,10 +489,7 @@ if {$level eq "pdc_chan"} {
   foreach name [lsort [array names corner_of]] {
     check placement_$name {
       lassign $corner_of($name) orient_needed side_x side_y
-      set inst [$block findInst $name]
-      if {$inst eq "NULL"} {
-        error "no instance $name"
-      }
+      set inst [partition $name]
       if {[[$inst getMaster] getName] ne $partition_master} {
         error "$name is a [[$inst getMaster] getName]"
       }
@@ -500,8 +516,8 @@ if {$level eq "pdc_chan"} {
     if {[llength $mem32] != 4} {
       error "found [llength $mem32] $mem32_master, expected 4"
     }
-    set north_bottom [expr {min([[[$block findInst u_chan0] getBBox] yMin], [[[$block findInst u_chan1] getBBox] yMin])}]
-    set south_top [expr {max([[[$block findInst u_chan2] getBBox] yMax], [[[$block findInst u_chan3] getBBox] yMax])}]
+    set north_bottom [expr {min([[[partition u_chan0] getBBox] yMin], [[[partition u_chan1] getBBox] yMin])}]
+    set south_top [expr {max([[[partition u_chan2] getBBox] yMax], [[[partition u_chan3] getBBox] yMax])}]
     set spine_middle [expr {($north_bottom + $south_top) / 2.0}]
     set problems {}
     set rows [lsort -unique [lmap inst $mem32 {[$inst getBBox] yMin}]]
@@ -688,9 +704,8 @@ if {$level eq "pdc_chan"} {
   set channel(N) {}
   set channel(S) {}
   foreach {side west east} {N u_chan0 u_chan1 S u_chan2 u_chan3} {
-    set west_inst [$block findInst $west]
-    set east_inst [$block findInst $east]
-    if {$west_inst ne "NULL" && $east_inst ne "NULL"} {
+    if {![catch {list [partition $west] [partition $east]} pair]} {
+      lassign $pair west_inst east_inst
       set channel($side) [list [[$west_inst getBBox] xMax] [[$east_inst getBBox] xMin]]
     }
   }
@@ -758,10 +773,7 @@ if {$level eq "pdc_chan"} {
   # Strip in front of each partition's pins, up to the nearest partition or the core edge (DR-9)
   foreach name {u_chan0 u_chan1 u_chan2 u_chan3} {
     check pins_facing_$name {
-      set inst [$block findInst $name]
-      if {$inst eq "NULL"} {
-        error "no instance $name"
-      }
+      set inst [partition $name]
       set side [pin_edge $inst]
       if {$side ni {S N W E}} {
         error "pins on more than one side ($side)"
@@ -808,11 +820,8 @@ if {$level eq "pdc_chan"} {
     set gaps {}
     set problems {}
     foreach {west east} {u_chan0 u_chan1 u_chan2 u_chan3} {
-      set west_inst [$block findInst $west]
-      set east_inst [$block findInst $east]
-      if {$west_inst eq "NULL" || $east_inst eq "NULL"} {
-        error "missing $west or $east"
-      }
+      set west_inst [partition $west]
+      set east_inst [partition $east]
       set gap [um [expr {[[$east_inst getBBox] xMin] - [[$west_inst getBBox] xMax]}]]
       lappend gaps [format "%s-%s %.1f um" $west $east $gap]
       if {$gap > $channel_max_um || $gap < 0} {
@@ -828,8 +837,8 @@ if {$level eq "pdc_chan"} {
       }
     }
     set spine [um [expr {
-      min([[[$block findInst u_chan0] getBBox] yMin], [[[$block findInst u_chan1] getBBox] yMin]) -
-      max([[[$block findInst u_chan2] getBBox] yMax], [[[$block findInst u_chan3] getBBox] yMax])}]]
+      min([[[partition u_chan0] getBBox] yMin], [[[partition u_chan1] getBBox] yMin]) -
+      max([[[partition u_chan2] getBBox] yMax], [[[partition u_chan3] getBBox] yMax])}]]
     report [expr {[llength $problems] == 0}] channels \
       "[join $gaps {, }]; spine [format %.1f $spine] um" "plain channels and side strips at most $channel_max_um um"
   }
@@ -919,8 +928,9 @@ proc scan_sinks {net} {
     }
     dict set seen $net 1
     foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "OUTPUT"} {
-        lappend sinks [list port [string map {\\ ""} [$bterm getName]]]
+      set port [string map {\\ ""} [$bterm getName]]
+      if {[$bterm getIoType] eq "OUTPUT" && [string match scan_out* $port]} {
+        lappend sinks [list port $port]
       }
     }
     foreach iterm [$net getITerms] {
@@ -1032,7 +1042,7 @@ check scan_chains {
         set part_name [$object getName]
         lappend through "$part_name.scan_in\[$partition_index\]"
         lappend domains [clock_root [$object findITerm clk]]
-        if {[regexp {^u_chan(\d+)$} $part_name -> part] && ($part != $index / 4 || $partition_index != $index % 4)} {
+        if {![regexp {chan\D{0,3}(\d+)} $part_name -> part] || $part != $index / 4 || $partition_index != $index % 4} {
           lappend problems "scan_in\[$index\] enters $part_name.scan_in\[$partition_index\]"
         }
         set net [[$object findITerm "scan_out\[$partition_index\]"] getNet]
@@ -1068,7 +1078,8 @@ check scan_chains {
   set missing [lmap inst $scan_flops {expr {[dict exists $on_chain $inst] ? [continue] : $inst}}]
   set stray [lmap inst $exempt {expr {[dict exists $on_chain $inst] ? $inst : [continue]}}]
   if {[llength $missing]} {
-    lappend problems "[llength $missing] scan flops on no chain, first [[lindex $missing 0] getName]"
+    set missing_masters [lsort -unique [lmap inst $missing {[$inst getMaster] getName}]]
+    lappend problems "[llength $missing] scan flops on no chain ([join $missing_masters {, }]), first [[lindex $missing 0] getName]"
   }
   if {[llength $stray]} {
     lappend problems "reset flop [[lindex $stray 0] getName] on a chain"
@@ -1187,6 +1198,10 @@ check pin_layers {
   report [expr {[llength $wrong] == 0 && [llength $layers] > 0}] pin_layers \
     "signal pins on [join [lsort -unique $layers] {, }][expr {[llength $wrong] ? ", [llength $wrong] above, first [lindex $wrong 0]" : ""}]" \
     "no signal pin above $signal_layer_max"
+}
+
+if {[dict size $partition_aliases]} {
+  puts "Note: partitions found under other names: [join [lmap {name found} $partition_aliases {format "%s as %s" $name $found}] {, }]"
 }
 
 finish
