@@ -27,6 +27,21 @@ proc first_logic_cell {} {
   error "no logic cell"
 }
 
+# Partition copy by name, or by the generate index the netlist gave it
+proc partition {name} {
+  set inst [$::block findInst $name]
+  if {$inst ne "NULL"} {
+    return $inst
+  }
+  regexp {(\d+)$} $name -> number
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] getName] eq "pdc_chan" && [regexp "chan\\\[$number\\\]" [string map {\\ ""} [$inst getName]]]} {
+      return $inst
+    }
+  }
+  error "no instance $name"
+}
+
 # Fixed macros are released for the change and fixed again.
 proc move {inst x y {orient ""}} {
   set status [$inst getPlacementStatus]
@@ -88,7 +103,7 @@ switch $::env(FAULT) {
     turn [first_inst RM_IHPSG13_2P_512x32*] MX
   }
   partition_in_r0 {
-    turn [$block findInst u_chan1] R0
+    turn [partition u_chan1] R0
   }
   pin_on_north_edge {
     move_pin [first_signal_pin in_data*] N ""
@@ -107,7 +122,7 @@ switch $::env(FAULT) {
   }
   memory_facing_pins {
     # slide the memory nearest the centre gap under u_chan0's pins
-    set partition [$block findInst u_chan0]
+    set partition [partition u_chan0]
     set pin_x [[$partition getBBox] xMax]
     foreach iterm [$partition getITerms] {
       if {[$iterm getSigType] ni {POWER GROUND}} {
@@ -127,7 +142,7 @@ switch $::env(FAULT) {
   }
   channel_widened {
     foreach name {u_chan1 u_chan3} {
-      set inst [$block findInst $name]
+      set inst [partition $name]
       move $inst [expr {[[$inst getBBox] xMin] + 20 * $dbu}] [[$inst getBBox] yMin]
     }
   }
@@ -147,8 +162,12 @@ switch $::env(FAULT) {
     }
   }
   chain_broken {
-    set flop [first_inst sg13g2_sdfrbp*]
-    [$flop findITerm SCD] disconnect
+    foreach inst [$block getInsts] {
+      if {[string match sg13g2_sdfrbp* [[$inst getMaster] getName]] && [[$inst findITerm SCD] getNet] ne "NULL"} {
+        [$inst findITerm SCD] disconnect
+        break
+      }
+    }
   }
   default {
     error "unknown fault $::env(FAULT)"
