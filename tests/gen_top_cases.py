@@ -153,6 +153,7 @@ class Case:
 
         first_edges = [n for n, (valid, first, _) in enumerate(self.cycles) if valid and first]
         quiet = []
+        drained = []
         reads = []
         for n in range(total):
             # reads return the value as on their accepting edge
@@ -172,6 +173,7 @@ class Case:
                         quiet.append((edge, edge + WAIT_LIMIT + 4))
                     elif offset in COUNTERS:
                         quiet.append((edge - DRAIN, edge + 2))
+                        drained.append((edge - DRAIN, edge))
 
             valid, first, data = self.cycles[n]
             result = model.step(valid, first, data)
@@ -196,11 +198,18 @@ class Case:
             resolved.append((op[0], op[1], op[2], 0, value, resp, op[6]))
             if op[2] in COUNTERS:
                 quiet.append((op[1] - DRAIN, op[1] + (WAIT_LIMIT if op[0] == OP_READ_WAIT else 0)))
+                drained.append((op[1] - DRAIN, op[1] + (WAIT_LIMIT if op[0] == OP_READ_WAIT else 0)))
 
         # a first may not fall where the bench cannot pin down the timing
         for low, high in quiet:
             for edge in first_edges:
                 assert not low <= edge <= high, (self.name, "first at", edge, "near", low, high)
+
+        # counters are read and cleared only with no pair in flight
+        pair_edges = [n for n, (valid, _, _) in enumerate(self.cycles) if valid]
+        for low, high in drained:
+            for edge in pair_edges:
+                assert not low <= edge <= high, (self.name, "pair at", edge, "near", low, high)
 
         resolved.append((OP_END, total, 0, 0, 0, 0, 0))
         self.outputs = outputs[:total]
