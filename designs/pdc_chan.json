@@ -26,7 +26,7 @@
     "seconds": 20,
     "timescale": "1ns/1ps",
     "plusargs": ["+test=shots", "+test=gaps", "+test=fade", "+test=weights",
-                 "+test=settings", "+test=extremes", "+test=reset"]
+                 "+test=settings", "+test=extremes", "+test=probe", "+test=reset"]
   },
   "spec": "doc/plan.rst",
   "model": "model/pdc_model.py",

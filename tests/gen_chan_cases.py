@@ -142,11 +142,13 @@ def level(phasor):
 def case_shots():
     case = Case("shots", 11)
     generator = case.random
-    config = (6, 0, 0)
+    # thresholds near the middle of the products' range, so that every bin's state shows in its fade bit
+    config = (1, 8000, 8600)
     for shot in range(3):
-        case.shot(random_shot(generator, 512), shot == 0, config)
+        case.shot(random_shot(generator, 512), shot == 0, config, gap=0.05 * shot, max_gap=3)
     for shot in range(4):
-        case.shot(random_shot(generator, 64), shot == 0, config)
+        case.shot(random_shot(generator, 64), shot == 0, (shot, 8000, 8000))
+    assert min(case.faded[1:3]) > 200
     return case
 
 
@@ -272,6 +274,96 @@ def case_extremes():
     return case
 
 
+def smoothing_range(s, target, shift):
+    """Log amplitudes L for which the state moves from s to target exactly."""
+    step = target - s
+    if step > 0:
+        return s + ((step - 1) << shift) + 1, s + (step << shift)
+    if step < 0:
+        return s + (step << shift), s + ((step + 1) << shift) - 1
+    return s, s
+
+
+def phasor_for_level(generator, previous, low, high):
+    """A phasor whose product with previous has a log amplitude in [low, high], or None.
+    Levels that keep the new magnitude near 8000 are preferred, so that the magnitudes do
+    not drift away over the shots."""
+    if low > high:
+        return None
+    previous_magnitude = math.hypot(*previous)
+    preferred = round(512 * math.log2(8000 * previous_magnitude * 1.6467602581))
+    if preferred < low:
+        low, high = low, min(high, low + 64)
+    elif preferred > high:
+        low, high = max(low, high - 64), high
+    else:
+        low, high = max(low, preferred - 64), min(high, preferred + 64)
+    goal = generator.randint(low, high)
+    angle = generator.uniform(-math.pi, math.pi)
+    for _ in range(40):
+        exponent, fraction = goal >> 9, ((goal & 0x1FF) + 0.5) / 512
+        weight = (1 + fraction) * 2.0 ** exponent
+        magnitude = weight / 1.6467602581 / previous_magnitude
+        if not 600 < magnitude < 32000:
+            return None
+        phasor = polar(magnitude, angle)
+        logamp = chan_bin(*phasor, *previous, 0)[3]
+        if low <= logamp <= high:
+            return phasor
+        goal += (low + high) // 2 - logamp
+        angle += 0.01
+    return None
+
+
+def case_probe():
+    """Every bin's smoothed state is driven onto a threshold or one LSB below it, so each
+    update of the state shows in the fade bit, over all shifts and both thresholds."""
+    case = Case("probe", 18)
+    generator = case.random
+    pairs = 64
+    previous = [[polar(generator.uniform(4000, 16000), generator.uniform(-math.pi, math.pi))
+                 for _ in range(2)] for _ in range(pairs)]
+    case.shot([tuple(lanes) for lanes in previous], 1, (0, 0, 0))
+    # products near 2^26 keep the magnitudes of successive shots between about 4000 and 16000
+    threshold = 13645
+    probed = total = 0
+    for shift in [0, 1, 2, 3, 15, 14, 13, 12, 11, 10, 9, 8, 7, 6, 5, 4, 0, 2, 1, 3]:
+        reach = max(1, 20 >> shift)
+        threshold = max(13300, min(14000, threshold + generator.randint(-reach, reach)))
+        enter = threshold
+        exit = threshold + generator.randint(0, min(reach, 200))
+        phasors = []
+        targets = []
+        for index in range(pairs):
+            lanes = []
+            for lane in range(2):
+                s, fade = case.model.amp_memory[lane][index]
+                target = (exit if fade else enter) - generator.randint(0, 1)
+                targets.append((lane, index, target))
+                low, high = smoothing_range(s, target, shift)
+                # out of reach in this shot: move as far as the magnitudes allow
+                window_low, window_high = max(0, s - 6000), min(17407, s + 6000)
+                if low > window_high:
+                    low, high = window_high - 16, window_high
+                elif high < window_low:
+                    low, high = window_low, window_low + 16
+                else:
+                    low, high = max(low, window_low), min(high, window_high)
+                phasor = phasor_for_level(generator, previous[index][lane], low, high)
+                if phasor is None:
+                    magnitude = max(2000, min(30000, 6.4e7 / math.hypot(*previous[index][lane])))
+                    phasor = polar(magnitude, generator.uniform(-math.pi, math.pi))
+                lanes.append(phasor)
+            phasors.append(tuple(lanes))
+        case.shot(phasors, 0, (shift, enter, exit))
+        previous = [list(lanes) for lanes in phasors]
+        for lane, index, target in targets:
+            total += 1
+            probed += case.model.amp_memory[lane][index][0] == target
+    assert probed > 0.9 * total, (probed, total)
+    return case
+
+
 def case_reset():
     case = Case("reset", 17)
     generator = case.random
@@ -298,7 +390,7 @@ def case_reset():
 def main():
     total = 0
     for build in (case_shots, case_gaps, case_fade, case_weights, case_settings, case_extremes,
-                  case_reset):
+                  case_probe, case_reset):
         case = build()
         cycles, pairs = case.write()
         total += cycles
