@@ -25,7 +25,7 @@ $(chan)/synth.v: $(CHAN_FILES) $(call sources,$(CHAN_FILES)) tools/synth.tcl con
 	@mkdir -p $(@D)
 	$(call synthesize,pdc_chan,$(CHAN_FILES)) > $(@D)/synth.log 2>&1
 
-$(top)/synth.v: $(TOP_FILES) $(call sources,$(TOP_FILES)) tools/synth.tcl constraints/pdc_top.sdc constraints/pdc_top_func.sdc
+$(top)/synth.v: $(TOP_FILES) $(call sources,$(TOP_FILES)) tools/synth.tcl constraints/pdc_top.sdc constraints/pdc_top_func.sdc $(chan)/pdc_chan_slow.lib
 	@mkdir -p $(@D)
 	$(call synthesize,pdc_top,$(TOP_FILES)) > $(@D)/synth.log 2>&1
 

@@ -11,9 +11,11 @@ array set sram_corner {slow slow_1p08V_125C fast fast_1p32V_m55C typ typ_1p20V_2
 
 set_thread_count 8
 
+# The cells' LEF and Liberty are the platform's, which sign-off reads too: its technology LEF names the
+# top via rules apart from the kit's own copy.
 proc read_physical_views {} {
-    read_lef $::ihp/sg13g2_stdcell/lef/sg13g2_tech.lef
-    read_lef $::ihp/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+    read_lef $::platform/lef/sg13g2_tech.lef
+    read_lef $::platform/lef/sg13g2_stdcell.lef
     foreach sram $::srams {
         read_lef $::ihp/sg13g2_sram/lef/$sram.lef
     }
@@ -24,7 +26,7 @@ proc read_physical_views {} {
 
 # Liberty of one corner
 proc read_timing_views {} {
-    read_liberty $::ihp/sg13g2_stdcell/lib/sg13g2_stdcell_$::cell_corner($::corner).lib
+    read_liberty $::platform/lib/sg13g2_stdcell_$::cell_corner($::corner).lib
     foreach sram $::srams {
         read_liberty $::ihp/sg13g2_sram/lib/${sram}_$::sram_corner($::corner).lib
     }

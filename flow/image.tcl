@@ -3,4 +3,4 @@
 source flow/common.tcl
 read_physical_views
 read_def $build/placed.def
-save_image -width 1200 doc/img/$level.png
+save_image -width 640 doc/img/$level.png

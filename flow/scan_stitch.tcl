@@ -50,9 +50,9 @@ proc driver_of {net} {
     return ""
 }
 
-# Scan flops of each domain
+# Scan flops of each domain, in whatever size the placer's repair gave them
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "sg13g2_sdfrbp_1"} continue
+    if {![regexp {^sg13g2_sdfrbpq?_\d+$} [[$inst getMaster] getName]]} continue
     lappend flops([clock_port [$inst findITerm CLK]]) $inst
 }
 foreach domain [array names flops] {
