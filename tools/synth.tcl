@@ -6,11 +6,17 @@ set_thread_count 8
 
 # Libraries at the slow corner
 set ihp $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set cells $ihp/sg13g2_stdcell
+set cells $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set srams {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_512x16_c2_bm_bist}
 read_liberty $cells/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 foreach sram $srams {
     read_liberty $ihp/sg13g2_sram/lib/${sram}_slow_1p08V_125C.lib
+}
+
+# The partition is laid out on its own and placed four times, so the top sees it through its timing
+# view, and the netlist names it without parameters.
+if {$level eq "pdc_top"} {
+    read_liberty build/pdc_chan/pdc_chan_slow.lib
 }
 read_lef -tech $cells/lef/sg13g2_tech.lef
 read_lef -library $cells/lef/sg13g2_stdcell.lef
@@ -53,22 +59,25 @@ proc read_list {path} {
 lassign [read_list $filelist] options files
 if {$level eq "pdc_top"} {
     lappend options -blackbox pdc_chan
-    set_reset_inputs {rst_n axi_rst_n}
-} else {
-    set_reset_inputs {rst_n}
 }
 read_rtl -top $level {*}$options {*}$files
 
-# The reset synchronizers and copies keep their modules, so that the scan step can find their flops and
-# leave them off the chains.
-set_keep_hierarchy pdc_reset_sync pdc_reset_ctrl
+if {$level eq "pdc_top"} {
+    set_reset_inputs {rst_n axi_rst_n}
+
+    # The reset synchronizers and copies keep their modules, so that the scan step can find their
+    # flops and leave them off the chains.
+    set_keep_hierarchy pdc_reset_sync pdc_reset_ctrl
+} else {
+    set_reset_inputs {rst_n}
+}
 
 read_sdc -read_dir /opt/signoff constraints/${level}_func.sdc
 
 synthesize
 
 write_netlist $outdir/synth.v
-report_cell_usage > $outdir/synth_cells.rpt
+report_cell_usage -flat > $outdir/synth_cells.rpt
 report_design_area > $outdir/synth_area.rpt
 report_checks -path_count 20 > $outdir/synth_timing.rpt
 report_wns > $outdir/synth_wns.rpt
