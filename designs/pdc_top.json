@@ -8,6 +8,7 @@
     "rtl/chan/pdc_conj_product.sv",
     "rtl/chan/pdc_normalize.sv",
     "rtl/chan/pdc_cordic_rotation.sv",
+    "rtl/chan/pdc_cordic_start.sv",
     "rtl/chan/pdc_cordic_stage.sv",
     "rtl/chan/pdc_cordic_last.sv",
     "rtl/chan/pdc_cordic.sv",
