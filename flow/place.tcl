@@ -6,6 +6,41 @@ set step $::env(PLACE_STEP)
 if {$step eq "global"} {
     load_stage pdn
     read_constraints
+
+    # Memory read registers
+    # Each memory's read data goes straight into a register, which is held to a 12 um strip in front of
+    # the memory's pins, because the macro's 6.6 ns clock-to-output leaves under 1 ns for the wire.
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set halo [expr {10 * $dbu}]
+    set depth [expr {12 * $dbu}]
+    foreach memory [$block getInsts] {
+        if {![string match RM_IHPSG13_* [[$memory getMaster] getName]]} continue
+        set readers {}
+        foreach pin [$memory getITerms] {
+            if {![$pin isOutputSignal] || [$pin getNet] eq "NULL"} continue
+            foreach load [[$pin getNet] getITerms] {
+                if {[[$load getMTerm] getName] eq "D"} {
+                    lappend readers [$load getInst]
+                }
+            }
+        }
+        if {![llength $readers]} continue
+        set box [$memory getBBox]
+        if {[$memory getOrient] eq "MX"} {
+            set y1 [expr {[$box yMax] + $halo}]
+        } else {
+            set y1 [expr {[$box yMin] - $halo - $depth}]
+        }
+        set name [regsub -all {[^A-Za-z0-9_]} [$memory getName] _]_readers
+        set region [odb::dbRegion_create $block $name]
+        odb::dbBox_create $region [$box xMin] $y1 [$box xMax] [expr {$y1 + $depth}]
+        set group [odb::dbGroup_create $region $name]
+        foreach reader [lsort -unique $readers] {
+            $group addInst $reader
+        }
+        puts "[$memory getName]: [llength [lsort -unique $readers]] read registers in front of its pins"
+    }
     set_routing_layers -signal Metal2-Metal5
     global_placement -timing_driven -density 0.72
     save_stage global
@@ -16,6 +51,7 @@ if {$step eq "global"} {
 
     estimate_parasitics -placement
     repair_design
+    repair_timing -setup
     detailed_placement
     check_placement
     save_stage placed
