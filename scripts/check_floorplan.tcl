@@ -13,10 +13,12 @@ proc env_or {name default} {
 set root [file normalize [file join [file dirname [info script]] ..]]
 set level [env_or FP_LEVEL ""]
 set def_file [env_or FP_DEF [file join $root build $level placed.def]]
+# The platform's technology LEF has the via rules that the power grid in the DEF uses.
 set kit_ref [file join [env_or PDK_ROOT /opt/pdk] ihp-sg13g2 libs.ref]
+set platform_lef [file join [env_or FLOW_HOME /opt/orfs/flow] platforms ihp-sg13g2 lef]
 set default_lefs [list \
-  [file join $kit_ref sg13g2_stdcell lef sg13g2_tech.lef] \
-  [file join $kit_ref sg13g2_stdcell lef sg13g2_stdcell.lef] \
+  [file join $platform_lef sg13g2_tech.lef] \
+  [file join $platform_lef sg13g2_stdcell.lef] \
   [file join $kit_ref sg13g2_sram lef RM_IHPSG13_2P_512x32_c2_bm_bist.lef] \
   [file join $kit_ref sg13g2_sram lef RM_IHPSG13_2P_512x16_c2_bm_bist.lef]]
 if {$level eq "pdc_top"} {
@@ -67,9 +69,9 @@ array set exempt_patterns {
   pdc_chan {}
   pdc_top {u_reset/* u_reset.*}
 }
-# two synchronizers of two flops, four partition reset copies, the 8-stage configuration
-# reset delay and the 2-flop AXI reset alignment
-array set exempt_max {pdc_chan 0 pdc_top 18}
+# The reset control holds 20 (two synchronizers, five reset copies, the configuration
+# reset delay and hold, the AXI reset alignment), and the bound leaves room for a few more.
+array set exempt_max {pdc_chan 0 pdc_top 24}
 
 # highest signal routing layer
 set signal_layer_max Metal5

@@ -56,9 +56,10 @@ proc lefs_for {level} {
     return $::env(FP_LEFS_$level)
   }
   set kit [file join [expr {[info exists ::env(PDK_ROOT)] ? $::env(PDK_ROOT) : "/opt/pdk"}] ihp-sg13g2 libs.ref]
+  set platform [file join [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}] platforms ihp-sg13g2]
   set lefs [list \
-    $kit/sg13g2_stdcell/lef/sg13g2_tech.lef \
-    $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+    $platform/lef/sg13g2_tech.lef \
+    $platform/lef/sg13g2_stdcell.lef \
     $kit/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef \
     $kit/sg13g2_sram/lef/RM_IHPSG13_2P_512x16_c2_bm_bist.lef]
   if {$level eq "pdc_top"} {
