@@ -45,20 +45,17 @@ build/%/global.odb: build/%/pdn.odb flow/place.tcl
 build/%/stitched.odb: build/%/global.odb flow/scan_stitch.tcl
 	LEVEL=$* $(PNR) flow/scan_stitch.tcl > build/$*/stitched.log 2>&1
 
-build/%/placed.odb: build/%/stitched.odb flow/place.tcl
+build/%/placed.odb build/%/placed.def: build/%/stitched.odb flow/place.tcl
 	LEVEL=$* PLACE_STEP=detail $(PNR) flow/place.tcl > build/$*/placed.log 2>&1
-
-build/%/placed.def: build/%/placed.odb
-	@test -f $@
 
 # The top is laid out round the partition's views
 $(top)/floorplan.odb: $(chan)/pdc_chan.lef $(foreach corner,$(CORNERS),$(chan)/pdc_chan_$(corner).lib)
 
+$(chan)/pdc_chan_slow.lib $(chan)/pdc_chan.lef &: $(chan)/placed.odb flow/views.tcl
+	LEVEL=pdc_chan CORNER=slow $(PNR) flow/views.tcl > $(chan)/views_slow.log 2>&1
+
 $(chan)/pdc_chan_%.lib: $(chan)/placed.odb flow/views.tcl
 	LEVEL=pdc_chan CORNER=$* $(PNR) flow/views.tcl > $(chan)/views_$*.log 2>&1
-
-$(chan)/pdc_chan.lef: $(chan)/pdc_chan_slow.lib
-	@test -f $@
 
 # Pictures of the placed levels
 doc/img/%.png: build/%/placed.def flow/image.tcl
