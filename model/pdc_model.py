@@ -237,7 +237,7 @@ class ChanModel:
             self.amp_memory[lane] = [None] * MEMORY_WORDS
 
     def step(self, valid, first, prime, data64, cfg=None):
-        """One input pair; cfg is (smooth_shift, fade_enter, fade_exit) and is loaded at first."""
+        """One input pair, with cfg as (smooth_shift, fade_enter, fade_exit), loaded at first."""
         if not valid:
             return None
         if first:
@@ -316,7 +316,7 @@ class TopModel:
         self.reset()
 
     def reset(self):
-        """Core reset: settings, counters, framing and partitions; memories are kept."""
+        """Core reset of settings, counters, framing and partitions, keeping the memories."""
         self.live = dict(SETTING_RESET)
         self.counters = {REG_SHOTS: 0, REG_NOCHAN: 0, REG_FRAME_ERR: 0}
         for offset in REG_FADED:
@@ -343,7 +343,7 @@ class TopModel:
     # registers
 
     def write(self, offset, data, wstrb=0xF, cycle=None):
-        """AXI write; returns OKAY or SLVERR. cycle: first edge whose first sees it."""
+        """AXI write, returning OKAY or SLVERR. cycle is the first edge whose first sees it."""
         data = unsigned(data, 32)
         if wstrb != 0xF or offset % 4:
             return SLVERR

@@ -54,7 +54,7 @@ class Case:
             self._line()
 
     def reset(self, cycles):
-        """rst_n low for the given cycles; outputs still inside the partition are lost."""
+        """rst_n low for the given cycles, losing the outputs still inside the partition."""
         line = len(self.lines)
         survivors = [entry for entry in self.in_flight if entry + LATENCY <= line]
         lost = len(self.in_flight) - len(survivors)
@@ -83,7 +83,7 @@ class Case:
         self.faded[-1] += sum(out.fade)
 
     def shot(self, phasors, prime, config=None, gap=0.0, max_gap=4):
-        """One shot; phasors is a list of ((i0, q0), (i1, q1)) per pair."""
+        """One shot, with phasors as a list of ((i0, q0), (i1, q1)) per pair."""
         for index, lanes in enumerate(phasors):
             if index and gap and self.random.random() < gap:
                 self.idle(self.random.randint(1, max_gap))
