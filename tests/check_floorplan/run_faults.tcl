@@ -63,7 +63,9 @@ proc lefs_for {level} {
     $kit/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef \
     $kit/sg13g2_sram/lef/RM_IHPSG13_2P_512x16_c2_bm_bist.lef]
   if {$level eq "pdc_top"} {
-    lappend lefs [file join $::root build pdc_chan pdc_chan.lef]
+    set abstract [file join $::work pdc_chan.lef]
+    file copy -force [file join $::root build pdc_chan pdc_chan.lef] $abstract
+    lappend lefs $abstract
   }
   return $lefs
 }
@@ -80,10 +82,15 @@ set passed 0
 set failed 0
 foreach {level cases} $faults {
   set def [expr {[info exists ::env(FP_DEF_$level)] ? $::env(FP_DEF_$level) : [file join $root build $level placed.def]}]
-  set ::env(FP_LEFS) [lefs_for $level]
-  if {![file readable $def]} {
+  # Work on a copy, so that a rebuild in the meantime cannot mix two layouts.
+  if {[catch {
+    set snapshot [file join $work $level.placed.def]
+    file copy -force $def $snapshot
+    set def $snapshot
+    set ::env(FP_LEFS) [lefs_for $level]
+  } message]} {
     foreach {fault name} $cases {
-      puts "FAIL $level $fault: no placed DEF at $def"
+      puts "FAIL $level $fault: cannot take the placed DEF ($message)"
       incr failed
     }
     continue
