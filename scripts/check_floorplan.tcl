@@ -306,12 +306,26 @@ check outline {
 
 # Utilization over the placeable area
 
-# Core cut at every edge of the blocked rectangles. Free grid cells in a run no wider than
-# the plain strip limit, along either axis, are plain channels unless a cell sits in them.
-proc placeable_area {core blocked cells} {
+# Core cut at every edge of the blocked rectangles, and of the placement blockages so that
+# a strip ends where the flow drew it. Free grid cells in a run no wider than the plain
+# strip limit, along either axis, are plain channels unless a cell sits in them.
+proc placeable_area {core blocked cuts cells} {
   lassign $core cx0 cy0 cx1 cy1
   set xs [list $cx0 $cx1]
   set ys [list $cy0 $cy1]
+  foreach r $cuts {
+    lassign $r x0 y0 x1 y1
+    foreach x [list $x0 $x1] {
+      if {$x > $cx0 && $x < $cx1} {
+        lappend xs $x
+      }
+    }
+    foreach y [list $y0 $y1] {
+      if {$y > $cy0 && $y < $cy1} {
+        lappend ys $y
+      }
+    }
+  }
   set clipped {}
   foreach r $blocked {
     lassign $r x0 y0 x1 y1
@@ -405,7 +419,8 @@ check utilization {
     }
   }
   set blocked [lmap inst $macros {halo_rect $inst}]
-  lassign [placeable_area $core $blocked $logic_rects] core_area blocked_area plain_area
+  set cuts [lmap blockage [$block getBlockages] {rect_of [$blockage getBBox]}]
+  lassign [placeable_area $core $blocked $cuts $logic_rects] core_area blocked_area plain_area
   set placeable [expr {$core_area - $blocked_area - $plain_area}]
   if {$placeable <= 0} {
     error "no placeable area"
