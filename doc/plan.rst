@@ -166,6 +166,10 @@ of ``a`` LSB per shot settles at ``e = a * (2^hs - 1)``, so ramps up to 127
 LSB per shot stay in range at ``hs = 12``. Larger values wrap modulo 2^32 and
 are not saturated.
 
+Note that a positive residue of ``u`` below ``2^hs`` is kept, because the
+arithmetic shift rounds towards minus infinity, while a negative one decays
+to 0. The output then keeps at most one LSB of offset.
+
 With ``hs = 0`` the high-pass is off: the output is the integrated phase
 ``p'`` (full 32 bits) and ``e' = 0`` is written.
 
@@ -211,13 +215,19 @@ Settings at shot boundaries
 ---------------------------
 
 The live settings are the core-domain registers written over AXI. When a
-pair with ``phasor_first`` leaves the west register, all settings are copied
+pair with ``phasor_first`` leaves the west register, the settings are copied
 into one snapshot (bins per shot, channel enables, fade thresholds, smoothing
 shift and high-pass shift). Each stage that uses a setting keeps its own copy
-and loads it from the snapshot when ``first`` reaches that stage. A shot has
-at least 64 pairs and the pipeline is 28 deep, so the snapshot is never
-overwritten before the last stage has loaded it. A shot therefore never runs
-with a mix of two shots' settings.
+and loads it from the snapshot when ``first`` reaches that stage, and the
+pair with ``first`` already uses the new copy.
+
+Bins per shot is copied at every ``phasor_first``. The other settings are
+copied only when the new shot is not a priming shot. A priming shot uses none
+of them, and a non-priming shot always follows a complete shot of at least
+64 pairs, while the pipeline is 28 deep. So the snapshot is never overwritten
+before the last stage has loaded it, even when an early ``phasor_first`` cuts
+a shot to a few pairs, and a shot never runs with a mix of two shots'
+settings.
 
 A write whose AXI handshake completes on ``axi_clk`` edge ``T`` updates the
 live register on the next ``clk`` edge, ``T + 1`` in core cycles. It applies
