@@ -24,6 +24,7 @@
     "rtl/top/pdc_east_stage.sv",
     "rtl/top/pdc_core_path.sv",
     "rtl/top/pdc_reset_sync.sv",
+    "rtl/top/pdc_sync_2ff.sv",
     "rtl/top/pdc_reset_ctrl.sv",
     "rtl/top/pdc_west_stage.sv",
     "rtl/top/pdc_regs.sv",
@@ -71,6 +72,7 @@
       "+test=combiner",
       "+test=highpass",
       "+test=framing",
+      "+test=amplitude",
       "+test=settings",
       "+test=axi",
       "+test=reset_traffic",
