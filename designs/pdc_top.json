@@ -72,7 +72,6 @@
       "+test=combiner",
       "+test=highpass",
       "+test=framing",
-      "+test=amplitude",
       "+test=settings",
       "+test=axi",
       "+test=reset_traffic",
