@@ -72,6 +72,7 @@
       "+test=combiner",
       "+test=highpass",
       "+test=framing",
+      "+test=amplitude",
       "+test=settings",
       "+test=axi",
       "+test=reset_traffic",

@@ -487,6 +487,16 @@ def case_framing():
         case.read(offset)
         case.idle(2)
     case.idle(10)
+    # late pair after gaps, then the next shot
+    case.shot(128, scene.values(), gap=0.3)
+    step()
+    case.idle(3)
+    case.rest(scene.values(), 0, 2)
+    case.idle(2)
+    case.shot(128, scene.values())
+    step()
+    case.shot(128, scene.values())
+    step()
     # a first that follows the previous first at once
     case.shot(128, scene.values(), pairs=1)
     case.shot(128, scene.values())
@@ -499,6 +509,54 @@ def case_framing():
     checked = [op for op in case.resolved if op[0] == OP_READ and op[2] in REG_FADED
                and op[1] < case.shot_edges[9]]
     assert len(checked) == 8 and all(op[4] == 0 for op in checked), checked
+    return case
+
+
+def case_amplitude():
+    case = Case("amplitude", seed=19)
+    typical = 3000
+    enter = logamp_of(typical)
+    case.write(REG_BINS, 256, 60)
+    case.write(REG_FADE, enter | (enter + 4) << 16, 62)
+    case.write(REG_SMOOTH, 7, 64)
+    case.idle(71)
+    rng = random.Random(11)
+    pairs = 128
+    scene = Scene(pairs, rng)
+
+    # most bins hover around the fade levels, every eighth pair spans the whole range
+    for index in range(pairs):
+        for f in range(4):
+            for lane in range(2):
+                if index % 8 == 7:
+                    scene.amplitude[index][f][lane] = math.exp(rng.uniform(0, math.log(46000)))
+                else:
+                    scene.amplitude[index][f][lane] = typical * math.exp(rng.uniform(-0.03, 0.03))
+    # every sixth pair of eight primes one LSB below the enter level and then rises by exactly 64,
+    # so that the step of ceil(64 / 2^7) = 1 decides the fade bit
+    start = next(a for a in range(typical, 0, -1) if logamp_of(a) == enter - 1)
+    rise = next(a for a in range(start, 2 * start) if pm.chan_bin(a, 0, start, 0, 0)[3] == enter + 63)
+    pinned = [(start, 0), (rise, 0)]
+
+    smooth = {6: 9, 11: 15, 15: 12, 18: 8}
+    for shot in range(21):
+        if shot in smooth:
+            case.write(REG_SMOOTH, smooth[shot], case.edge - 4)
+        if shot < 2:
+            for index in range(6, pairs, 8):
+                for f in range(4):
+                    for lane in range(2):
+                        scene.amplitude[index][f][lane], scene.angle[index][f][lane] = pinned[shot]
+        case.shot(256, scene.values())
+        for index in range(pairs):
+            for f in range(4):
+                for lane in range(2):
+                    if index % 8 == 7:
+                        scene.amplitude[index][f][lane] = math.exp(rng.uniform(0, math.log(46000)))
+                    else:
+                        scene.amplitude[index][f][lane] *= math.exp(rng.gauss(0, 0.005))
+        scene.advance(lambda index, f, lane: rng.randint(-4000, 4000) + 3000 * f)
+    case.read_all()
     return case
 
 
@@ -697,7 +755,7 @@ def case_test_mode():
     return case
 
 
-CASES = [case_workload, case_combiner, case_highpass, case_framing, case_settings,
+CASES = [case_workload, case_combiner, case_highpass, case_framing, case_amplitude, case_settings,
          case_reset_traffic, case_random_start, case_test_mode]
 
 
