@@ -1,10 +1,10 @@
 #!/usr/bin/env bash
-# Four-state simulation for the project's own checks: simulate.sh [--gates] TOP FILE...
+# Four-state simulation for the project's own checks: simulate.sh [--kit] TOP FILE...
 set -euo pipefail
 
-# Gate netlists run from X with the kit's cell models, without their specify blocks
+# The kit's cell and SRAM models, without their specify blocks, for netlists and for RTL that instantiates cells
 options=()
-if [[ ${1:-} == --gates ]]; then
+if [[ ${1:-} == --kit ]]; then
     cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
     srams=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
     options=(-nospecify
