@@ -526,7 +526,7 @@ def main():
             bench = scratch / "scan_shift_tb.sv"
             write_bench(module, chains, bench)
             log = scratch / "sim.log"
-            command = [str(ROOT / "tools/simulate.sh"), "--gates", "scan_shift_tb", str(bench)]
+            command = [str(ROOT / "tools/simulate.sh"), "--kit", "scan_shift_tb", str(bench)]
             command += [str(netlist) for netlist in netlists]
             sim_start = time.time()
             with open(log, "w") as handle:
