@@ -1,0 +1,45 @@
+#!/usr/bin/env bash
+# Four-state reset check of pdc_chan and pdc_top RTL: xcheck_reset.sh [--rtl ROOT] [LEVEL...]
+set -uo pipefail
+repo=$(cd "$(dirname "$0")/.." && pwd)
+
+# ROOT holds rtl/ with its file lists, the checkout itself unless a patched copy is given
+root=$repo
+if [[ ${1:-} == --rtl ]]; then
+    root=$(cd "$2" && pwd) || exit 1
+    shift 2
+fi
+levels=("$@")
+if [[ ${#levels[@]} -eq 0 ]]; then
+    levels=(pdc_chan pdc_top)
+fi
+
+work=$repo/build/xcheck
+mkdir -p "$work"
+passed=0
+failed=0
+
+for level in "${levels[@]}"; do
+    case $level in
+        pdc_chan) files=rtl/chan/pdc_chan.f ;;
+        pdc_top) files=rtl/top/pdc_top.f ;;
+        *) echo "FAIL $level: no such level"; failed=$((failed + 1)); continue ;;
+    esac
+    log=$work/$level.log
+    start=$SECONDS
+    (cd "$root" && timeout 600 "$repo/tools/simulate.sh" --kit ${level}_xcheck -f $files "$repo/tb/${level}_xcheck.sv") > "$log" 2>&1
+    status=$?
+    grep -E "^(unknown|  |ERROR|$level:)" "$log" | head -n 30
+
+    # Only the bench's own verdict with a clean exit counts
+    if [[ $status -eq 0 ]] && grep -q "^XCHECK PASS $level\$" "$log"; then
+        echo "PASS $level ($((SECONDS - start)) s, RTL from $root)"
+        passed=$((passed + 1))
+    else
+        echo "FAIL $level (exit $status, $((SECONDS - start)) s, log $log)"
+        failed=$((failed + 1))
+    fi
+done
+
+echo "$passed passed, $failed failed"
+[[ $failed -eq 0 ]]
