@@ -1,7 +1,8 @@
 # Floorplan and scan targets of one placed level
 
 # Usage: FP_LEVEL=pdc_chan|pdc_top openroad -exit -no_init scripts/check_floorplan.tcl
-# Optional: FP_DEF (placed DEF), FP_LEFS (LEF files, technology first), FP_SETTINGS (flow settings files).
+# Optional: FP_DEF (placed DEF), FP_LEFS (LEF files, technology first), FP_SETTINGS (flow settings files),
+# FP_PENDING (list of known misses, default signoff/pending).
 
 proc env_or {name default} {
   if {[info exists ::env($name)] && $::env($name) ne ""} {
@@ -29,6 +30,7 @@ set settings_files [env_or FP_SETTINGS [lsort [concat \
   [glob -nocomplain [file join $root flow *.tcl]] \
   [glob -nocomplain [file join $root flow *.mk]]]]]
 set interface_file [file join $root doc interface.rst]
+set pending_file [env_or FP_PENDING [file join $root signoff pending]]
 
 # Targets
 
@@ -83,24 +85,47 @@ set partition_master pdc_chan
 
 # Reporting
 
-set failures 0
+# Known misses, one "KEY  reason" a line. A check's key is floorplan_NAME_LEVEL, and a listed
+# failure is printed with its reason but leaves the exit code alone.
+set pending [dict create]
+if {[file readable $pending_file]} {
+  set handle [open $pending_file]
+  foreach line [split [read $handle] \n] {
+    set line [string trim $line]
+    if {$line eq "" || [string index $line 0] eq "#"} {
+      continue
+    }
+    regexp {^(\S+)\s*(.*)$} $line -> key reason
+    dict set pending $key $reason
+  }
+  close $handle
+}
 
-proc report {ok name measured target} {
-  if {!$ok} {
+set failures 0
+set pending_failures 0
+
+# A check that could not measure is never taken as pending.
+proc report {ok name measured target {measurable 1}} {
+  set verdict [expr {$ok ? "PASS" : "FAIL"}]
+  set key floorplan_${name}_$::level
+  if {!$ok && $measurable && [dict exists $::pending $key]} {
+    incr ::pending_failures
+    set verdict "FAIL (pending: [dict get $::pending $key])"
+  } elseif {!$ok} {
     incr ::failures
   }
-  puts [format "%s %-20s %s (target: %s)" [expr {$ok ? "PASS" : "FAIL"}] $name $measured $target]
+  puts [format "%s %-20s %s (target: %s)" $verdict $name $measured $target]
 }
 
 # Runs one check; an error inside it is a failure of that check.
 proc check {name body} {
   if {[catch {uplevel 1 $body} message]} {
-    report 0 $name "could not measure: [lindex [split $message \n] 0]" "measurable"
+    report 0 $name "could not measure: [lindex [split $message \n] 0]" "measurable" 0
   }
 }
 
 proc finish {} {
-  puts [format "%d check(s) failed" $::failures]
+  puts [format "%d check(s) failed, %d pending" $::failures $::pending_failures]
   exit [expr {$::failures > 0 ? 1 : 0}]
 }
 

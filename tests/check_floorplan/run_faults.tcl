@@ -31,10 +31,17 @@ set faults {
   }
 }
 
-# Runs the check and returns its exit code and a dict of check name to PASS or FAIL.
-proc run_check {level def} {
+# Runs the check and returns its exit code and its output. With pending 0 the list of known misses
+# is left out, so that a listed check must fail the exit code.
+proc run_check {level def {pending 1}} {
   set ::env(FP_LEVEL) $level
   set ::env(FP_DEF) $def
+  if {$pending} {
+    unset -nocomplain ::env(FP_PENDING)
+  } else {
+    set ::env(FP_PENDING) [file join $::work none.pending]
+    close [open $::env(FP_PENDING) w]
+  }
   set code [catch {exec $::openroad -exit -no_init $::check 2>@1} output options]
   if {$code} {
     set code [lindex [dict get $options -errorcode] 2]
@@ -42,13 +49,19 @@ proc run_check {level def} {
       set code 1
     }
   }
-  set results [dict create]
-  foreach line [split $output \n] {
-    if {[regexp {^(PASS|FAIL) (\S+)} $line -> verdict name]} {
-      dict set results $name $verdict
-    }
+  return [list $code $output]
+}
+
+# PASS, FAIL, PENDING or missing for one check, and its line
+proc verdict_of {output name} {
+  set line [lsearch -inline -regexp [split $output \n] "^(PASS|FAIL)( \\(pending: .*\\))? $name "]
+  if {$line eq ""} {
+    return [list missing ""]
   }
-  return [list $code $results $output]
+  if {[string match "FAIL (pending: *" $line]} {
+    return [list PENDING $line]
+  }
+  return [list [lindex $line 0] $line]
 }
 
 proc lefs_for {level} {
@@ -97,6 +110,10 @@ foreach {level cases} $faults {
   }
   lassign [run_check $level $def] code baseline
   foreach {fault name} $cases {
+    set before [lindex [verdict_of $baseline $name] 0]
+    # A check listed as pending already fails on the placed DEF, so the broken copy is judged without
+    # the list.
+    set pending [expr {$before ne "PENDING"}]
     if {$fault eq "routing_above_metal5"} {
       # the flow settings with Metal5 raised to TopMetal1
       set settings {}
@@ -111,7 +128,7 @@ foreach {level cases} $faults {
         lappend settings $copy
       }
       set ::env(FP_SETTINGS) $settings
-      lassign [run_check $level $def] code results output
+      lassign [run_check $level $def $pending] code output
       set ::env(FP_SETTINGS) $settings_files
     } else {
       set out [file join $work $level.$fault.def]
@@ -124,13 +141,11 @@ foreach {level cases} $faults {
         incr failed
         continue
       }
-      lassign [run_check $level $out] code results output
+      lassign [run_check $level $out $pending] code output
     }
-    set before [expr {[dict exists $baseline $name] ? [dict get $baseline $name] : "missing"}]
-    set after [expr {[dict exists $results $name] ? [dict get $results $name] : "missing"}]
-    set line [lsearch -inline -regexp [split $output \n] "^\\S+ $name "]
-    if {$before eq "PASS" && $after eq "FAIL" && $code != 0} {
-      puts "PASS $level $fault: $name turned FAIL, exit $code"
+    lassign [verdict_of $output $name] after line
+    if {$before in {PASS PENDING} && $after eq "FAIL" && $code != 0} {
+      puts "PASS $level $fault: $name [expr {$pending ? "turned FAIL" : "pending, FAIL without the list"}], exit $code"
       puts "     [string range $line 0 220]"
       incr passed
     } else {
