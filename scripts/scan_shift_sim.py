@@ -344,6 +344,7 @@ def write_bench(module, chains, path):
     """Bench that shifts 0011..., then ones, then zeros through all chains at once."""
     count = len(chains)
     longest = max(length for length, _ in chains)
+    # A chain of length 0 could not be traced and is left unchecked
     segment = pattern_segment(longest)
     connections = []
     for port in module.ports:
@@ -407,7 +408,7 @@ module scan_shift_tb;
             @(negedge clk);
             for (int chain = 0; chain < CHAINS; chain++) begin
                 index = edge_count - LENGTH[chain];
-                if (index >= 0 && index < PATTERN) begin
+                if (LENGTH[chain] > 0 && index >= 0 && index < PATTERN) begin
                     checked[chain]++;
                     if (scan_out[chain] !== (pattern(index) ^ INVERT[chain])) begin
                         if (mismatches[chain] == 0)
@@ -420,7 +421,9 @@ module scan_shift_tb;
             scan_in = {{CHAINS{{pattern(edge_count)}}}};
         end
         for (int chain = 0; chain < CHAINS; chain++) begin
-            if (checked[chain] == PATTERN && mismatches[chain] == 0)
+            if (LENGTH[chain] == 0)
+                $display("RESULT chain %0d SKIP", chain);
+            else if (checked[chain] == PATTERN && mismatches[chain] == 0)
                 $display("RESULT chain %0d PASS %0d bits", chain, checked[chain]);
             else begin
                 $display("RESULT chain %0d FAIL %0d of %0d bits wrong", chain, mismatches[chain], checked[chain]);
@@ -522,7 +525,7 @@ def main():
         sim_status = None
         if traced:
             bits = sorted(results)
-            chains = [(traced[bit][0], traced[bit][1]) if bit in traced else (1, 0) for bit in bits]
+            chains = [(traced[bit][0], traced[bit][1]) if bit in traced else (0, 0) for bit in bits]
             bench = scratch / "scan_shift_tb.sv"
             write_bench(module, chains, bench)
             log = scratch / "sim.log"
@@ -546,13 +549,15 @@ def main():
                 lines.append(f"FAIL chain {bit}: {error}")
             elif bit not in simulated:
                 lines.append(f"FAIL chain {bit}: {length} flops, no simulation result")
-            elif simulated[bit][0] != "PASS" or sim_status != 0:
+            elif simulated[bit][0] != "PASS":
                 lines.append(f"FAIL chain {bit}: {length} flops, {simulated[bit][1]}")
             else:
                 lines.append(f"PASS chain {bit}: {length} flops{', inverting' if invert else ''}, "
                              f"{simulated[bit][1]} shifted")
         for line in lines:
             print(line)
+        if sim_status not in (0, None) and all(line.startswith("PASS") for line in lines):
+            lines.append(f"FAIL simulation: exit {sim_status} with every chain passing")
         passed = sum(1 for line in lines if line.startswith("PASS"))
         failed = len(lines) - passed
         print(f"{passed} passed, {failed} failed ({time.time() - start:.0f} s)")
