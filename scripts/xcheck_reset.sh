@@ -4,9 +4,12 @@ set -uo pipefail
 repo=$(cd "$(dirname "$0")/.." && pwd)
 
 # ROOT holds rtl/ with its file lists, the checkout itself unless a patched copy is given
+# Logs go beside a patched copy, so that they never replace the checkout's own
 root=$repo
+work=$repo/build/xcheck
 if [[ ${1:-} == --rtl ]]; then
     root=$(cd "$2" && pwd) || exit 1
+    work=$root
     shift 2
 fi
 levels=("$@")
@@ -14,7 +17,6 @@ if [[ ${#levels[@]} -eq 0 ]]; then
     levels=(pdc_chan pdc_top)
 fi
 
-work=$repo/build/xcheck
 mkdir -p "$work"
 passed=0
 failed=0
