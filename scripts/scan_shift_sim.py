@@ -326,12 +326,11 @@ def describe(path):
     return f"{path} (sha256 {digest})"
 
 
-def default_def(level):
-    for stage in ("final", "stitched"):
-        path = ROOT / f"build/{level}/{stage}.def"
-        if path.is_file():
-            return path
-    raise CheckError(f"build/{level} has neither final.def nor stitched.def")
+def stage_def(level, stage):
+    path = ROOT / f"build/{level}/{stage}.def"
+    if not path.is_file():
+        raise CheckError(f"missing {path}")
+    return path
 
 
 # Bench
@@ -443,15 +442,23 @@ endmodule
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("level", choices=["pdc_chan", "pdc_top"])
-    parser.add_argument("--def", dest="def_path", help="DEF of the level (default: final, else stitched)")
-    parser.add_argument("--chan-def", help="partition DEF for the top (default: final, else stitched)")
+    parser.add_argument("--stage", choices=["stitched", "final"],
+                        help="layout stage of both levels (default: final where the level has one, else stitched)")
+    parser.add_argument("--def", dest="def_path", help="DEF of the level in place of the stage's")
+    parser.add_argument("--chan-def", help="partition DEF for the top in place of the stage's")
     parser.add_argument("--netlist", help="gate netlist of the level in place of its DEF")
     parser.add_argument("--chan-netlist", help="partition gate netlist in place of its DEF")
     parser.add_argument("--work", help="scratch folder (default build/scan_sim/LEVEL)")
     args = parser.parse_args()
 
     start = time.time()
-    scratch = Path(args.work) if args.work else ROOT / "build/scan_sim" / args.level
+    for name in ("def_path", "chan_def", "netlist", "chan_netlist", "work"):
+        if getattr(args, name):
+            setattr(args, name, Path(getattr(args, name)).absolute())
+    stage = args.stage
+    if stage is None:
+        stage = "final" if (ROOT / f"build/{args.level}/final.def").is_file() else "stitched"
+    scratch = args.work or ROOT / "build/scan_sim" / args.level
     scratch.mkdir(parents=True, exist_ok=True)
     outputs = cell_outputs()
     lines = []
@@ -466,7 +473,7 @@ def main():
             chan_netlist = args.chan_netlist
             chan_source = args.chan_def
         if chan_netlist is None:
-            chan_source = Path(chan_source) if chan_source else default_def("pdc_chan")
+            chan_source = chan_source or stage_def("pdc_chan", stage)
             chan_netlist = scratch / "pdc_chan.v"
             write_netlist("pdc_chan", chan_source, chan_netlist, scratch)
             print(f"partition netlist from {describe(chan_source)}")
@@ -485,7 +492,7 @@ def main():
         else:
             top_netlist = args.netlist
             if top_netlist is None:
-                top_source = Path(args.def_path) if args.def_path else default_def("pdc_top")
+                top_source = args.def_path or stage_def("pdc_top", stage)
                 top_netlist = scratch / "pdc_top.v"
                 write_netlist("pdc_top", top_source, top_netlist, scratch)
                 print(f"top netlist from {describe(top_source)}")
