@@ -213,9 +213,6 @@ class Graph:
             net = self.alias[net]
         return net
 
-    def net_of_port(self, bit):
-        return self.find(bit)
-
     def successors(self, net, invert=0, depth=0):
         """Chain elements fed by a net, through buffers and inverters."""
         found = []
@@ -237,7 +234,7 @@ class Graph:
 
 def trace(graph, start_port, partition_trace=None):
     """Follow one chain from a scan_in port bit. Returns length, inversion, end port and flops."""
-    net = graph.net_of_port(start_port)
+    net = graph.find(start_port)
     length = 0
     invert = 0
     flops = []
@@ -257,7 +254,6 @@ def trace(graph, start_port, partition_trace=None):
             seen.add(name)
             flops.append(name)
             length += 1
-            master, pins = graph.instances[name]
             q = graph.output_of.get((name, "Q"))
             if q is None:
                 raise CheckError(f"{name} has no Q net")
