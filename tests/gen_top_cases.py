@@ -129,6 +129,21 @@ class Case:
         self.ops.append((OP_AXI_RESET, edge, 0, length, 0, 0, 0))
         return edge
 
+    def peek(self, offset):
+        """A counter as the model has it after the cycles so far, settings writes included."""
+        model = pm.TopModel()
+        writes = sorted((op for op in self.ops if op[0] in (OP_WRITE, OP_WRITE_WAIT)), key=lambda op: op[1])
+        for op in writes:
+            model.write(op[2], op[3], op[6], cycle=op[1] + 2)
+        for valid, first, data in self.cycles:
+            model.step(valid, first, data)
+        return model.counters[offset]
+
+    def burst(self, values, count):
+        """Consecutive firsts, each one an early first of the shot before."""
+        for _ in range(count):
+            self.pair(1, word256(values(0)))
+
     def read_all(self, gap=2):
         """Reads every register, one per axi_clk cycle, once the pipeline has drained."""
         self.idle(DRAIN)
@@ -495,6 +510,15 @@ def case_framing():
     case.idle(2)
     case.shot(128, scene.values())
     step()
+    case.shot(128, scene.values())
+    step()
+    # bursts of firsts that leave SHOTS and then FRAME_ERR resting at 255, so that their upper bytes carry
+    case.burst(scene.values(), 255 - case.peek(REG_SHOTS) % 256)
+    case.idle(6)
+    case.burst(scene.values(), 255 - case.peek(REG_FRAME_ERR) % 256)
+    case.idle(6)
+    case.burst(scene.values(), 20)
+    case.idle(2)
     case.shot(128, scene.values())
     step()
     # a first that follows the previous first at once
