@@ -55,24 +55,24 @@ if {$level eq "pdc_chan"} {
 
     # Outline
     # Two previous-phasor memories (685.49 um) stand side by side along the north edge with about 110 um
-    # between them, which gives 1,490 um across. A memory row at the north and one at the south
-    # (219.77 um each) with 360 um of logic between them give 800 um. The core then holds about 0.70 mm2
-    # outside the memories, for about 0.44 mm2 of cells (64 %).
+    # between them, which gives 1,490 um across. The height is set by the top, whose own utilization is
+    # 62 % when the partitions leave it a spine of the height below (the derivation is in the plan's
+    # floorplan section). It is a whole number of rows, so every copy lands on the top's rows.
+    set rows 205
     set die_width 1490
-    set die_height 800
+    set die_height [expr {$rows * 3.78}]
     set core_x1 4.80
     set core_y1 3.78
     set core_x2 1485.12
-    set core_y2 [expr {$core_y1 + 210 * 3.78}]
+    set core_y2 [expr {$core_y1 + ($rows - 2) * 3.78}]
 } else {
 
     # Outline
-    # Two partitions across (1,490 um each) with the 40 um channel between them, a 30 um strip beside
-    # each and the 40 um ring offset on both sides give 3,160 um. Two partition rows (800 um) with the
-    # spine of about 425 um between them (a 220 um memory row and a 205 um logic band) and the ring
-    # offset give 2,105 um. That is 6.65 mm2.
+    # Two partitions across (1,490 um each) with a channel under 40 um between them, a strip of about
+    # 30 um beside each and the 40 um ring offset on both sides give 3,160 um. The height keeps the
+    # outline at 3:2 on the 0.42 um track pitch (5,016 tracks, 2,106.72 um, 6.66 mm2).
     set die_width 3160
-    set die_height 2105
+    set die_height 2106.72
     set core_x1 40.32
     set core_y1 41.58
     set core_x2 3119.52
@@ -118,16 +118,30 @@ if {$level eq "pdc_chan"} {
     # Ports
     # Every port sits on the south edge within 120 um of the south-east corner. In all four placements
     # that corner faces the centre of the top, and the 10 um keep-out of the top's memories stays clear.
+    # The pins keep 3 um clear of the TopMetal1 straps (every 25 um from 25 um past the core's edge),
+    # whose via stacks down to the rails close the vertical tracks under them.
     set_io_pin_constraint -pin_names [lmap port [get_ports *] {get_full_name $port}] \
         -region bottom:[expr {$die_width - 120}]-[expr {$die_width - 5}]
+    set pin_exclusions {}
+    for {set strap [expr {$core_x1 + 25}]} {$strap < $die_width} {set strap [expr {$strap + 25}]} {
+        if {$strap > $die_width - 125} {
+            lappend pin_exclusions -exclude bottom:[expr {$strap - 3}]-[expr {$strap + 3}]
+        }
+    }
 } else {
+    set pin_exclusions {}
 
     # Partitions in the corners, each with its port corner facing the centre
+    # The west copies stand 30.24 um and the east copies 30.24 um in from the core's side edges, which
+    # puts the pins of every copy, mirrored or not, on the top's 0.48 um tracks and leaves a 38.72 um
+    # channel.
+    set west_x 70.56
+    set east_x 1599.28
     array set orientation {0 R0 1 MY 2 MX 3 R180}
     foreach inst [macros_of pdc_chan] {
         lassign [size_of $inst] width height
         set copy [number_in [$inst getName]]
-        set x [expr {$copy % 2 == 0 ? $core_x1 + 30 : $core_x2 - 30 - $width}]
+        set x [expr {$copy % 2 == 0 ? $west_x : $east_x}]
         set y [expr {$copy < 2 ? $core_y2 - $height : $core_y1}]
         place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation($copy) -exact
         set corner_of($copy) [list $x $y [expr {$x + $width}] [expr {$y + $height}]]
@@ -160,11 +174,13 @@ if {$level eq "pdc_chan"} {
     foreach inst [macros_of RM_IHPSG13_*] {
         keep_out $inst 10
     }
+    set channels {}
     foreach row {{0 1} {2 3}} {
         lassign $row west east
         set y1 [lindex $corner_of($west) 1]
         set y2 [lindex $corner_of($west) 3]
-        create_blockage -region [list [lindex $corner_of($west) 2] $y1 [lindex $corner_of($east) 0] $y2]
+        lappend channels [list [lindex $corner_of($west) 2] $y1 [lindex $corner_of($east) 0] $y2]
+        create_blockage -region [lindex $channels end]
         create_blockage -region [list $core_x1 $y1 [lindex $corner_of($west) 0] $y2]
         create_blockage -region [list [lindex $corner_of($east) 2] $y1 $core_x2 $y2]
     }
@@ -185,6 +201,25 @@ if {$level eq "pdc_chan"} {
 # Rows stop 10 um short of every macro and partition
 cut_rows -halo_width_x 10 -halo_width_y 10
 
-place_pins -hor_layers Metal3 -ver_layers {Metal2 Metal4} -min_distance 1 -min_distance_in_tracks
+# The channels between the partitions keep no rows at all, down to the keep-out where they open into
+# the spine. Their rails, and the vias from them up to the TopMetal1 straps, would take the vertical
+# tracks that the AXI4-Lite, clock and test wires need there. The strips at the core's side edges keep
+# theirs, so that the rows still span the core.
+if {$level eq "pdc_top"} {
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        foreach region $channels {
+            lassign [lmap value $region {expr {round($value * $dbu)}}] x1 y1 x2 y2
+            set y1 [expr {$y1 - 10 * $dbu}]
+            set y2 [expr {$y2 + 10 * $dbu}]
+            if {[$box xMin] >= $x1 && [$box xMax] <= $x2 && [$box yMin] >= $y1 && [$box yMax] <= $y2} {
+                odb::dbRow_destroy $row
+                break
+            }
+        }
+    }
+}
+
+place_pins -hor_layers Metal3 -ver_layers {Metal2 Metal4} -min_distance 1 -min_distance_in_tracks {*}$pin_exclusions
 
 save_stage floorplan
