@@ -5,18 +5,21 @@ include tools/flow.mk
 CHAN_FILES ?= rtl/chan/pdc_chan.f
 TOP_FILES ?= rtl/top/pdc_top.f
 CORNERS = slow fast typ
+GDS_PYTHON ?= $(PYTHON_EXE)
 
 chan = build/pdc_chan
 top = build/pdc_top
 sources = $(shell sed -e 's|//.*||' -e 's|\#.*||' -e '/^[-+]/d' $(1) 2>/dev/null)
 
-.PHONY: all synth place views early images clean
+.PHONY: all synth place route gds views equiv early images clean
 .SECONDARY:
 .DELETE_ON_ERROR:
 all: place
 
 synth: $(chan)/synth.v $(top)/synth.v
 place: $(chan)/placed.def $(top)/placed.def
+route: $(chan)/final.def $(top)/final.def
+gds: $(chan)/final.gds $(top)/final.gds
 views: $(foreach corner,$(CORNERS),$(chan)/pdc_chan_$(corner).lib) $(chan)/pdc_chan.lef
 images: doc/img/pdc_chan.png doc/img/pdc_top.png
 
@@ -48,13 +51,28 @@ build/%/stitched.odb: build/%/global.odb flow/scan_stitch.tcl
 build/%/placed.odb build/%/placed.def: build/%/stitched.odb flow/place.tcl
 	LEVEL=$* PLACE_STEP=detail $(PNR) flow/place.tcl > build/$*/placed.log 2>&1
 
-# The top is laid out round the partition's views
+build/%/cts.odb: build/%/placed.odb flow/cts.tcl
+	LEVEL=$* $(PNR) flow/cts.tcl > build/$*/cts.log 2>&1
+
+build/%/grt.odb: build/%/cts.odb flow/global_route.tcl
+	LEVEL=$* $(PNR) flow/global_route.tcl > build/$*/grt.log 2>&1
+
+build/%/final.odb build/%/final.def build/%/final.v &: build/%/grt.odb flow/detail_route.tcl
+	LEVEL=$* $(PNR) flow/detail_route.tcl > build/$*/route.log 2>&1
+
+# GDS with the layouts of the cells, the memories and, at the top, the partition
+build/%/final.gds: build/%/final.def flow/gds.py
+	$(GDS_PYTHON) flow/gds.py $* > build/$*/gds.log 2>&1
+
+$(top)/final.gds: $(chan)/final.gds $(chan)/pdc_chan.lef
+
+# The top is laid out round the views of the routed partition
 $(top)/floorplan.odb: $(chan)/pdc_chan.lef $(foreach corner,$(CORNERS),$(chan)/pdc_chan_$(corner).lib)
 
-$(chan)/pdc_chan_slow.lib $(chan)/pdc_chan.lef &: $(chan)/placed.odb flow/views.tcl
+$(chan)/pdc_chan_slow.lib $(chan)/pdc_chan.lef &: $(chan)/final.odb flow/views.tcl
 	LEVEL=pdc_chan CORNER=slow $(PNR) flow/views.tcl > $(chan)/views_slow.log 2>&1
 
-$(chan)/pdc_chan_%.lib: $(chan)/placed.odb flow/views.tcl
+$(chan)/pdc_chan_%.lib: $(chan)/final.odb flow/views.tcl
 	LEVEL=pdc_chan CORNER=$* $(PNR) flow/views.tcl > $(chan)/views_$*.log 2>&1
 
 # Pictures of the placed levels

@@ -24,20 +24,28 @@ proc read_physical_views {} {
     }
 }
 
-# Liberty of one corner
-proc read_timing_views {} {
-    read_liberty $::platform/lib/sg13g2_stdcell_$::cell_corner($::corner).lib
-    foreach sram $::srams {
-        read_liberty $::ihp/sg13g2_sram/lib/${sram}_$::sram_corner($::corner).lib
+# Liberty of one corner, or of several in one session
+proc read_timing_views {{corners ""}} {
+    if {$corners eq ""} {
+        set corners [list $::corner]
+    } else {
+        define_corners {*}$corners
     }
-    if {$::level eq "pdc_top"} {
-        read_liberty build/pdc_chan/pdc_chan_$::corner.lib
+    foreach corner $corners {
+        set option [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+        read_liberty {*}$option $::platform/lib/sg13g2_stdcell_$::cell_corner($corner).lib
+        foreach sram $::srams {
+            read_liberty {*}$option $::ihp/sg13g2_sram/lib/${sram}_$::sram_corner($corner).lib
+        }
+        if {$::level eq "pdc_top"} {
+            read_liberty {*}$option build/pdc_chan/pdc_chan_$corner.lib
+        }
     }
 }
 
-proc load_stage {name} {
+proc load_stage {name {corners ""}} {
     read_db $::build/$name.odb
-    read_timing_views
+    read_timing_views $corners
 }
 
 proc save_stage {name} {
@@ -49,4 +57,38 @@ proc save_stage {name} {
 proc read_constraints {{mode func}} {
     read_sdc constraints/${::level}_$mode.sdc
     source $::platform/setRC.tcl
+}
+
+# Signal layers and global routing capacity
+# The cells' pins crowd Metal2, so it is derated most. A Metal2 derating of 0.65 left too little in the
+# 38.7 um north channel for the 106 wires of the AXI4-Lite port, and a flat 0.3 overflowed in the logic
+# band under the memories.
+proc routing_layers {} {
+    set_routing_layers -signal Metal2-Metal5
+    set_global_routing_layer_adjustment Metal2 0.3
+    set_global_routing_layer_adjustment Metal3 0.25
+    set_global_routing_layer_adjustment Metal4 0.15
+    set_global_routing_layer_adjustment Metal5 0.15
+}
+
+# Setup at the slow corner, hold at the fast one, and the electrical limits
+proc report_timing {stage} {
+    set prefix $::build/$stage
+    report_checks -path_delay max -corner slow -group_path_count 20 -format full_clock_expanded \
+        -fields {slew cap fanout} -digits 3 > ${prefix}_setup.rpt
+    report_checks -path_delay min -corner fast -group_path_count 20 -format full_clock_expanded \
+        -digits 3 > ${prefix}_hold.rpt
+    report_worst_slack -max > ${prefix}_summary.rpt
+    report_tns >> ${prefix}_summary.rpt
+    report_worst_slack -min >> ${prefix}_summary.rpt
+    report_tns -min >> ${prefix}_summary.rpt
+    report_design_area >> ${prefix}_summary.rpt
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > ${prefix}_electrical.rpt
+}
+
+# Extracted parasitics for the timer, through a SPEF file as sign-off reads them
+proc extract_for_timing {name} {
+    extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+    write_spef $::build/$name.spef
+    read_spef $::build/$name.spef
 }

@@ -42,7 +42,7 @@ if {$step eq "global"} {
         puts "[$memory getName]: [llength [lsort -unique $readers]] read registers in front of its pins"
     }
     set_routing_layers -signal Metal2-Metal5
-    global_placement -timing_driven -density 0.72
+    global_placement -timing_driven -routability_driven -routability_target_rc_metric 0.9 -density 0.65
     save_stage global
 } else {
     load_stage stitched
@@ -67,10 +67,6 @@ if {$step eq "global"} {
     report_failing_paths -format tsv -max_count 200 -file $build/placed_failing.tsv
 
     # Congestion estimate by global routing
-    # Metal2 is crowded by the cells' pins and Metal5 is the top signal layer, so both are derated more.
-    set_global_routing_layer_adjustment Metal2 0.5
-    set_global_routing_layer_adjustment Metal3 0.3
-    set_global_routing_layer_adjustment Metal4 0.3
-    set_global_routing_layer_adjustment Metal5 0.3
+    routing_layers
     global_route -allow_congestion -congestion_report_file $build/placed_congestion.rpt
 }

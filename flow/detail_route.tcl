@@ -1,0 +1,40 @@
+# Detailed routing, fill and the final database
+
+source flow/common.tcl
+set ::clock_tree_built 1
+load_stage grt {slow fast}
+read_constraints
+set_propagated_clock [all_clocks]
+routing_layers
+
+# Detailed routing
+detailed_route -output_drc $build/route_drc.rpt -droute_end_iter 64 -verbose 1
+
+# Repair on extracted wires
+# The routed wires differ from the global routes' estimates, so setup and hold are repaired once more
+# on the extracted ones, and the nets that this changes are routed again.
+extract_for_timing routed
+report_timing routed_before_repair
+global_route -start_incremental
+repair_timing -setup
+repair_timing -hold -hold_margin 0.05
+detailed_placement
+global_route -end_incremental
+detailed_route -output_drc $build/route_drc.rpt -droute_end_iter 64 -verbose 1
+save_stage routed
+
+# Fill without decap cells, which break Metal1 spacing in this kit
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement
+detailed_route -check_only -output_drc $build/final_drc.rpt
+check_antennas -report_file $build/final_antenna.rpt
+
+# Final database, DEF and netlist, before extraction
+save_stage final
+write_verilog $build/final.v
+write_verilog -include_pwr_gnd $build/final_pg.v
+
+# Timing on extracted wires
+extract_for_timing final
+report_timing final

@@ -1,0 +1,72 @@
+# Global routing with antenna repair
+
+source flow/common.tcl
+set ::clock_tree_built 1
+load_stage cts {slow fast}
+read_constraints
+set_propagated_clock [all_clocks]
+routing_layers
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Antenna diodes at the partitions
+# The partition's abstract carries no antenna areas, so the router cannot see the gates behind its
+# inputs or the wire inside it behind its outputs. A diode goes beside each partition input pin,
+# outside the keep-out, and beside each top gate that a partition output drives.
+if {$level eq "pdc_top"} {
+    set diode [[ord::get_db] findMaster sg13g2_antennanp]
+    set count 0
+    foreach partition [$block getInsts] {
+        if {[[$partition getMaster] getName] ne "pdc_chan"} continue
+        set box [$partition getBBox]
+        foreach pin [$partition getITerms] {
+            set net [$pin getNet]
+            if {$net eq "NULL" || [$pin getSigType] in {POWER GROUND}} continue
+            set places {}
+            if {[$pin isInputSignal]} {
+                set pin_box [$pin getBBox]
+                set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+                set y [expr {[$pin_box yMin] <= [$box yMin] + $dbu ? [$box yMin] - 12 * $dbu : [$box yMax] + 12 * $dbu}]
+                lappend places [list $x $y]
+            } else {
+                foreach load [$net getITerms] {
+                    if {[$load isInputSignal] && [[$load getInst] getMaster] ne [$partition getMaster]} {
+                        lappend places [[$load getInst] getLocation]
+                    }
+                }
+            }
+            foreach place $places {
+                set cell [odb::dbInst_create $block $diode antenna_[incr count]]
+                $cell setLocation {*}$place
+                $cell setPlacementStatus PLACED
+                [$cell findITerm A] connect $net
+            }
+        }
+    }
+    puts "antenna diodes at the partitions: $count"
+    global_connect
+    detailed_placement
+    check_placement
+}
+
+# Global routing
+global_route -congestion_report_file $build/grt_congestion.rpt
+estimate_parasitics -global_routing
+report_timing grt_before_repair
+
+# Repair on global routes, with the changed nets routed again
+global_route -start_incremental
+repair_timing -setup
+repair_timing -hold -hold_margin 0.05
+detailed_placement
+global_route -end_incremental
+
+# Antennas
+# The repair places its diodes and routes their nets itself.
+repair_antennas sg13g2_antennanp -ratio_margin 30
+check_antennas -report_file $build/grt_antenna.rpt
+check_placement
+save_stage grt
+
+estimate_parasitics -global_routing
+report_timing grt
