@@ -7,3 +7,6 @@ SIGNOFF = signoff
 
 # Synthesis of one level: $(call synthesize,LEVEL,FILELIST)
 synthesize = $(SYNTH) tools/synth.tcl $(1) $(2) build/$(1)
+
+# Equivalence of a level's routed netlist with its RTL: $(EQUIV) LEVEL FILELIST
+EQUIV = tools/equiv.sh
