@@ -28,3 +28,19 @@ input_pct = [0.0, 45.0]
 output_pct = [0.0, 40.0]
 driver = "sg13g2_buf_4"
 load_ff = 10
+
+# Scan chains are swapped in after the floorplan and stitched after global placement, so the
+# RTL ties scan_out low and leaves scan_in open. Function is compared with shift and the test
+# bypasses off.
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement"
+
+# The partition keeps the test_mode port of its port group, but the top applies the reset
+# bypass, so nothing inside reads it.
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "test_mode belongs to the partition's port group, and the top makes the reset bypass"
