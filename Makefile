@@ -75,8 +75,14 @@ $(chan)/pdc_chan_slow.lib $(chan)/pdc_chan.lef &: $(chan)/final.odb flow/views.t
 $(chan)/pdc_chan_%.lib: $(chan)/final.odb flow/views.tcl
 	LEVEL=pdc_chan CORNER=$* $(PNR) flow/views.tcl > $(chan)/views_$*.log 2>&1
 
-# Pictures of the placed levels
-doc/img/%.png: build/%/placed.def flow/image.tcl
+# Equivalence of the routed netlists with the RTL
+equiv: $(chan)/final.v $(top)/final.v
+	$(EQUIV) pdc_chan $(CHAN_FILES) > $(chan)/equiv.log 2>&1 || (tail -3 $(chan)/equiv.log; false)
+	$(EQUIV) pdc_top $(TOP_FILES) > $(top)/equiv.log 2>&1 || (tail -3 $(top)/equiv.log; false)
+	@grep -h Verdict $(chan)/equiv.log $(top)/equiv.log | sed 's/.*Verdict: //' | cut -c1-60
+
+# Pictures of the routed levels
+doc/img/%.png: build/%/final.def flow/image.tcl
 	@mkdir -p $(@D)
 	LEVEL=$* $(VIEWER) flow/image.tcl > build/$*/image.log 2>&1
 

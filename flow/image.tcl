@@ -1,6 +1,7 @@
-# Picture of a placed level
+# Picture of a routed level, without supply nets and fill
 
 source flow/common.tcl
 read_physical_views
-read_def $build/placed.def
-save_image -width 640 doc/img/$level.png
+read_def $build/final.def
+save_image -width 640 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+    -display_option {{Instances/Physical/Fill cell} false} doc/img/$level.png
