@@ -147,6 +147,15 @@ def main():
             f"TM2.bR ({box.left * dbu:.3f}, {box.bottom * dbu:.3f}) to ({box.right * dbu:.3f}, {box.top * dbu:.3f})"
             f"  width {max(widths):.3f}/{min(widths):.3f} um  space {space:.3f} um  run {run:.3f} um"
         )
+    # Margin of the layout, for a pass
+    reach = 4 * MIN_SPACE
+    nearby = metal.separation_check(
+        wide, round(reach / dbu), False, db.Metrics.Projection, None, round(MIN_RUN / dbu) + 1, None, False
+    )
+    closest = min((pair.distance() * dbu for pair in nearby.each()), default=None)
+    closest_text = f"{closest:.3f} um" if closest is not None else f"none within {reach} um"
+    print(f"closest TopMetal2 spacing beside a line wider than {WIDE_WIDTH} um over more than {MIN_RUN} um: {closest_text}")
+
     smallest = f"{violations[0][0]:.3f} um" if violations else "none"
     verdict = "FAIL" if violations else "PASS"
     print(f"{verdict}: {len(violations)} TopMetal2 spacings under {MIN_SPACE} um beside a line wider than "
