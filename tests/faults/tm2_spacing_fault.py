@@ -45,6 +45,11 @@ def summary(output):
     return (int(match.group(1)), match.group(2)) if match else None
 
 
+def closest(output):
+    match = re.search(r"closest TopMetal2 spacing .*: (\S+)", output)
+    return match.group(1) if match else None
+
+
 WORK.mkdir(parents=True, exist_ok=True)
 topmetal2 = map_layer("TopMetal2")
 topmetal1 = map_layer("TopMetal1")
@@ -75,6 +80,12 @@ for name, lines, expected_code, expected_summary in cases:
     if not good:
         print(output)
 
+# A pass must still have measured the 6 um gap.
+code, output = run_check(WORK / "wide_6um_100um.gds")
+good = code == 0 and closest(output) == "6.000"
+failures += not good
+print(f"{'ok  ' if good else 'BAD '} wide_6um_100um margin: closest {closest(output)}")
+
 # Unreadable input must fail as well.
 unreadable = [
     ("only_topmetal1", write_gds("only_topmetal1", [(0, 0, 10, 100), (14, 0, 10, 100)], topmetal1), []),
@@ -87,5 +98,5 @@ for name, path, options in unreadable:
     failures += not good
     print(f"{'ok  ' if good else 'BAD '} {name}: exit {code}, {output.strip().splitlines()[-1]}")
 
-print(f"{failures} of {len(cases) + len(unreadable)} cases wrong")
+print(f"{failures} of {len(cases) + len(unreadable) + 1} cases wrong")
 sys.exit(1 if failures else 0)
