@@ -46,7 +46,9 @@ scan_out             out    24     clk/axi_clk as scan_in
 ===================  =====  =====  ==========  ==========================================
 
 Phasor input. There is no back-pressure. A pair is presented in a cycle with
-``phasor_valid`` high, and ``phasor_first`` is read only then.
+``phasor_valid`` high, and ``phasor_first`` is read only then. After ``rst_n``
+rises, the west register takes its first pair on the fourth ``clk`` edge, and
+a pair on the third edge is dropped.
 
 Phase output. Each output pair comes exactly 28 ``clk`` cycles after the
 west register captured its input pair, with the same ``first`` flag and the
@@ -130,6 +132,16 @@ likewise when ``s_axi_rvalid`` is low or ``s_axi_rready`` is high, and
 accepting edge. Both channels may accept a transfer in every ``axi_clk``
 cycle.
 
+Around a reset the edges are exact. Count the first edge of the named clock
+after a reset pin rises or falls as edge 1. After ``rst_n`` rises, the slave
+accepts first on the first ``axi_clk`` edge that is also ``clk`` edge 16 or
+later (edge 16 or 17). After ``axi_rst_n`` rises, it accepts first on
+``axi_clk`` edge 5. When both resets end close together, the later of the two
+applies. After ``rst_n`` falls, a transfer can still be accepted on
+``axi_clk`` edge 1, and none is accepted from edge 2 on until the release.
+A request that the master holds from the cycle after a release is accepted
+on exactly that edge.
+
 Requests that meet
 ------------------
 
@@ -151,7 +163,7 @@ Core reset during a transfer              A transfer accepted before the slave s
                                           completed with OKAY and then undone by the reset
                                           of the registers. No transfer is accepted from
                                           the second axi_clk edge after rst_n falls until
-                                          the reset has ended.
+                                          the edge given under Handshakes.
 AXI reset during a transfer               The transfer is abandoned. The core performs a
                                           write only if its toggle reached the core before
                                           the AXI domain entered reset.

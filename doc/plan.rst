@@ -301,12 +301,41 @@ A core reset alone:
   assertion, so that no accepted write can reach a register in reset;
 * after it ends, loads the core's copy of the write toggle from the AXI
   domain without performing a write, and only then lets the AXI slave accept
-  transfers again (about 16 core cycles after ``rst_n`` rises).
+  transfers again.
 
 An AXI reset alone clears the slave's handshake state and its write toggle.
 The core sees the AXI domain in reset, stops taking writes and follows the
 toggle until the reset ends, so no write is replayed or invented. Streaming
 and settings are untouched.
+
+In functional mode the release is exact to the edge. For a reset pin that rises between two
+edges of the clock named below, the first edge of that clock after the rise
+is edge 1. A pair that reaches the west register before its first taking edge
+is dropped, and a transfer that the master holds from the cycle after the
+rise is accepted on the edge in the table and no earlier. After ``rst_n``
+falls, the slave still accepts a transfer on the first ``axi_clk`` edge,
+because its core-up flop takes the cleared first stage only on that edge.
+
+=====================  ===========  =========================================================
+Event                  Counted on   Edge
+=====================  ===========  =========================================================
+``rst_n`` rises        ``clk``      West register takes its first pair on edge 4. A pair on
+                                    edge 3 is dropped.
+``rst_n`` rises        ``clk``      AXI slave accepts first on the first ``axi_clk`` edge
+                                    that is also ``clk`` edge 16 or later (16 or 17).
+``axi_rst_n`` rises    ``axi_clk``  AXI slave accepts first on edge 5.
+``rst_n`` falls        ``axi_clk``  AXI slave accepts last on edge 1, and nothing from edge 2
+                                    until the release above.
+=====================  ===========  =========================================================
+
+The core count comes from the two synchronizer stages (edge 2) and the west
+stage's registered copy (edge 3). The configuration reset delay reports the
+configuration settled on edge 10, the receiver arms on edge 11 and the two
+core-up flops of the slave open it for the third ``axi_clk`` edge after that.
+After an AXI reset the two ``axi_clk`` flops of the AXI-up status rise on edge 2,
+the receiver arms on the next clk edge, and the core-up flops again open the
+slave on the third ``axi_clk`` edge after that. When both resets end close
+together, the slave therefore accepts first on the later of its two edges.
 
 Write transfer
 --------------
