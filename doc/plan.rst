@@ -359,3 +359,60 @@ on ``scan_en``. ``test_mode`` bypasses the reset synchronizers, the
 configuration reset delay and the partitions' registered reset copy, so in
 test each partition's ``rst_n`` is the ``rst_n`` pin. Those flops stay off
 the chains.
+
+Floorplan
+---------
+
+The width of both levels follows from the top's memory row. Four 512x32
+macros of 685.49 um with the 300 um centre gap need 3,042 um, and the
+partitions (1,490 um each), the channel of 38.72 um between them, the strips
+of 30.24 um beside them and the 40 um ring offset give a die 3,160 um wide.
+The outline is kept at exactly 3:2, so the die is 3,160 by 2,106.72 um
+(5,016 tracks of 0.42 um, 6.66 mm2). The core is inset by 40.32 um and
+41.58 um, a whole number of sites and rows, and holds 535 rows.
+
+The partition height is what we choose. Each row taken from the partition
+adds two rows (7.56 um) to the top's spine over the full core width of
+3,079 um, which is 0.023 mm2 of placeable area, or about 1.9 points of the
+top's utilization. Utilization here is the figure of the floorplan check: the
+standard-cell area at placement over the core less the footprints and halos of
+macros and partitions and less the plain channels and strips. With the first
+height of 800 um the top measured 77.4 % (0.486 mm2 over 0.628 mm2). For 62 %
+the placeable area has to grow to about 0.79 mm2, which takes 6.8 rows off
+the partition. We use 205 rows (774.90 um), and the placed top then measures
+62.7 % (0.491 mm2 over 0.783 mm2). The partition measures 55.7 % (0.350 mm2
+over 0.629 mm2), below its 64 % start, because synthesis gave 0.35 mm2 of
+cells against the estimate of 0.44 mm2. That miss is listed in
+signoff/pending. The figures come from the placement of run 001 (see
+runs/001-pdc_top-floorplan.rst).
+
+========================  ======================  ===================  ==============
+Object                    Lower-left corner (um)  Size (um)            Orientation
+========================  ======================  ===================  ==============
+pdc_chan die              (0, 0)                  1,490 x 774.90
+pdc_chan core             (4.80, 3.78)            1,480.32 x 767.34
+Phasor memory, lane 0     (4.80, 551.35)          685.49 x 219.77      R0, pins south
+Phasor memory, lane 1     (799.63, 551.35)        685.49 x 219.77      R0, pins south
+Amplitude memory, lane 0  (4.80, 3.78)            402.60 x 219.77      MX, pins north
+Amplitude memory, lane 1  (407.40, 3.78)          402.60 x 219.77      MX, pins north
+pdc_top die               (0, 0)                  3,160 x 2,106.72
+pdc_top core              (40.32, 41.58)          3,079.20 x 2,022.30
+u_chan0                   (70.56, 1,288.98)       1,490 x 774.90       R0
+u_chan1                   (1,599.28, 1,288.98)    1,490 x 774.90       MY
+u_chan2                   (70.56, 41.58)          1,490 x 774.90       MX
+u_chan3                   (1,599.28, 41.58)       1,490 x 774.90       R180
+Phase memory, lane 0      (58.93, 1,069.21)       685.49 x 219.77      R0, pins south
+Phase memory, lane 1      (744.42, 1,069.21)      685.49 x 219.77      R0, pins south
+Drift memory, lane 0      (1,729.92, 1,069.21)    685.49 x 219.77      R0, pins south
+Drift memory, lane 1      (2,415.41, 1,069.21)    685.49 x 219.77      R0, pins south
+========================  ======================  ===================  ==============
+
+The partitions stand 30.24 um from the core's side edges, not 30 um, so that
+the pins of every copy, mirrored or not, fall on the top's 0.48 um tracks.
+That leaves a channel of 38.72 um between them, and a spine of 472.5 um
+between the partition rows: the memory row of 219.77 um, its halo and a logic
+band of 232.7 um. The channels between the partitions hold no rows, so no
+rail vias take the vertical tracks that the AXI4-Lite port (north) and the
+clock and test ports (south) need there. The partition's pins keep 3 um clear
+of its TopMetal1 straps, whose via stacks down to the rails close the tracks
+under them.
