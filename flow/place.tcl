@@ -7,6 +7,11 @@ if {$step eq "global"} {
     load_stage pdn
     read_constraints
 
+    # Port buffers
+    # Every port that switches gets a buffer of its own between it and the logic. The scan outputs get
+    # theirs too, and the stitcher hands each one to the last flop of its chain.
+    buffer_ports -inputs -outputs
+
     # Memory read registers
     # Each memory's read data goes straight into a register, which is held to a 12 um strip in front of
     # the memory's pins, because the macro's 6.6 ns clock-to-output leaves under 1 ns for the wire.
@@ -49,8 +54,14 @@ if {$step eq "global"} {
     read_constraints
     set_routing_layers -signal Metal2-Metal5
 
+    # Scan enable and test mode
+    # Both modes hold scan_en and test_mode by case analysis, which hides their nets from the repair.
+    # The analysis is lifted while the design is repaired, so that scan_en, with a load at every flop,
+    # gets its buffer tree.
     estimate_parasitics -placement
+    unset_case_analysis [get_ports {scan_en test_mode}]
     repair_design
+    read_constraints
     repair_timing -setup
     detailed_placement
     check_placement
