@@ -86,6 +86,17 @@ dict for {domain ports} $chains {
         set first [expr {$index * $total / $count}]
         set last [expr {($index + 1) * $total / $count - 1}]
         set previous [[$block findBTerm "scan_in\[$port\]"] getNet]
+
+        # A scan input that the RTL left open got no port buffer at placement, so it gets one here.
+        if {[llength [$previous getITerms]] == 0} {
+            set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_1] scan_in_${port}_buffer]
+            set box [[$block findBTerm "scan_in\[$port\]"] getBBox]
+            $buffer setLocation [$box xMin] [$box yMin]
+            $buffer setPlacementStatus PLACED
+            [$buffer findITerm A] connect $previous
+            set previous [odb::dbNet_create $block scan_in_${port}_buffered]
+            [$buffer findITerm X] connect $previous
+        }
         foreach flop [lrange $order $first $last] {
             [$flop findITerm SCD] connect $previous
             set q [$flop findITerm Q]
