@@ -62,6 +62,27 @@ if {$step eq "global"} {
     unset_case_analysis [get_ports {scan_en test_mode}]
     repair_design
     read_constraints
+
+    # Under case analysis the later repairs see no use in these buffers and would take them out, so
+    # the trees are kept as built.
+    set block [ord::get_db_block]
+    foreach port {scan_en test_mode} {
+        set nets [list [[$block findBTerm $port] getNet]]
+        while {[llength $nets]} {
+            set nets [lassign $nets net]
+            foreach load [$net getITerms] {
+                set inst [$load getInst]
+                if {[$load isInputSignal] && [regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+                    $inst setDoNotTouch 1
+                    foreach output [$inst getITerms] {
+                        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                            lappend nets [$output getNet]
+                        }
+                    }
+                }
+            }
+        }
+    }
     repair_timing -setup
     detailed_placement
     check_placement

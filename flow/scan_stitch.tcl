@@ -87,7 +87,8 @@ dict for {domain ports} $chains {
         set last [expr {($index + 1) * $total / $count - 1}]
         set previous [[$block findBTerm "scan_in\[$port\]"] getNet]
 
-        # A scan input that the RTL left open got no port buffer at placement, so it gets one here.
+        # A scan input that the RTL left open got no port buffer at placement, so it gets one here, kept
+        # from the repairs, which would see no use in it.
         if {[llength [$previous getITerms]] == 0} {
             set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_1] scan_in_${port}_buffer]
             set box [[$block findBTerm "scan_in\[$port\]"] getBBox]
@@ -96,6 +97,7 @@ dict for {domain ports} $chains {
             [$buffer findITerm A] connect $previous
             set previous [odb::dbNet_create $block scan_in_${port}_buffered]
             [$buffer findITerm X] connect $previous
+            $buffer setDoNotTouch 1
         }
         foreach flop [lrange $order $first $last] {
             [$flop findITerm SCD] connect $previous
