@@ -62,13 +62,13 @@ proc read_constraints {{mode func}} {
 # Signal layers and global routing capacity
 # The cells' pins crowd Metal2, so it is derated most. A Metal2 derating of 0.65 left too little in the
 # 38.7 um north channel for the 106 wires of the AXI4-Lite port, and a flat 0.3 overflowed in the logic
-# band under the memories.
+# band under the memories, which the top's Metal5 straps narrow further.
 proc routing_layers {} {
     set_routing_layers -signal Metal2-Metal5
     set_global_routing_layer_adjustment Metal2 0.3
     set_global_routing_layer_adjustment Metal3 0.25
     set_global_routing_layer_adjustment Metal4 0.15
-    set_global_routing_layer_adjustment Metal5 0.15
+    set_global_routing_layer_adjustment Metal5 0.1
 }
 
 # Setup at the slow corner, hold at the fast one, and the electrical limits
