@@ -24,9 +24,17 @@ OP_CORE_RESET = 0x03
 OP_AXI_RESET = 0x04
 OP_WRITE_WAIT = 0x05
 OP_READ_WAIT = 0x06
+OP_WRITE_HELD = 0x07
+OP_READ_HELD = 0x08
 OP_END = 0xFF
 
 WAIT_LIMIT = 48
+HELD_REACH = 24
+
+# release edges, counting the first edge after the rise as edge 1
+WEST_TAKES = 4
+CORE_ACCEPTS = 16
+AXI_ACCEPTS = 5
 
 ALL_REGISTERS = [REG_ID, REG_BINS, REG_FADE, REG_SMOOTH, REG_HPF, REG_CHAN_EN,
                  REG_SHOTS] + list(REG_FADED) + [REG_NOCHAN, REG_FRAME_ERR]
@@ -129,6 +137,30 @@ class Case:
         self.ops.append((OP_AXI_RESET, edge, 0, length, 0, 0, 0))
         return edge
 
+    def release_edges(self):
+        """Edge 1 after the rise of the last reset of each kind."""
+        core = [op[1] + op[3] + 1 for op in self.ops if op[0] == OP_CORE_RESET]
+        axi = [op[1] + op[3] + 1 for op in self.ops if op[0] == OP_AXI_RESET]
+        return max(core), max(axi)
+
+    def accept_edge(self):
+        """The first axi_clk edge on which the slave accepts after the last resets."""
+        core, axi = self.release_edges()
+        core_edge = self.next_axi_edge(core + CORE_ACCEPTS - 1)
+        axi_edge = self.next_axi_edge(axi) + 2 * (AXI_ACCEPTS - 1)
+        return max(core_edge, axi_edge)
+
+    def write_held(self, offset, data, strb=0xF):
+        """A write held from the cycle after the last release, accepted on the first accepting edge."""
+        edge = self.accept_edge()
+        self.ops.append((OP_WRITE_HELD, edge, offset, data, 0, None, strb))
+        return edge
+
+    def read_held(self, offset):
+        edge = self.accept_edge()
+        self.ops.append((OP_READ_HELD, edge, offset, 0, None, None, 0xF))
+        return edge
+
     def peek(self, offset):
         """A counter as the model has it after the cycles so far, settings writes included."""
         model = pm.TopModel()
@@ -167,6 +199,7 @@ class Case:
             by_edge.setdefault(op[1], []).append(op)
 
         first_edges = [n for n, (valid, first, _) in enumerate(self.cycles) if valid and first]
+        west_closed = -1
         quiet = []
         drained = []
         reads = []
@@ -174,11 +207,11 @@ class Case:
             # reads return the value as on their accepting edge
             for op in by_edge.get(n, []):
                 kind = op[0]
-                if kind in (OP_READ, OP_READ_WAIT):
+                if kind in (OP_READ, OP_READ_WAIT, OP_READ_HELD):
                     reads.append((op, model.read(op[2])))
             for op in by_edge.get(n, []):
                 kind, edge, offset, data = op[0], op[1], op[2], op[3]
-                if kind in (OP_WRITE, OP_WRITE_WAIT):
+                if kind in (OP_WRITE, OP_WRITE_WAIT, OP_WRITE_HELD):
                     delay = WAIT_LIMIT + 2 if kind == OP_WRITE_WAIT else 2
                     resp = model.write(offset, data, op[6], cycle=edge + delay)
                     if op[5] is not None:
@@ -190,7 +223,10 @@ class Case:
                         quiet.append((edge - DRAIN, edge + 2))
                         drained.append((edge - DRAIN, edge))
 
+            # the west register is held in reset until its first taking edge
             valid, first, data = self.cycles[n]
+            if n <= west_closed:
+                valid = 0
             result = model.step(valid, first, data)
             if result is not None:
                 outputs[n + LATENCY] = result
@@ -204,10 +240,17 @@ class Case:
                     model.forget()
                     for j in range(n, len(outputs)):
                         outputs[j] = None
-                    if not self.pinned_release:
-                        quiet.append((n, n + length + 8))
+                    # in test mode the pin releases the west register directly
+                    west_closed = n + length + (0 if self.pinned_release else WEST_TAKES - 1)
             if n == 0:
                 quiet.append((0, self.release + 8))
+
+        # a held request must start after its reset fell and reach back to the release
+        resets = [op for op in ops if op[0] in (OP_CORE_RESET, OP_AXI_RESET)]
+        for op in ops:
+            if op[0] in (OP_WRITE_HELD, OP_READ_HELD):
+                last = max((reset for reset in resets if reset[1] < op[1]), key=lambda reset: reset[1] + reset[3])
+                assert last[1] < op[1] - HELD_REACH <= last[1] + last[3], (self.name, op, last)
 
         for op, (value, resp) in reads:
             resolved.append((op[0], op[1], op[2], 0, value, resp, op[6]))
@@ -650,6 +693,7 @@ def case_settings():
     shot += 1
     run_shot(shot, 130)
     shot += 1
+
     case.read_all()
     return case
 
@@ -675,8 +719,8 @@ def case_reset_traffic():
     case.rest(scene.values(), 30, 34)
     for _ in range(30):
         case.pair(0, rng.getrandbits(256))
-    # settings are back at their reset values; the first access comes right after the reset
-    case.read(REG_SMOOTH, reset_edge + 21, wait=True)
+    # settings are back at their reset values; the first access is held from the release
+    case.read_held(REG_SMOOTH)
     case.idle(60)
     case.write(REG_BINS, 128, wait=True)
     case.idle(60)
@@ -687,18 +731,24 @@ def case_reset_traffic():
 
     # AXI reset alone in mid-shot, 8 axi_clk cycles
     case.shot(128, scene.values(), pairs=20)
-    edge = case.axi_reset(16)
+    case.axi_reset(16)
     case.rest(scene.values(), 20, 44)
     scene.advance(lambda index, f, lane: rng.randint(-3000, 3000))
-    case.read(REG_HPF, edge + 17, wait=True)
+    case.read_held(REG_HPF)
     case.shot(128, scene.values())
     scene.advance(lambda index, f, lane: rng.randint(-3000, 3000))
     case.write(REG_HPF, 3)
     shots(2)
 
-    # core reset at its minimum length, alone, in traffic
+    # core reset at its minimum length, alone, in traffic: the shot runs on into the reset, firsts
+    # up to release edge 3 are dropped, and one on edge 4 starts a priming shot
     case.shot(128, scene.values(), pairs=50)
-    case.core_reset(16)
+    reset_edge = case.core_reset(16)
+    case.rest(scene.values(), 50, 14)
+    case.burst(scene.values(), 16 + WEST_TAKES - 1 - 14)
+    assert case.edge == reset_edge + 16 + WEST_TAKES
+    case.shot(1024, scene.values(), pairs=24)
+    case.read_held(REG_BINS)
     case.idle(20)
     case.write(REG_BINS, 128, wait=True)
     case.idle(60)
@@ -709,7 +759,7 @@ def case_reset_traffic():
     case.core_reset(16)
     case.axi_reset(16)
     case.idle(20)
-    case.write(REG_BINS, 128, wait=True)
+    case.write_held(REG_BINS, 128)
     case.idle(60)
     case.write(REG_HPF, 5)
     case.idle(4)
@@ -746,6 +796,7 @@ def case_reset_traffic():
 def case_random_start():
     # the bench starts with both resets high and pulses them at their minimum lengths
     case = Case("random_start", seed=17, start=6, core_length=16, axi_length=16)
+    case.read_held(REG_CHAN_EN)
     case.write(REG_BINS, 128, 60)
     case.write(REG_CHAN_EN, 0xE, 62)
     case.idle(70)
