@@ -694,6 +694,27 @@ def case_settings():
     run_shot(shot, 130)
     shot += 1
 
+    # a non-priming shot cut to three pairs by an early first, with writes landing between its first and
+    # the early one: the cut shot keeps its own settings, the priming shot after it gives zeros with
+    # nochan, and the shot after that takes the new settings
+    case.align(0)
+    cut = case.edge
+    refresh(shot)
+    values = scene.values()
+    case.shot(130, values, pairs=1)
+    for index in (1, 2):
+        case.idle(2)
+        case.rest(values, index, 1)
+    case.idle(2)
+    scene.advance(lambda index, f, lane: rng.randint(-6000, 6000) + 2000 * f)
+    shot += 1
+    landing = [(REG_HPF, 2), (REG_CHAN_EN, 0x6), (REG_SMOOTH, 1), (REG_FADE, logamp_of(2000) | logamp_of(2500) << 16)]
+    for number, (offset, value) in enumerate(landing):
+        case.write(offset, value, cut + 2 * number)
+    assert cut + 2 * (len(landing) - 1) + 1 < case.edge
+    for _ in range(3):
+        run_shot(shot, 130)
+        shot += 1
     case.read_all()
     return case
 
