@@ -57,10 +57,10 @@ if {$step eq "global"} {
     # Scan enable and test mode
     # Both modes hold scan_en and test_mode by case analysis, which hides their nets from the repair.
     # The analysis is lifted while the design is repaired, so that scan_en, with a load at every flop,
-    # gets its buffer tree.
+    # gets its buffer tree. Its slews are met with a margin here, because no later repair touches it.
     estimate_parasitics -placement
     unset_case_analysis [get_ports {scan_en test_mode}]
-    repair_design
+    repair_design -slew_margin 30 -cap_margin 20
     read_constraints
 
     # Under case analysis the later repairs see no use in these buffers and would take them out, so
