@@ -30,11 +30,17 @@ Derating 0.3, 0.25, 0.15, 0.15                                       4 edges, 4 
 The partition's own excess (5 edges at its pin corner) came from the via
 stacks of its TopMetal1 straps over the pins; the pins now keep 3 um clear of
 the straps, and the partition routes globally with none. The top's figure
-moves by 10 to 20 edges with any change upstream (a new partition view moves
-its placement), and the Metal5 straps of run 004 and the port buffers of run
-005 leave it at 14 edges of one track each, all at pin approaches in front of
-the memories and the partitions. Detailed routing closes each time with no
-violation, in 12 to 15 s. The first lines of the congestion report now read::
+moves by 10 to 40 edges with any change upstream (a new partition view moves
+its placement). With the Metal5 straps of run 004 it rose to 47 edges, and a
+Metal5 derating of 0.1 brought it back to 4 edges of one track each, all at
+pin approaches in front of the partitions and the memories::
 
-  Vertical congestion  capacity:8 usage:10 congestion:2  (1461.6, 835.2)  in front of u_chan2's pins
-  Vertical congestion  capacity:4 usage:6  congestion:2  (957.6, 1058.4)  under a phase memory's pins
+  Vertical congestion  capacity:9 usage:10 congestion:1  (1461.6, 820.8)   in front of u_chan2's pins
+  Vertical congestion  capacity:4 usage:5  congestion:1  (2743.2, 1058.4)  under a drift memory's pins
+
+Detailed routing closes each time with no violation, in 12 to 15 s. Global
+routing reports GRT-9013 at the top (upper layers routed off their tracks),
+and 17.6 % of the top's routed wire lies off the tracks against 0.1 % in the
+partition, so the band is fuller than the gcell figures show. A global route
+held to the tracks (-keep_to_tracks) of the placed top had no gcell over its
+capacity, and the cause of the off-track share was not found.

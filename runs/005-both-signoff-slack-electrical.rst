@@ -28,6 +28,14 @@ Setup slack (ns)            +0.470        +0.557        +0.322        +0.508
 Hold slack (ns)             +0.097        +0.091        +0.069        +0.073
 ==========================  ============  ============  ============  ============
 
+The Metal5 derating of run 003 moved the routes, and the kept scan_en tree,
+which no later repair may touch, failed slew again at the top (3.18 ns at a
+clock gate's SCE). The placement repair now meets slew and load with 30 % and
+20 % in hand, and both levels pass again. Setup shrank with the new placement
+at both levels, to +0.214 ns in the partition and +0.085 ns at the top, where
+the worst path runs from phasor_first through a hold delay cell (1.28 ns into
+0.21 pF) to the west register.
+
 The top's slack is timed by the partition's views, not flat. The early run
 (``--early`` on each final.def) passes lock, sdc, constrained and exceptions at
 both levels. The rest of sign-off, DRC and LVS among it, was not run here.

@@ -7,3 +7,6 @@ signoff_chan_full3,2026-12-25 20:15,f4eba0e,pdc_chan,signoff,0.470,0.000,0.097,,
 005,2026-12-25,61e7838,pdc_top,final,0.32,0.00,0.07,24 edges / 24 tracks,0,5738254,sign-off slack +0.322/+0.069; electrical failed on scan_en slew and port buffers
 005,2026-12-25,6c98b77,pdc_chan,final,0.56,0.00,0.09,0,0,837774,sign-off slack +0.557/+0.091 and electrical PASS
 005,2026-12-25,6c98b77,pdc_top,final,0.51,0.00,0.07,47 edges / 47 tracks,0,5737813,sign-off slack +0.508/+0.073 and electrical PASS
+005,2026-12-25,7ac3329,pdc_top,final,0.63,0.00,0.08,4 edges / 4 tracks,0,5731996,Metal5 derated 0.1; sign-off electrical failed again on scan_en slew (3.18 ns) after routing
+005,2026-12-25,176e4fb,pdc_chan,final,0.21,0.00,0.10,0,0,834760,scan_en tree repaired with 30% slew margin; sign-off slack +0.214/+0.096 and electrical PASS
+005,2026-12-25,176e4fb,pdc_top,final,0.08,0.00,0.06,8 edges / 8 tracks,0,5737198,sign-off slack +0.085/+0.063 and electrical PASS; worst path phasor_first through a hold delay cell
