@@ -8,20 +8,20 @@ the implementation plan (doc/plan.rst).
 Top-level ports
 ---------------
 
-===================  =====  =====  ==========  ==========================================
-Port                 Dir    Width  Clock       Function
-===================  =====  =====  ==========  ==========================================
-clk                  in     1                  core clock, 7.692 ns
-rst_n                in     1      async       core reset, active low
-axi_clk              in     1                  configuration clock, 15.384 ns, rises with clk
-axi_rst_n            in     1      async       AXI reset, active low
-phasor_valid         in     1      clk         qualifies phasor_data and phasor_first
-phasor_first         in     1      clk         first bin pair of a shot
-phasor_data          in     256    clk         frequency f, lane l: I in 64f+32l+31:64f+32l+16, Q in 64f+32l+15:64f+32l
-phase_valid          out    1      clk         qualifies phase_data, phase_first, phase_nochan
-phase_first          out    1      clk         first bin pair of a shot
-phase_data           out    64     clk         lane l in 32l+31:32l
-phase_nochan         out    2      clk         per lane: no usable channel, or a priming shot
+===================  =====  =====  ============  ==========================================
+Port                 Dir    Width  Clock         Function
+===================  =====  =====  ============  ==========================================
+clk                  in     1                    core clock, 7.692 ns
+rst_n                in     1      async         core reset, active low
+axi_clk              in     1                    configuration clock, 15.384 ns, rises with clk
+axi_rst_n            in     1      async         AXI reset, active low
+phasor_valid         in     1      clk           qualifies phasor_data and phasor_first
+phasor_first         in     1      clk           first bin pair of a shot
+phasor_data          in     256    clk           frequency f, lane l: I in 64f+32l+31:64f+32l+16, Q in 64f+32l+15:64f+32l
+phase_valid          out    1      clk           qualifies phase_data, phase_first, phase_nochan
+phase_first          out    1      clk           first bin pair of a shot
+phase_data           out    64     clk           lane l in 32l+31:32l
+phase_nochan         out    2      clk           per lane: no usable channel, or a priming shot
 s_axi_awvalid        in     1      axi_clk
 s_axi_awready        out    1      axi_clk
 s_axi_awaddr         in     12     axi_clk
@@ -31,19 +31,19 @@ s_axi_wdata          in     32     axi_clk
 s_axi_wstrb          in     4      axi_clk
 s_axi_bvalid         out    1      axi_clk
 s_axi_bready         in     1      axi_clk
-s_axi_bresp          out    2      axi_clk     OKAY (0) or SLVERR (2)
+s_axi_bresp          out    2      axi_clk       OKAY (0) or SLVERR (2)
 s_axi_arvalid        in     1      axi_clk
 s_axi_arready        out    1      axi_clk
 s_axi_araddr         in     12     axi_clk
 s_axi_rvalid         out    1      axi_clk
 s_axi_rready         in     1      axi_clk
 s_axi_rdata          out    32     axi_clk
-s_axi_rresp          out    2      axi_clk     OKAY (0) or SLVERR (2)
-test_mode            in     1      static      bypasses reset synchronizers, 0 in function
-scan_en              in     1      static      scan shift enable, 0 in function
-scan_in              in     24     clk/axi_clk chains 0-15 partitions (4f+c), 16-22 top clk, 23 top axi_clk
-scan_out             out    24     clk/axi_clk as scan_in
-===================  =====  =====  ==========  ==========================================
+s_axi_rresp          out    2      axi_clk       OKAY (0) or SLVERR (2)
+test_mode            in     1      static        bypasses reset synchronizers, 0 in function
+scan_en              in     1      static        scan shift enable, 0 in function
+scan_in              in     24     clk/axi_clk   chains 0-15 partitions (4f+c), 16-22 top clk, 23 top axi_clk
+scan_out             out    24     clk/axi_clk   as scan_in
+===================  =====  =====  ============  ==========================================
 
 Phasor input. There is no back-pressure. A pair is presented in a cycle with
 ``phasor_valid`` high, and ``phasor_first`` is read only then. After ``rst_n``

@@ -242,26 +242,26 @@ including the east output register. It is exactly 28: a pair captured by the
 west register on edge ``t`` appears on ``phase_*`` after edge ``t + 28``.
 The specification allows 31.
 
-======================================================  ==========  ======
-Stage                                                   Level       Cycles
-======================================================  ==========  ======
-Partition input register, memory address                pdc_chan    1
-Memory access (address registered in the macro)         pdc_chan    1
-Previous phasor registered beside the memory            pdc_chan    1
-Conjugate product                                       pdc_chan    2
-Normalization                                           pdc_chan    1
-CORDIC, 16 rotations at two per cycle                   pdc_chan    8
-Weight, log amplitude, smoothing, fade, output register pdc_chan    1
-Combiner input register                                 pdc_top     1
-Reference, masking and weight scaling                   pdc_top     1
-Weighted products and sums                              pdc_top     2
-Divider                                                 pdc_top     5
-Reference added back, integrator                        pdc_top     1
-Transport to the drift memories                         pdc_top     1
-High-pass                                               pdc_top     1
-East output register                                    pdc_top     1
-Total                                                               28
-======================================================  ==========  ======
+========================================================  ==========  ======
+Stage                                                     Level       Cycles
+========================================================  ==========  ======
+Partition input register, memory address                  pdc_chan    1
+Memory access (address registered in the macro)           pdc_chan    1
+Previous phasor registered beside the memory              pdc_chan    1
+Conjugate product                                         pdc_chan    2
+Normalization                                             pdc_chan    1
+CORDIC, 16 rotations at two per cycle                     pdc_chan    8
+Weight, log amplitude, smoothing, fade, output register   pdc_chan    1
+Combiner input register                                   pdc_top     1
+Reference, masking and weight scaling                     pdc_top     1
+Weighted products and sums                                pdc_top     2
+Divider                                                   pdc_top     5
+Reference added back, integrator                          pdc_top     1
+Transport to the drift memories                           pdc_top     1
+High-pass                                                 pdc_top     1
+East output register                                      pdc_top     1
+Total                                                                 28
+========================================================  ==========  ======
 
 The partition adds 15 stages from its ``in_*`` pins to its ``out_*`` pins,
 and the top 13 from the partitions' outputs to ``phase_*``. The memory access
