@@ -11,7 +11,21 @@ chan = build/pdc_chan
 top = build/pdc_top
 sources = $(shell sed -e 's|//.*||' -e 's|\#.*||' -e '/^[-+]/d' $(1) 2>/dev/null)
 
-.PHONY: all synth place route gds views equiv early images clean
+# A stage depends on the content of its inputs, not their dates: each input has a stamp that is
+# rewritten only when the input's checksum changes.
+stamps = $(patsubst %,build/stamp/%.sha,$(1))
+
+build/stamp/%.sha: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $* | cmp -s - $@ || sha256sum $* > $@
+
+FORCE:
+
+# Every layout stage reads the common settings and the constraints of its level
+layout_inputs = $(call stamps,flow/common.tcl $(wildcard constraints/*.sdc))
+
+.PHONY: all synth place route gds views equiv early images clean FORCE \
+	model-test function floorplan-check scan-sim xcheck tm2 flat check-faults signoff ci
 .SECONDARY:
 .DELETE_ON_ERROR:
 all: place
@@ -24,44 +38,44 @@ views: $(foreach corner,$(CORNERS),$(chan)/pdc_chan_$(corner).lib) $(chan)/pdc_c
 images: doc/img/pdc_chan.png doc/img/pdc_top.png
 
 # Synthesis
-$(chan)/synth.v: $(CHAN_FILES) $(call sources,$(CHAN_FILES)) tools/synth.tcl constraints/pdc_chan.sdc constraints/pdc_chan_func.sdc
+$(chan)/synth.v: $(call stamps,$(CHAN_FILES) $(call sources,$(CHAN_FILES)) tools/synth.tcl constraints/pdc_chan.sdc constraints/pdc_chan_func.sdc)
 	@mkdir -p $(@D)
 	$(call synthesize,pdc_chan,$(CHAN_FILES)) > $(@D)/synth.log 2>&1
 
-$(top)/synth.v: $(TOP_FILES) $(call sources,$(TOP_FILES)) tools/synth.tcl constraints/pdc_top.sdc constraints/pdc_top_func.sdc $(chan)/pdc_chan_slow.lib
+$(top)/synth.v: $(chan)/pdc_chan_slow.lib $(call stamps,$(TOP_FILES) $(call sources,$(TOP_FILES)) tools/synth.tcl constraints/pdc_top.sdc constraints/pdc_top_func.sdc)
 	@mkdir -p $(@D)
 	$(call synthesize,pdc_top,$(TOP_FILES)) > $(@D)/synth.log 2>&1
 
 # Layout stages, each with its database and DEF
-build/%/floorplan.odb: build/%/synth.v flow/common.tcl flow/floorplan.tcl
+build/%/floorplan.odb: build/%/synth.v $(call stamps,flow/floorplan.tcl) $(layout_inputs)
 	LEVEL=$* $(PNR) flow/floorplan.tcl > build/$*/floorplan.log 2>&1
 
-build/%/scan_swap.odb: build/%/floorplan.odb flow/scan_swap.tcl
+build/%/scan_swap.odb: build/%/floorplan.odb $(call stamps,flow/scan_swap.tcl) $(layout_inputs)
 	LEVEL=$* $(PNR) flow/scan_swap.tcl > build/$*/scan_swap.log 2>&1
 
-build/%/pdn.odb: build/%/scan_swap.odb flow/pdn.tcl
+build/%/pdn.odb: build/%/scan_swap.odb $(call stamps,flow/pdn.tcl) $(layout_inputs)
 	LEVEL=$* $(PNR) flow/pdn.tcl > build/$*/pdn.log 2>&1
 
-build/%/global.odb: build/%/pdn.odb flow/place.tcl
+build/%/global.odb: build/%/pdn.odb $(call stamps,flow/place.tcl) $(layout_inputs)
 	LEVEL=$* PLACE_STEP=global $(PNR) flow/place.tcl > build/$*/global.log 2>&1
 
-build/%/stitched.odb: build/%/global.odb flow/scan_stitch.tcl
+build/%/stitched.odb: build/%/global.odb $(call stamps,flow/scan_stitch.tcl) $(layout_inputs)
 	LEVEL=$* $(PNR) flow/scan_stitch.tcl > build/$*/stitched.log 2>&1
 
-build/%/placed.odb build/%/placed.def: build/%/stitched.odb flow/place.tcl
+build/%/placed.odb build/%/placed.def: build/%/stitched.odb $(call stamps,flow/place.tcl) $(layout_inputs)
 	LEVEL=$* PLACE_STEP=detail $(PNR) flow/place.tcl > build/$*/placed.log 2>&1
 
-build/%/cts.odb: build/%/placed.odb flow/cts.tcl
+build/%/cts.odb: build/%/placed.odb $(call stamps,flow/cts.tcl) $(layout_inputs)
 	LEVEL=$* $(PNR) flow/cts.tcl > build/$*/cts.log 2>&1
 
-build/%/grt.odb: build/%/cts.odb flow/global_route.tcl
+build/%/grt.odb: build/%/cts.odb $(call stamps,flow/global_route.tcl) $(layout_inputs)
 	LEVEL=$* $(PNR) flow/global_route.tcl > build/$*/grt.log 2>&1
 
-build/%/final.odb build/%/final.def build/%/final.v &: build/%/grt.odb flow/detail_route.tcl
+build/%/final.odb build/%/final.def build/%/final.v &: build/%/grt.odb $(call stamps,flow/detail_route.tcl) $(layout_inputs)
 	LEVEL=$* $(PNR) flow/detail_route.tcl > build/$*/route.log 2>&1
 
 # GDS with the layouts of the cells, the memories and, at the top, the partition
-build/%/final.gds: build/%/final.def flow/gds.py
+build/%/final.gds: build/%/final.def $(call stamps,flow/gds.py)
 	$(GDS_PYTHON) flow/gds.py $* > build/$*/gds.log 2>&1
 
 $(top)/final.gds: $(chan)/final.gds $(chan)/pdc_chan.lef
@@ -69,10 +83,10 @@ $(top)/final.gds: $(chan)/final.gds $(chan)/pdc_chan.lef
 # The top is laid out round the views of the routed partition
 $(top)/floorplan.odb: $(chan)/pdc_chan.lef $(foreach corner,$(CORNERS),$(chan)/pdc_chan_$(corner).lib)
 
-$(chan)/pdc_chan_slow.lib $(chan)/pdc_chan.lef &: $(chan)/final.odb flow/views.tcl
+$(chan)/pdc_chan_slow.lib $(chan)/pdc_chan.lef &: $(chan)/final.odb $(call stamps,flow/views.tcl) $(layout_inputs)
 	LEVEL=pdc_chan CORNER=slow $(PNR) flow/views.tcl > $(chan)/views_slow.log 2>&1
 
-$(chan)/pdc_chan_%.lib: $(chan)/final.odb flow/views.tcl
+$(chan)/pdc_chan_%.lib: $(chan)/final.odb $(call stamps,flow/views.tcl) $(layout_inputs)
 	LEVEL=pdc_chan CORNER=$* $(PNR) flow/views.tcl > $(chan)/views_$*.log 2>&1
 
 # Equivalence of the routed netlists with the RTL
@@ -82,7 +96,7 @@ equiv: $(chan)/final.v $(top)/final.v
 	@grep -h Verdict $(chan)/equiv.log $(top)/equiv.log | sed 's/.*Verdict: //' | cut -c1-60
 
 # Pictures of the routed levels
-doc/img/%.png: build/%/final.def flow/image.tcl
+doc/img/%.png: build/%/final.def $(call stamps,flow/image.tcl) $(layout_inputs)
 	@mkdir -p $(@D)
 	LEVEL=$* $(VIEWER) flow/image.tcl > build/$*/image.log 2>&1
 
@@ -93,3 +107,45 @@ early: $(chan)/placed.def $(top)/placed.def
 
 clean:
 	rm -rf $(chan) $(top)
+
+# Own checks of the project
+model-test:
+	python3 -m pytest -q model
+
+function:
+	$(SIGNOFF) run signoff/pdc_chan.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff_chan_function
+	$(SIGNOFF) run signoff/pdc_top.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff_top_function
+
+floorplan-check: $(chan)/placed.def $(top)/placed.def
+	FP_LEVEL=pdc_chan openroad -exit -no_init scripts/check_floorplan.tcl
+	FP_LEVEL=pdc_top openroad -exit -no_init scripts/check_floorplan.tcl
+
+scan-sim: $(chan)/final.def $(top)/final.def $(chan)/pdc_chan.lef
+	python3 scripts/scan_shift_sim.py pdc_chan --stage final
+	python3 scripts/scan_shift_sim.py pdc_top --stage final
+
+xcheck:
+	scripts/xcheck_reset.sh
+
+tm2: $(top)/final.gds $(chan)/final.gds
+	$(GDS_PYTHON) scripts/check_tm2_spacing.py $(top)/final.gds --cell pdc_top
+	$(GDS_PYTHON) scripts/check_tm2_spacing.py $(chan)/final.gds --cell pdc_chan --allow-empty
+
+flat: route
+	scripts/flat_timing.sh
+
+# Each own check must fail on a broken copy of its input
+check-faults: $(chan)/final.def $(top)/final.def $(chan)/pdc_chan.lef
+	tclsh tests/check_floorplan/run_faults.tcl
+	python3 tests/faults/scan_faults.py
+	bash tests/faults/xcheck_faults.sh
+	$(GDS_PYTHON) tests/faults/tm2_spacing_fault.py
+
+# Whole sign-off of both levels, partition first, then the project's own checks
+signoff: route gds views
+	$(SIGNOFF) run signoff/pdc_chan.toml -j 4 --out build/signoff/pdc_chan
+	$(SIGNOFF) run signoff/pdc_top.toml -j 4 --out build/signoff/pdc_top
+	$(MAKE) equiv floorplan-check scan-sim xcheck tm2 flat check-faults
+
+ci:
+	scripts/ci.sh

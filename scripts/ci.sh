@@ -1,0 +1,57 @@
+#!/usr/bin/env bash
+# Landing checks at full size. Each step prints its verdict; any failed step fails the run.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+
+passed=0
+failed=0
+failures=()
+
+step() {
+    local name=$1
+    shift
+    local log=build/ci/$name.log
+    local start=$SECONDS
+    echo "== $name: $*"
+    if "$@" > "$log" 2>&1; then
+        passed=$((passed + 1))
+        echo "PASS $name ($((SECONDS - start)) s)"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "FAIL $name ($((SECONDS - start)) s), last lines of $log:"
+        tail -n 25 "$log"
+    fi
+    grep -E '^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)' "$log" || true
+}
+
+# reference model
+step model python3 -m pytest -q model
+
+# benches and mutants at both levels
+step chan_function signoff run signoff/pdc_chan.toml --only lock,design,bench,mutants -j 4 --out build/ci/signoff_chan_function
+step top_function signoff run signoff/pdc_top.toml --only lock,design,bench,mutants -j 4 --out build/ci/signoff_top_function
+
+# the flow at full size, both levels
+step flow make -j 2 route
+
+# constraints and taps of the placed levels
+step chan_early signoff run signoff/pdc_chan.toml --early build/pdc_chan/placed.def --out build/ci/signoff_chan_early
+step top_early signoff run signoff/pdc_top.toml --early build/pdc_top/placed.def --out build/ci/signoff_top_early
+
+# floorplan and scan targets, and the check itself on broken copies
+step chan_floorplan env FP_LEVEL=pdc_chan openroad -exit -no_init scripts/check_floorplan.tcl
+step top_floorplan env FP_LEVEL=pdc_top openroad -exit -no_init scripts/check_floorplan.tcl
+step floorplan_faults tclsh tests/check_floorplan/run_faults.tcl
+
+# routed levels: macros, supplies, routing and slack against the pending list
+step chan_routed signoff run signoff/pdc_chan.toml --only macros,grid,routing,slack --out build/ci/signoff_chan_routed
+step top_routed signoff run signoff/pdc_top.toml --only macros,grid,routing,slack --out build/ci/signoff_top_routed
+
+# the last netlist of the flow against the RTL
+step equivalence make equiv
+
+echo "failed steps: ${failures[*]:-none}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
