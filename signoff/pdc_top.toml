@@ -1,6 +1,11 @@
 include = "signoff/pdc_top.limits.toml"
 design = "designs/pdc_top.json"
 
+# axi_clk is divided outside the block from the source of clk and rises with it at the pins, so every
+# transfer between the two is a timed path of one core period. That includes the core-up status into
+# the AXI slave's two axi_clk flops, which are there for the core reset's asynchronous assertion.
+related_clocks = [["axi_clk", "clk"]]
+
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
@@ -53,3 +58,31 @@ output_ns = [0.0, 6.2]
 name = "*"
 driver = "sg13g2_buf_4"
 load_ff = 10
+
+# The partitions' chains are joined in the RTL and the top's own are stitched after global
+# placement, so function is compared with shift and the test bypasses off.
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the top's chains stitched after global placement"
+
+# Resets and status synchronizers
+[[crossing]]
+scheme = "synchroniser"
+from = ["axi_rst_n"]
+to = ["u_reset.u_axi_up_sync.stage1"]
+modes = ["func"]
+reason = "axi_rst_n is also sampled as data by two axi_clk flops, so that axi_up, which the core reads, changes only on an axi_clk edge"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "the core reset asserts asynchronously and is released through u_reset.u_core_sync, and the partition and west reset copies clear from the pin and load the synchronized reset"
+
+[[crossing]]
+scheme = "reset"
+from = ["axi_rst_n"]
+modes = ["func"]
+reason = "the AXI reset asserts asynchronously and is released through u_reset.u_axi_sync"
