@@ -10,9 +10,12 @@ proc ns {seconds} { format %.3f [expr {$seconds * 1e9}] }
 # Leaf pins inside the instance on the net of one of its pins: loads of an input, drivers of an output
 proc inner_pins {pin instance direction} {
     set found {}
-    foreach net [get_nets -quiet -of_objects $pin] {
-        foreach leaf [get_pins -quiet -leaf -of_objects $net] {
-            if {![string match $instance/* [get_full_name $leaf]]} continue
+    # The partition's net of a port carries the port's name.
+    foreach net [concat [get_nets -quiet [get_full_name $pin]] [get_nets -quiet -of_objects $pin]] {
+        foreach leaf [get_pins -quiet -of_objects $net] {
+            if {![string match $instance/* [get_full_name $leaf]] || [get_property $leaf is_hierarchical]} continue
+            # Antenna diodes have no timing, and asking for their arrival crashes the timer.
+            if {[string match *antenna* [get_property [get_cells -of_objects $leaf] ref_name]]} continue
             set leaf_direction [get_property $leaf direction]
             if {($direction eq "in" && $leaf_direction eq "input") || ($direction eq "out" && $leaf_direction eq "output")} {
                 lappend found $leaf
@@ -22,13 +25,14 @@ proc inner_pins {pin instance direction} {
     return [lsort -unique $found]
 }
 
-# Latest (max) or earliest (min) arrival at a pin and its worst slack, in ns
-proc pin_timing {pin side} {
-    set arrivals [lmap edge {rise fall} { get_property $pin arrival_${side}_$edge }]
-    set arrivals [lsearch -all -inline -not -regexp $arrivals {INF|^$}]
-    set slack [get_property $pin slack_$side]
-    if {![llength $arrivals] || ![string is double -strict $slack] || abs($slack) > 1e6} { return {} }
-    list [tcl::mathfunc::$side {*}$arrivals] $slack
+# Latest (max) or earliest (min) arrival at a pin, in seconds. The pin's own slack property crashes the
+# timer on this design, so slacks are taken from path ends.
+proc pin_arrival {pin side} {
+    set vertex [lindex [$pin vertices] 0]
+    if {$vertex in {"" NULL}} { return "" }
+    set path [sta::vertex_worst_arrival_path $vertex $side]
+    if {$path in {"" NULL}} { return "" }
+    $path arrival
 }
 
 if {[catch {
@@ -124,7 +128,7 @@ if {[catch {
     puts $csv "corner,check,placement,group,paths,worst_slack_ns,budget_ns,top_margin_ns,partition_margin_ns,boundary_ns,clock_mean_ns,endpoint,startpoint"
     set report [open $out/${corner}_$check.rpt w]
     set details [open $out/${corner}_${check}_paths.csv w]
-    puts $details "placement,group,port,boundary_pin,slack_ns,boundary_ns,top_margin_ns,partition_margin_ns"
+    puts $details "placement,group,port,slack_ns,boundary_ns,top_margin_ns,partition_margin_ns"
 
     # Port groups in each placement
     # A path's boundary time is its arrival at the first pin inside the partition (inputs) or at the last one
@@ -144,43 +148,48 @@ if {[catch {
             }
             set ends [find_timing_paths -through $pins -path_delay $side -group_path_count 1000000 -endpoint_path_count 1]
             if {![llength $ends]} { fail "no $check path through $instance/$pattern" }
+            # Path ends last only until the next search, so the worst one is read out at once.
+            set path_count [llength $ends]
             set worst [lindex [lsort -real -index 1 [lmap end $ends { list $end [$end slack] }]] 0 0]
+            set worst_slack [$worst slack]
+            set endpoint [get_full_name [[$worst path] pin]]
+            set startpoint [get_full_name [sta::get_property $worst startpoint]]
             set top_margin ""
             set partition_margin ""
             set boundary ""
             foreach port $pins {
+                set arrivals {}
                 foreach leaf [inner_pins $port $instance $direction] {
-                    set timing [pin_timing $leaf $side]
-                    if {![llength $timing]} continue
-                    lassign $timing arrival slack
-                    set arrival [expr {$arrival * 1e-9}]
-                    set slack [expr {$slack * 1e-9}]
-                    if {$direction eq "in"} {
-                        set used [expr {$arrival - $latency($instance)}]
-                        set margin [expr {$side eq "max" ? $budget - $used : $used - $budget}]
-                    } elseif {$side eq "max"} {
-                        set used [expr {$period + $latency($instance) - $setup_uncertainty - $arrival - $slack}]
-                        set margin [expr {$budget - $used}]
-                    } else {
-                        set used [expr {$latency($instance) + $hold_uncertainty - $arrival + $slack}]
-                        set margin [expr {$used - $budget}]
-                    }
-                    set inner [expr {$slack - $margin}]
-                    puts $details [join [list $instance $group [get_full_name $port] [get_full_name $leaf] [ns $slack] \
-                        [ns $used] [ns $margin] [ns $inner]] ,]
-                    if {$top_margin eq "" || $margin < $top_margin} {
-                        set top_margin $margin
-                        set boundary $used
-                    }
-                    if {$partition_margin eq "" || $inner < $partition_margin} { set partition_margin $inner }
+                    set arrival [pin_arrival $leaf $side]
+                    if {$arrival ne ""} { lappend arrivals $arrival }
                 }
+                set through [find_timing_paths -through $port -path_delay $side -group_path_count 1]
+                if {![llength $arrivals] || ![llength $through]} continue
+                set arrival [tcl::mathfunc::$side {*}$arrivals]
+                set slack [tcl::mathfunc::min {*}[lmap end $through { $end slack }]]
+                if {$direction eq "in"} {
+                    set used [expr {$arrival - $latency($instance)}]
+                    set margin [expr {$side eq "max" ? $budget - $used : $used - $budget}]
+                } elseif {$side eq "max"} {
+                    set used [expr {$period + $latency($instance) - $setup_uncertainty - $arrival - $slack}]
+                    set margin [expr {$budget - $used}]
+                } else {
+                    set used [expr {$latency($instance) + $hold_uncertainty - $arrival + $slack}]
+                    set margin [expr {$used - $budget}]
+                }
+                set inner [expr {$slack - $margin}]
+                puts $details [join [list $instance $group [get_full_name $port] [ns $slack] [ns $used] [ns $margin] \
+                    [ns $inner]] ,]
+                if {$top_margin eq "" || $margin < $top_margin} {
+                    set top_margin $margin
+                    set boundary $used
+                }
+                if {$partition_margin eq "" || $inner < $partition_margin} { set partition_margin $inner }
             }
             if {$top_margin eq ""} { fail "no timed pin inside $instance behind $pattern" }
-            set endpoint [get_full_name [[$worst path] pin]]
-            set startpoint [get_full_name [sta::get_property $worst startpoint]]
-            puts $csv [join [list $corner $check $instance $group [llength $ends] [ns [$worst slack]] [ns $budget] \
+            puts $csv [join [list $corner $check $instance $group $path_count [ns $worst_slack] [ns $budget] \
                 [ns $top_margin] [ns $partition_margin] [ns $boundary] [ns $latency($instance)] $endpoint $startpoint] ,]
-            puts "$instance $group: $check [ns [$worst slack]] ns over [llength $ends] paths, top margin [ns $top_margin], partition margin [ns $partition_margin]"
+            puts "$instance $group: $check [ns $worst_slack] ns over $path_count paths, top margin [ns $top_margin], partition margin [ns $partition_margin]"
             puts $report "### $instance $group ($pattern)"
             with_output_to_variable text [list report_checks -through $pins -path_delay $side \
                 -format full_clock_expanded -digits 3]
