@@ -28,7 +28,7 @@ pick() {
 
 {
     echo "flat timing run $(date -u +%Y-%m-%dT%H:%M:%SZ)"
-    echo "commit $(git rev-parse --short HEAD)$(git diff --quiet HEAD -- constraints scripts || echo ' with local changes')"
+    echo "commit $(git rev-parse --short HEAD)$(git diff --quiet HEAD -- constraints scripts/flat_timing.tcl scripts/flat_timing.sh || echo ' with local changes')"
 } >"$record"
 stamp build/pdc_chan/final.def
 stamp build/pdc_top/final.def
