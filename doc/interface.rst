@@ -65,6 +65,7 @@ rst_n                in     1      registered copy of the core reset (the pin in
 in_valid             in     1      pair valid
 in_first             in     1      first pair of a shot
 in_prime             in     1      pair belongs to a priming shot
+in_addr              in     9      pair index within the shot (0 with in_first), the memory address
 in_data              in     64     lane l: I in 32l+31:32l+16, Q in 32l+15:32l
 cfg_smooth_shift     in     4      snapshot of the smoothing shift
 cfg_fade_enter       in     15     snapshot of the fade enter level
@@ -81,6 +82,13 @@ scan_en              in     1
 scan_in              in     4
 scan_out             out    4
 ===================  =====  =====  =====================================================
+
+Every ``in_*`` pin goes straight to a flop of the partition's input register,
+which loads in every cycle, and every ``out_*`` pin comes straight from a flop.
+The pair address comes from the top's framing counter, so the partition's
+phasor memory is addressed from its input register with no logic between
+pin and register. The ``cfg_*`` pins go straight to the settings copy that
+the smoothing stage loads when ``first`` reaches it.
 
 Registers
 ---------
