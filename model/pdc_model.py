@@ -236,16 +236,23 @@ class ChanModel:
             self.phasor_memory[lane] = [None] * MEMORY_WORDS
             self.amp_memory[lane] = [None] * MEMORY_WORDS
 
-    def step(self, valid, first, prime, data64, cfg=None):
-        """One input pair, with cfg as (smooth_shift, fade_enter, fade_exit), loaded at first."""
+    def step(self, valid, first, prime, data64, cfg=None, address=None):
+        """One input pair, with cfg as (smooth_shift, fade_enter, fade_exit), loaded at first.
+
+        address is the in_addr pin, the pair index that the top's framing counter gives. Without
+        it the model counts the pairs of the shot itself, which gives the same index.
+        """
         if not valid:
             return None
         if first:
             self.address = 0
             if cfg is not None:
                 self.config = ChanConfig(*cfg)
-        address = self.address
-        self.address = (self.address + 1) % MEMORY_WORDS
+        if address is None:
+            address = self.address
+        elif not 0 <= address < MEMORY_WORDS:
+            raise ValueError(f"address {address} outside the memory")
+        self.address = (address + 1) % MEMORY_WORDS
 
         incr, mant, exp, fade = [], [], [], []
         for lane in range(self.lanes):
@@ -447,7 +454,7 @@ class TopModel:
         outputs = []
         for f in range(FREQS):
             data64 = (data256 >> (64 * f)) & ((1 << 64) - 1)
-            outputs.append(self.chan[f].step(1, first, prime, data64, snapshot["chan"]))
+            outputs.append(self.chan[f].step(1, first, prime, data64, snapshot["chan"], address))
 
         phase, nochan = [], []
         for lane in range(self.lanes):

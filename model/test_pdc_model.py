@@ -270,6 +270,22 @@ def test_no_fade_after_priming():
     assert chan.amp_memory[0][5] == (level, 0)
 
 
+def test_chan_reads_given_address():
+    chan = ChanModel()
+    config = (0, 0, 0)
+    chan.step(1, 1, 1, pair(1000, 0, 1000, 0), config, 0)
+    chan.step(1, 0, 1, pair(0, 1000, 0, 1000), config, 1)
+    out = chan.step(1, 1, 0, pair(0, 1000, 0, 1000), config, 0)
+    assert out.incr == [16384, 16384]
+    out = chan.step(1, 0, 0, pair(0, 1000, 0, 1000), config, 1)
+    assert out.incr == [0, 0]
+    # an address never written in this shot's memory, and one past the memory
+    with pytest.raises(ValueError):
+        chan.step(1, 0, 0, pair(1, 1, 1, 1), config, 2)
+    with pytest.raises(ValueError):
+        chan.step(1, 0, 0, pair(1, 1, 1, 1), config, 512)
+
+
 def test_chan_settings_load_at_first():
     chan = ChanModel()
     chan.step(1, 1, 1, pair(1, 0, 1, 0), (0, 0, 0))
