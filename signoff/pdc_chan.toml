@@ -21,7 +21,25 @@ sdc = ["constraints/pdc_chan_func.sdc"]
 name = "shift"
 sdc = ["constraints/pdc_chan_shift.sdc"]
 
-# First port budgets of the partition, as shares of the period left to the top
+# Port budgets of the partition, as shares of the period left to the top, rebudgeted once from
+# flat timing. The earliest in_* arrival of 0.10 ns is 1.3 % of the period.
+[[timing.port]]
+name = "in_*"
+input_pct = [1.3, 65.0]
+
+[[timing.port]]
+name = "cfg_*"
+input_pct = [0.0, 60.0]
+
+[[timing.port]]
+name = "rst_n"
+input_pct = [0.0, 30.0]
+
+[[timing.port]]
+name = "out_*"
+output_pct = [0.0, 40.0]
+
+# Scan ports, and the drivers and loads of all ports
 [[timing.port]]
 name = "*"
 input_pct = [0.0, 45.0]
