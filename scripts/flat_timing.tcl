@@ -93,12 +93,24 @@ if {[catch {
     sta::set_gated_clk_checks_enabled 1
     set period [expr {[get_property [get_clocks clk] period] * 1e-9}]
 
-    # First budgets, as the partition's SDC sets them
+    # Budgets of each port group, as the partition's SDC sets them: the -max delay as a share of the
+    # period, and the -min delay in ns
     set text [read [set channel [open constraints/pdc_chan.sdc]]]
     close $channel
-    if {![regexp {input_budget \[expr \{([0-9.]+) \* \$period\}\]} $text -> input_share]
-        || ![regexp {output_budget \[expr \{([0-9.]+) \* \$period\}\]} $text -> output_share]} {
-        fail "no port budgets found in constraints/pdc_chan.sdc"
+    foreach line [split $text \n] {
+        if {[regexp {^set (\w+) \[expr \{([0-9.]+) \* \$period\}\]} $line -> name value]} {
+            set shares($name) $value
+        } elseif {[regexp {^set_(?:in|out)put_delay \S+ -max \$(\w+) \[get_ports (\S+)\]$} $line -> name ports]} {
+            set latest($ports) [expr {$shares($name) * $period}]
+        } elseif {[regexp {^set_(?:in|out)put_delay \S+ -min ([0-9.]+) \[get_ports (\S+)\]$} $line -> value ports]} {
+            set earliest($ports) [expr {$value * 1e-9}]
+        }
+    }
+    foreach pattern {in_* cfg_* out_* rst_n} {
+        if {![info exists latest($pattern)] || ![info exists earliest($pattern)]} {
+            fail "no budget found for $pattern in constraints/pdc_chan.sdc"
+        }
+        puts "budget $pattern: [ns $latest($pattern)] ns, earliest [ns $earliest($pattern)] ns"
     }
     set setup_uncertainty 0.23e-9
     set hold_uncertainty 0.05e-9
@@ -142,9 +154,9 @@ if {[catch {
             if {![llength $pins]} { fail "$instance has no pins $pattern" }
             set direction [expr {$group eq "out" ? "out" : "in"}]
             if {$side eq "max"} {
-                set budget [expr {($direction eq "in" ? $input_share : $output_share) * $period}]
+                set budget $latest($pattern)
             } else {
-                set budget 0.0
+                set budget $earliest($pattern)
             }
             set ends [find_timing_paths -through $pins -path_delay $side -group_path_count 1000000 -endpoint_path_count 1]
             if {![llength $ends]} { fail "no $check path through $instance/$pattern" }
