@@ -54,6 +54,50 @@ if {$step eq "global"} {
     read_constraints
     set_routing_layers -signal Metal2-Metal5
 
+    # Partition input branches
+    # A top net that feeds several partitions gets a buffer of its own beside each partition's pin, so
+    # that the trunk from the west register ends on four buffer inputs in the spine. Left to itself,
+    # the repair drove the two north copies through one sg13g2_buf_1 on 0.46 pF, which cost in_valid
+    # 2.4 ns. The repairs would take these buffers out again, so they are kept as placed.
+    if {$level eq "pdc_top"} {
+        set block [ord::get_db_block]
+        set dbu [$block getDbUnitsPerMicron]
+        set shared {}
+        foreach net [$block getNets] {
+            set loads {}
+            foreach pin [$net getITerms] {
+                set port [[$pin getMTerm] getName]
+                if {[[[$pin getInst] getMaster] getName] ne "pdc_chan" || ![$pin isInputSignal]} continue
+                if {![string match in_* $port] && ![string match cfg_* $port]} continue
+                dict lappend loads [[$pin getInst] getName] $pin
+            }
+            if {[dict size $loads] > 1} {
+                lappend shared $loads
+            }
+        }
+        set branches 0
+        foreach loads $shared {
+            dict for {name pins} $loads {
+                set pin [lindex $pins 0]
+                set edge [[$pin getInst] getBBox]
+                set pin_box [$pin getBBox]
+                set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+                if {[$pin_box yMin] <= [$edge yMin] + $dbu} {
+                    set y [expr {[$edge yMin] / double($dbu) - 20.0}]
+                } else {
+                    set y [expr {[$edge yMax] / double($dbu) + 20.0}]
+                }
+                set label [regsub -all {[^A-Za-z0-9_]} "${name}_[[$pin getMTerm] getName]" _]
+                set buffer [insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [lmap one $pins {sta::db_to_sta_pin $one}] \
+                    -location [list $x $y] -buffer_name ${label}_branch -net_name ${label}_branch]
+                set_dont_touch $buffer
+                incr branches
+            }
+        }
+        puts "partition input branches: $branches"
+        detailed_placement
+    }
+
     # Scan enable and test mode
     # Both modes hold scan_en and test_mode by case analysis, which hides their nets from the repair.
     # The analysis is lifted while the design is repaired, so that scan_en, with a load at every flop,
