@@ -14,7 +14,7 @@ CASES = os.path.join(os.path.dirname(os.path.abspath(__file__)), "cases")
 COMMAND = "python3 tests/gen_chan_cases.py"
 LATENCY = 15
 RESET_CYCLES = 16
-STIM_END = 0xF << 104
+STIM_END = 0xF << 116
 EXPECT_END = 0xF << 80
 
 
@@ -28,6 +28,8 @@ class Case:
     def __init__(self, name, seed, loose_flags=False):
         self.name = name
         self.random = random.Random(seed)
+        # idle addresses draw from their own generator, so that the other stimulus stays as it was
+        self.idle_random = random.Random(seed + 1000)
         self.loose_flags = loose_flags
         self.model = ChanModel()
         self.lines = []
@@ -35,17 +37,19 @@ class Case:
         self.in_flight = []
         self.faded = []
         self.config = (6, 0, 0)
+        self.address = 0
         self.rst_n = 1
         self.reset(RESET_CYCLES)
 
-    def _line(self, valid=0, first=0, prime=0, data=None):
-        # idle cycles carry random data, and random flags where the run asks for it
+    def _line(self, valid=0, first=0, prime=0, data=None, address=0):
+        # idle cycles carry random data and address, and random flags where the run asks for it
         if not valid:
             data = self.random.getrandbits(64)
+            address = self.idle_random.getrandbits(9)
             if self.loose_flags:
                 first, prime = self.random.getrandbits(1), self.random.getrandbits(1)
         shift, enter, exit = self.config
-        word = (self.rst_n << 103) | (valid << 102) | (first << 101) | (prime << 100)
+        word = (address << 104) | (self.rst_n << 103) | (valid << 102) | (first << 101) | (prime << 100)
         word |= shift << 96 | enter << 80 | exit << 64 | data
         self.lines.append(word)
 
@@ -63,17 +67,23 @@ class Case:
         self.in_flight = []
         self.model.reset()
         self.model.forget()
+        self.address = 0
         self.rst_n = 0
         self.idle(cycles)
         self.rst_n = 1
 
     def pair(self, first, prime, data, config=None):
+        """One valid pair, addressed as the top's framing counter does."""
         line = len(self.lines)
-        self._line(1, first, prime, data)
+        if first:
+            self.address = 0
+        address = self.address
+        self.address = (address + 1) % 512
+        self._line(1, first, prime, data, address)
         if first and config is not None:
             # the top's snapshot loads on the edge that captures first
             self.config = config
-        out = self.model.step(1, first, prime, data, self.config)
+        out = self.model.step(1, first, prime, data, self.config, address)
         self.expected.append((out.first << 79) | (out.prime << 78) | (out.out_fade << 76)
                              | (out.out_exp << 64) | (out.out_incr << 32) | out.out_mant)
         self.in_flight = [entry for entry in self.in_flight if entry + LATENCY > line]
@@ -97,7 +107,7 @@ class Case:
         with open(os.path.join(CASES, f"chan_{self.name}_stim.hex"), "w") as handle:
             handle.write(header)
             for word in self.lines + [STIM_END]:
-                handle.write(f"{word:027x}\n")
+                handle.write(f"{word:030x}\n")
         with open(os.path.join(CASES, f"chan_{self.name}_expect.hex"), "w") as handle:
             handle.write(header)
             for word in self.expected + [EXPECT_END]:
