@@ -2,7 +2,7 @@ run,date,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 signoff_chan_full,2026-12-25 19:50,9c204d7,pdc_chan,signoff,0.290,0.000,0.046,,0,360017,FAIL: scan and test_mode missing from the configuration; final.gds older than final.def; 63 unbuffered ports; no record row
 signoff_chan_logic,2026-12-25 20:07,91ccc0f,pdc_chan,signoff,,,,,,,PARTIAL: structure equiv rtl pass with [[inserted]] and [[allow]]
 signoff_chan_full2,2026-12-25 20:09,f4eba0e,pdc_chan,signoff,0.470,0.000,0.097,,,358959,FAIL: drc found no GDS while the flow replaced it; lvs on the older GDS; 97 unbuffered ports; figures recorded
-signoff_chan_full3,2026-12-25 20:15,f4eba0e,pdc_chan,signoff,0.470,0.000,0.097,,0,358959,OPEN: electrical port_buffers (97 ports)
+signoff_chan_full3,2026-12-25 20:15,f4eba0e,pdc_chan,signoff,0.470,0.000,0.097,,0,358959,OPEN: electrical port_buffers (97 ports); area here is cell area without memories
 005,2026-12-25,61e7838,pdc_chan,final,0.47,0.00,0.10,1 edge / 1 track,0,837223,sign-off slack +0.470/+0.097; electrical failed on port buffers
 005,2026-12-25,61e7838,pdc_top,final,0.32,0.00,0.07,24 edges / 24 tracks,0,5738254,sign-off slack +0.322/+0.069; electrical failed on scan_en slew and port buffers
 005,2026-12-25,6c98b77,pdc_chan,final,0.56,0.00,0.09,0,0,837774,sign-off slack +0.557/+0.091 and electrical PASS
@@ -10,3 +10,5 @@ signoff_chan_full3,2026-12-25 20:15,f4eba0e,pdc_chan,signoff,0.470,0.000,0.097,,
 005,2026-12-25,7ac3329,pdc_top,final,0.63,0.00,0.08,4 edges / 4 tracks,0,5731996,Metal5 derated 0.1; sign-off electrical failed again on scan_en slew (3.18 ns) after routing
 005,2026-12-25,176e4fb,pdc_chan,final,0.21,0.00,0.10,0,0,834760,scan_en tree repaired with 30% slew margin; sign-off slack +0.214/+0.096 and electrical PASS
 005,2026-12-25,176e4fb,pdc_top,final,0.08,0.00,0.06,8 edges / 8 tracks,0,5737198,sign-off slack +0.085/+0.063 and electrical PASS; worst path phasor_first through a hold delay cell
+signoff_top_full,2026-12-25 20:32,6c98b77,pdc_top,signoff,0.508,0.000,0.073,,,,stopped after 29 min in the extra DRC rules; 17 checks pass; lvs error inside/pdc_chan (partition GDS not signed off)
+signoff_top_rest,2026-12-25 21:01,e6312be,pdc_top,signoff,,,,,,,drc without extra rules and the unfinished checks; placement and coverage pass; the rest unfinished at the report
