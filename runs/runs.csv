@@ -1,8 +1,8 @@
 run,date,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 signoff_chan_full,2026-12-25 19:50,9c204d7,pdc_chan,signoff,0.290,0.000,0.046,,0,360017,FAIL: scan and test_mode missing from the configuration; final.gds older than final.def; 63 unbuffered ports; no record row
-signoff_chan_logic,2026-12-25 20:07,91ccc0f,pdc_chan,signoff,,,,,,,PARTIAL: structure equiv rtl pass with [[inserted]] and [[allow]]
+signoff_chan_logic,2026-12-25 20:07,73dca55,pdc_chan,signoff,,,,,,,PARTIAL: structure equiv rtl pass with [[inserted]] and [[allow]]
 signoff_chan_full2,2026-12-25 20:09,f4eba0e,pdc_chan,signoff,0.470,0.000,0.097,,,358959,FAIL: drc found no GDS while the flow replaced it; lvs on the older GDS; 97 unbuffered ports; figures recorded
-signoff_chan_full3,2026-12-25 20:15,f4eba0e,pdc_chan,signoff,0.470,0.000,0.097,,0,358959,OPEN: electrical port_buffers (97 ports); area here is cell area without memories
+signoff_chan_full3,2026-12-25 20:15,870a467,pdc_chan,signoff,0.470,0.000,0.097,,0,358959,OPEN: electrical port_buffers (97 ports); area here is cell area without memories
 005,2026-12-25,61e7838,pdc_chan,final,0.47,0.00,0.10,1 edge / 1 track,0,837223,sign-off slack +0.470/+0.097; electrical failed on port buffers
 005,2026-12-25,61e7838,pdc_top,final,0.32,0.00,0.07,24 edges / 24 tracks,0,5738254,sign-off slack +0.322/+0.069; electrical failed on scan_en slew and port buffers
 005,2026-12-25,6c98b77,pdc_chan,final,0.56,0.00,0.09,0,0,837774,sign-off slack +0.557/+0.091 and electrical PASS
