@@ -52,9 +52,18 @@ func               0.508 ns        0.134 ns        0.073 ns
 shift              26.05 ns        0.134 ns        0.073 ns
 =================  ==============  ==============  ==============
 
-The second run passed placement and coverage. Its drc (front and back rules, in tiles) ran for
-over 25 minutes, and power, ir, macros, levels, goals and record were still waiting behind it when
-this record was written. The workload's run for power printed a latency of 28 cycles and 2.000 bins
+The second run passed placement, coverage, power and ir, and failed macros:
+
+.. code-block:: text
+
+   FAIL  macros       10 of 11 items passed, 1847 s
+           fail model/pdc_chan: 9 differences from the LEF: only the model has in_addr[0], only the model has in_addr[1], only the model has in_addr[2], only the model has in_addr[3], only the model has in_addr[4] and 4 more
+   PASS  power        4 of 4 items passed, 1871 s
+   PASS  ir           2 of 2 items passed, 1921 s
+
+Its drc (front and back rules, in tiles) ran for over 30 minutes, and levels, goals and record were
+still waiting behind it when this record was written. The power of the partitions in that figure
+rests on their Liberty views, so power and drop are estimates. The workload's run for power printed a latency of 28 cycles and 2.000 bins
 per cycle.
 
 Cause and fix
@@ -77,6 +86,9 @@ levels and record were not reached, but both must fail as things stand. The part
 final.gds 320a3d28 (hashed when the run ended, although its drc and lvs read the GDS of 20:13), and the
 top now merges 8ae36838. runs/signoff.csv holds no row for pdc_top, because the top has had no whole
 run with ``--record``.
+
+macros fails because the partition RTL gained the pair address input in_addr[8:0] at 21:22, after
+the partition layout whose LEF the top read. Both levels need a new layout from that RTL.
 
 Note also that u_slave.u_core_up_sync.stage1 is a scan flop on a chain (in final.v its Q drives the
 scan input of the next flop). The architecture keeps synchronizer flops off the chains. The flow's
