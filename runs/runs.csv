@@ -11,4 +11,4 @@ signoff_chan_full3,2026-12-25 20:15,870a467,pdc_chan,signoff,0.470,0.000,0.097,,
 005,2026-12-25,176e4fb,pdc_chan,final,0.21,0.00,0.10,0,0,834760,scan_en tree repaired with 30% slew margin; sign-off slack +0.214/+0.096 and electrical PASS
 005,2026-12-25,176e4fb,pdc_top,final,0.08,0.00,0.06,8 edges / 8 tracks,0,5737198,sign-off slack +0.085/+0.063 and electrical PASS; worst path phasor_first through a hold delay cell
 signoff_top_full,2026-12-25 20:32,6c98b77,pdc_top,signoff,0.508,0.000,0.073,,,,stopped after 29 min in the extra DRC rules; 17 checks pass; lvs error inside/pdc_chan (partition GDS not signed off)
-signoff_top_rest,2026-12-25 21:01,e6312be,pdc_top,signoff,,,,,,,drc without extra rules and the unfinished checks; placement and coverage pass; the rest unfinished at the report
+signoff_top_rest,2026-12-25 21:01,e6312be,pdc_top,signoff,,,,,,,drc without extra rules and the unfinished checks; placement coverage power ir pass; macros fails on in_addr; stopped at 21:39 in drc

@@ -62,7 +62,7 @@ The second run passed placement, coverage, power and ir, and failed macros:
    PASS  ir           2 of 2 items passed, 1921 s
 
 Its drc (front and back rules, in tiles) ran for over 30 minutes, and levels, goals and record were
-still waiting behind it when this record was written. The power of the partitions in that figure
+still waiting behind it when the run was stopped at 21:39. The power of the partitions in that figure
 rests on their Liberty views, so power and drop are estimates. The workload's run for power printed a latency of 28 cycles and 2.000 bins
 per cycle.
 
