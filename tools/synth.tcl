@@ -65,9 +65,9 @@ read_rtl -top $level {*}$options {*}$files
 if {$level eq "pdc_top"} {
     set_reset_inputs {rst_n axi_rst_n}
 
-    # The reset synchronizers and copies keep their modules, so that the scan step can find their
-    # flops and leave them off the chains.
-    set_keep_hierarchy pdc_reset_sync pdc_reset_ctrl
+    # The reset synchronizers, the two-flop synchronizers and the reset copies keep their modules,
+    # so that the scan step can find their flops and leave them off the chains.
+    set_keep_hierarchy pdc_reset_sync pdc_reset_ctrl pdc_sync_2ff
 } else {
     set_reset_inputs {rst_n}
 }
