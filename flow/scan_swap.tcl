@@ -7,11 +7,11 @@ set block [ord::get_db_block]
 set scan_master [[ord::get_db] findMaster sg13g2_sdfrbp_1]
 set scan_enable [[$block findBTerm scan_en] getNet]
 
-# Flops of the reset synchronizers and reset copies stay plain and off the chains. In shift a 0 passing
-# through them would clear every register behind them.
+# Flops of the reset synchronizers, the two-flop synchronizers and the reset copies stay plain and off
+# the chains. In shift a 0 passing through them would clear every register behind them.
 set unscanned {}
 foreach modinst [$block getModInsts] {
-    if {[regexp {^pdc_reset_(sync|ctrl)} [[$modinst getMaster] getName]]} {
+    if {[regexp {^pdc_(reset_(sync|ctrl)|sync_2ff)} [[$modinst getMaster] getName]]} {
         lappend unscanned [$modinst getHierarchicalName]/
     }
 }

@@ -65,15 +65,17 @@ set chain_flops_max 1100
 # mux-D scan flops with asynchronous clear, with and without the complementary output
 set scan_flop_pattern {^sg13g2_sdfrbpq?_[0-9]+$}
 set flop_pattern {^sg13g2_(s?df|dl[hl])}
-# Reset synchronizer, reset copy and configuration reset delay flops stay off the chains.
+# Reset synchronizer, two-flop synchronizer, reset copy and configuration reset delay flops stay off
+# the chains.
 # They are found by instance name and their number is bounded, so a renamed flop fails.
 array set exempt_patterns {
   pdc_chan {}
-  pdc_top {u_reset/* u_reset.*}
+  pdc_top {u_reset/* u_reset.* u_slave/u_core_up_sync/* u_slave.u_core_up_sync.*}
 }
 # The reset control holds 20 (two synchronizers, five reset copies, the configuration
-# reset delay and hold, the AXI reset alignment), and the bound leaves room for a few more.
-array set exempt_max {pdc_chan 0 pdc_top 24}
+# reset delay and hold, the AXI reset alignment) and the slave's core-up synchronizer 2, and the
+# bound leaves room for a few more.
+array set exempt_max {pdc_chan 0 pdc_top 26}
 
 # highest signal routing layer
 set signal_layer_max Metal5

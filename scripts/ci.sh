@@ -30,8 +30,8 @@ step() {
 step model python3 -m pytest -q model
 
 # benches and mutants at both levels
-step chan_function signoff run signoff/pdc_chan.toml --only lock,design,bench,mutants -j 4 --out build/ci/signoff_chan_function
-step top_function signoff run signoff/pdc_top.toml --only lock,design,bench,mutants -j 4 --out build/ci/signoff_top_function
+step chan_function signoff run signoff/pdc_chan.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/signoff_chan_function
+step top_function signoff run signoff/pdc_top.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/signoff_top_function
 
 # the flow at full size, both levels
 step flow make -j 2 route
