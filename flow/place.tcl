@@ -108,8 +108,11 @@ if {$step eq "global"} {
     read_constraints
 
     # Under case analysis the later repairs see no use in these buffers and would take them out, so
-    # the trees are kept as built.
+    # the trees are kept as built. Their wires are therefore only ever judged on the placement's
+    # estimate, and one sg13g2_buf_1 of the top's tree came out of routing on 0.45 pF with 3.3 ns of
+    # slew, so every buffer and inverter of the trees is sized up to the drive of 4.
     set block [ord::get_db_block]
+    set stronger [dict create buf [[ord::get_db] findMaster sg13g2_buf_4] inv [[ord::get_db] findMaster sg13g2_inv_4]]
     foreach port {scan_en test_mode} {
         set nets [list [[$block findBTerm $port] getNet]]
         while {[llength $nets]} {
@@ -117,6 +120,9 @@ if {$step eq "global"} {
             foreach load [$net getITerms] {
                 set inst [$load getInst]
                 if {[$load isInputSignal] && [regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+                    if {[regexp {^sg13g2_(buf|inv)_[12]$} [[$inst getMaster] getName] -> kind]} {
+                        $inst swapMaster [dict get $stronger $kind]
+                    }
                     $inst setDoNotTouch 1
                     foreach output [$inst getITerms] {
                         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
