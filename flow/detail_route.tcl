@@ -12,11 +12,13 @@ detailed_route -output_drc $build/route_drc.rpt -droute_end_iter 64 -verbose 1
 
 # Repair on extracted wires
 # The routed wires differ from the global routes' estimates, so setup and hold are repaired once more
-# on the extracted ones, and the nets that this changes are routed again.
+# on the extracted ones, and the nets that this changes are routed again. Sign-off extracts the slow
+# corner with the kit's maximum-RC rules, which read a top path of weak drivers on long wires 0.46 ns
+# slower than this extraction does, so setup is repaired to a margin of 0.5 ns.
 extract_for_timing routed
 report_timing routed_before_repair
 global_route -start_incremental
-repair_timing -setup
+repair_timing -setup -setup_margin 0.5
 repair_timing -hold -hold_margin 0.05
 detailed_placement
 global_route -end_incremental
