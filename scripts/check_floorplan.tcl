@@ -70,7 +70,7 @@ set flop_pattern {^sg13g2_(s?df|dl[hl])}
 # They are found by instance name and their number is bounded, so a renamed flop fails.
 array set exempt_patterns {
   pdc_chan {}
-  pdc_top {u_reset/* u_reset.* u_slave/u_core_up_sync/* u_slave.u_core_up_sync.*}
+  pdc_top {u_reset/* u_reset.* u_slave/u_core_up_sync/* u_slave.u_core_up_sync/* u_slave.u_core_up_sync.*}
 }
 # The reset control holds 20 (two synchronizers, five reset copies, the configuration
 # reset delay and hold, the AXI reset alignment) and the slave's core-up synchronizer 2, and the
