@@ -86,8 +86,23 @@ if {[catch {
     if {$unannotated} { fail "$unannotated drivers with loads have no parasitics" }
 
     # Constraints of the top, after the tree
+    # The top's ports count from the mean clock arrival at its own registers, as in the top's sign-off, where
+    # the partitions are blocks. Here the partitions' registers would pull that mean 0.2 ns early, so they are
+    # taken out of it as soon as the constraints have sourced the sign-off helper.
+    proc own_registers_only {args} {
+        if {[info commands ::clock_arrival::latencies] eq "" || [info commands ::clock_arrival::every_latency] ne ""} return
+        rename ::clock_arrival::latencies ::clock_arrival::every_latency
+        proc ::clock_arrival::latencies {{skip {}}} {
+            dict map {clock pins} [every_latency $skip] {
+                dict filter $pins script {pin corners} { expr {![regexp {^u_chan[0-3]/} [sta::get_full_name $pin]]} }
+            }
+        }
+    }
     set ::clock_tree_built 1
+    trace add execution source leave own_registers_only
     read_sdc constraints/pdc_top_func.sdc
+    trace remove execution source leave own_registers_only
+    if {[info commands ::clock_arrival::every_latency] eq ""} { fail "the top's port reference was not limited to its own registers" }
     set_propagated_clock [all_clocks]
     sta::set_recovery_removal_checks_enabled 1
     sta::set_gated_clk_checks_enabled 1
@@ -118,7 +133,7 @@ if {[catch {
     # Mean clock arrival at each placement's registers and at the top's own, midway between early and late,
     # as the sign-off helper measures it for the port budgets
     set means {}
-    dict for {clock pins} [::clock_arrival::latencies] {
+    dict for {clock pins} [::clock_arrival::every_latency] {
         if {$clock ne "clk"} continue
         dict for {pin corners} $pins {
             set name [get_full_name $pin]
