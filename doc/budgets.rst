@@ -94,45 +94,133 @@ The top delivers ``in_*`` at least 0.32 ns after the partition's mean clock,
 against a minimum budget of 0.0 ns, while the partition's input registers
 keep the least hold margin of any group.
 
-Proposed final budgets
-----------------------
+Final budgets
+-------------
 
-These are proposals until both levels have been closed again with them and
-flat timing has been rerun.
+We rebudgeted once from the first flat run. Before the second run the
+partition was changed so that every ``in_*`` pin goes straight to an input
+register that loads in every cycle, and the pair address comes from the top's
+framing counter on the new pins ``in_addr[8:0]``. That removed the address
+counter behind ``in_valid``, which no budget could have closed, so the
+proposed shares stood. The top also drove ``in_valid`` to both north copies
+through one ``sg13g2_buf_1`` on 0.46 pF, 2.4 ns of the 5.04 ns it used. The
+placement now gives every top net that feeds several partitions its own
+buffer beside each partition's pin.
 
-=========  ======================  ========================  ==========================================================
-Group      First budget            Proposed final budget     Reason
-=========  ======================  ========================  ==========================================================
-``in_*``   0.45 T, min 0.0         0.65 T (5.00 ns),         The top needs up to 4.58 ns for ``in_data`` and 5.04 ns
-                                   min 0.10 ns               for ``in_valid`` to reach the north placements, while the
-                                                             registered ``in_data`` pins keep 3.0 ns inside (1.45 ns
-                                                             at the new budget). No budget closes ``in_valid``: it feeds
-                                                             the address counter, so the partition can take it no later
-                                                             than 4.35 ns after its mean clock. It must be registered at
-                                                             the pin, or the top must deliver it from a register near
-                                                             each partition, before this budget can hold. The minimum
-                                                             gives the input registers 0.1 ns of the top's 0.32 ns.
-``cfg_*``  0.45 T, min 0.0         0.60 T (4.62 ns),         The top needs up to 4.25 ns to the south placements, and
-                                   min unchanged             the partition keeps 1.37 ns of its 2.52 ns at the new
-                                                             budget. The top's 0.19 ns of hold margin is too little to
-                                                             share.
-``out_*``  0.40 T, min 0.0         unchanged                 Both sides keep over 1.6 ns at setup and 0.09 ns or more
-                                                             at hold.
-``rst_n``  0.45 T, min 0.0         0.30 T (2.31 ns),         The reset copy reaches every placement within 0.84 ns,
-                                   min unchanged             and the recovery tree inside fans out to 171 clears, so
-                                                             the partition's margin grows from 1.36 to 2.51 ns and the
-                                                             top keeps 1.47 ns.
-=========  ======================  ========================  ==========================================================
+=========  ======================  ======================  ==========================================================
+Group      First budget            Final budget            Reason
+=========  ======================  ======================  ==========================================================
+``in_*``   0.45 T (3.461), min 0   0.65 T (5.000),         The top needed up to 5.04 ns into the north copies, and
+                                   min 0.10 ns             with the input register at the pins the partition needs
+                                                           under 1.6 ns. The minimum gives the input registers
+                                                           0.10 ns of the 0.32 ns that the top delivered at least.
+``cfg_*``  0.45 T (3.461), min 0   0.60 T (4.615), min 0   The top needed up to 4.25 ns into the south copies, and
+                                                           the partition kept 2.5 ns behind the pins. The top's
+                                                           0.19 ns of hold margin was too little to share.
+``out_*``  0.40 T (3.077), min 0   unchanged               Both sides kept over 1.6 ns at setup.
+``rst_n``  0.45 T (3.461), min 0   0.30 T (2.308), min 0   The reset copy reached every copy within 0.84 ns, while
+                                                           the recovery tree inside fans out to every clear pin.
+=========  ======================  ======================  ==========================================================
+
+The shares are set in constraints/pdc_chan.sdc and held by the partition's
+``[[timing.port]]`` entries in signoff/pdc_chan.toml (``in_*`` at 1.3 % and
+65 %, ``cfg_*`` at 60 %, ``rst_n`` at 30 %, ``out_*`` at 40 %). The scan ports
+keep 0.45 T and 0.40 T.
+
+Final flat run
+--------------
+
+Both levels were rebuilt from a clean build folder at commit 322fbef and
+closed on their own with the final budgets (sign-off slack, electrical,
+clocks, sdc and constrained all pass). The flat run of 22:08 UTC read the
+netlists and parasitics of those sign-off runs, with the top's port
+reference taken from its own registers as in its sign-off (commit 7bd29e5).
+
+==========================  ==============================================================
+Level                       Netlist and parasitics (sha256, first 16 digits)
+==========================  ==============================================================
+``pdc_chan``                build/signoff_chan_se4 of final.def e6b9eaca39402517
+                            (final.v 7b636aaddea0247d)
+``pdc_top``                 build/signoff_top_se4 of final.def 4a24b68ee95dc9c8
+                            (final.v c5b486676bcafa95)
+==========================  ==============================================================
+
+Worst flat slack through each port group, in ns (setup at slow, hold at
+fast):
+
+=========  =======  ==========================  ==================================  ==================================
+Group      Paths    Final budget                Setup, u_chan0 / 1 / 2 / 3          Hold, u_chan0 / 1 / 2 / 3
+=========  =======  ==========================  ==================================  ==================================
+``in_*``   76       0.65 T (5.000), min 0.10    2.329 / 2.647 / 3.237 / 2.736       0.653 / 0.620 / 0.607 / 0.605
+``cfg_*``  68       0.60 T (4.615), min 0       3.774 / 3.688 / 3.577 / 3.588       0.405 / 0.476 / 0.596 / 0.586
+``out_*``  78 - 83  0.40 T (3.077), min 0       4.579 / 4.996 / 5.129 / 5.076       0.309 / 0.335 / 0.255 / 0.257
+``rst_n``  152      0.30 T (2.308), min 0       2.924 / 2.910 / 2.949 / 3.092       0.587 / 0.590 / 0.579 / 0.537
+=========  =======  ==========================  ==================================  ==================================
+
+Over the whole flat design the worst setup slack is 0.147 ns, from the top's
+east stage to ``phase_data[22]``, and the worst hold slack is 0.032 ns, on a
+scan data pin inside ``u_chan2``. Each level's own sign-off of the same
+layouts gave 0.570 ns setup and 0.032 ns hold (``pdc_chan``) and 0.149 ns
+setup and 0.077 ns hold (``pdc_top``).
+
+=========  =================================  ==============================  ==============================
+Group      Top delay at setup, 0 / 1 / 2 / 3  Top margin (worst)              Partition margin (worst)
+=========  =================================  ==============================  ==============================
+``in_*``   4.27 / 4.02 / 3.39 / 3.90          0.73 (``in_data[39]``)          1.42 (``in_first``)
+``cfg_*``  2.55 / 2.81 / 2.87 / 2.87          1.75                            1.52
+``out_*``  1.13 / 1.14 / 1.16 / 1.07          1.91                            2.44
+``rst_n``  1.23 / 1.27 / 1.21 / 1.10          1.03                            1.85
+=========  =================================  ==============================  ==============================
+
+``in_valid`` now reaches ``u_chan0`` 3.14 ns after the partition's mean
+clock, against 5.04 ns before. At hold the top keeps 0.25 ns or more for
+``cfg_*`` and ``rst_n`` and 0.34 ns for ``in_*`` past its 0.10 ns minimum.
+The combiner registers of the south copies catch ``out_*`` 0.02 ns inside the
+0.0 ns minimum, which the partition's own 0.14 ns of hold margin covers, so
+the flat hold slack stays at 0.255 ns or more.
+
+Budget table
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - First budget
+     - First flat slack, u_chan0 / 1 / 2 / 3 (setup; hold)
+     - Final budget
+     - Final flat slack, u_chan0 / 1 / 2 / 3 (setup; hold)
+     - Reason
+   * - ``in_*``
+     - 0.45 T, min 0
+     - -0.684 / -0.657 / 1.909 / 1.936; 0.665 / 0.784 / 0.511 / 0.552
+     - 0.65 T, min 0.10 ns
+     - 2.329 / 2.647 / 3.237 / 2.736; 0.653 / 0.620 / 0.607 / 0.605
+     - The top needs up to 5.04 ns to the north copies, and the input register at the pins leaves the partition under 1.6 ns of need.
+   * - ``cfg_*``
+     - 0.45 T, min 0
+     - 3.165 / 3.206 / 2.193 / 2.237; 0.365 / 0.360 / 0.531 / 0.496
+     - 0.60 T, min 0
+     - 3.774 / 3.688 / 3.577 / 3.588; 0.405 / 0.476 / 0.596 / 0.586
+     - The top needs up to 4.25 ns to the south copies, and the settings copy keeps 2.5 ns behind the pins.
+   * - ``out_*``
+     - 0.40 T, min 0
+     - 3.987 / 4.550 / 4.694 / 4.713; 0.363 / 0.350 / 0.288 / 0.272
+     - unchanged
+     - 4.579 / 4.996 / 5.129 / 5.076; 0.309 / 0.335 / 0.255 / 0.257
+     - Both sides keep over 1.6 ns at setup.
+   * - ``rst_n``
+     - 0.45 T, min 0
+     - 4.221 / 3.984 / 4.039 / 4.070; 0.440 / 0.510 / 0.499 / 0.498
+     - 0.30 T, min 0
+     - 2.924 / 2.910 / 2.949 / 3.092; 0.587 / 0.590 / 0.579 / 0.537
+     - The reset copy arrives within 0.84 ns, and the recovery tree to every clear pin gets the rest.
 
 What was not checked
 --------------------
 
 The scan ports, ``scan_en`` and ``test_mode`` are left out, since the run
-times only the functional mode. The top's sign-off run of this
-layout stopped before its report, so it does not record which partition
-views the top was built around, and both levels have been rebuilt since
-(partition final.def ad968cd0893c5e2f, top final.def f86984d68167c6c4). The
-next run must take both levels from sign-off runs of one build. The top's port
-reference pin is chosen by its SDC over all flat registers, partitions
-included, which moves the top's own port timing by a few picoseconds against
-its own sign-off.
+times only the functional mode. The whole sign-off of the final layouts
+(DRC, LVS, equivalence, IR drop and the rest) was not run with this
+rebudget, and the final flat slacks rest on the two sign-off runs named
+above.
