@@ -12,3 +12,7 @@ signoff_chan_full3,2026-12-25 20:15,870a467,pdc_chan,signoff,0.470,0.000,0.097,,
 005,2026-12-25,176e4fb,pdc_top,final,0.08,0.00,0.06,8 edges / 8 tracks,0,5737198,sign-off slack +0.085/+0.063 and electrical PASS; worst path phasor_first through a hold delay cell
 signoff_top_full,2026-12-25 20:32,6c98b77,pdc_top,signoff,0.508,0.000,0.073,,,,stopped after 29 min in the extra DRC rules; 17 checks pass; lvs error inside/pdc_chan (partition GDS not signed off)
 signoff_top_rest,2026-12-25 21:01,e6312be,pdc_top,signoff,,,,,,,drc without extra rules and the unfinished checks; placement coverage power ir pass; macros fails on in_addr; stopped at 21:39 in drc
+006,2026-12-25,738015d,pdc_top,final,0.28,0.00,0.08,9 edges / 9 tracks,0,5740315,rebudget and partition input branches; sign-off electrical failed on scan_en slew (3.33 ns at a clock gate's SCE)
+006,2026-12-25,a014545,pdc_top,final,0.43,0.00,0.08,33 edges / 33 tracks,0,5746605,kept scan trees at a drive of 4; sign-off electrical PASS; setup -0.028 ns into the integrator
+006,2026-12-25,322fbef,pdc_chan,final,0.72,0.00,0.10,3 edges / 3 tracks,0,841419,in_* registered at the pins and rebudgeted; sign-off slack +0.570/+0.032 and electrical PASS; flat ports close in all four placements
+006,2026-12-25,322fbef,pdc_top,final,0.53,0.00,0.08,14 edges / 14 tracks,0,5744341,routed repair to a 0.5 ns setup margin; sign-off slack +0.149/+0.077 and electrical PASS; flat +0.147/+0.032
