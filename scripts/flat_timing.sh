@@ -4,8 +4,8 @@ set -eu
 cd "$(dirname "$0")/.."
 
 out=${FLAT_OUT:-build/flat}
-chan_signoff=${FLAT_CHAN_SIGNOFF:-build/signoff_chan_full}
-top_signoff=${FLAT_TOP_SIGNOFF:-build/signoff_top_full}
+chan_signoff=${FLAT_CHAN_SIGNOFF:-build/signoff/pdc_chan}
+top_signoff=${FLAT_TOP_SIGNOFF:-build/signoff/pdc_top}
 mkdir -p "$out"
 record=$out/run.txt
 
