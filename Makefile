@@ -25,7 +25,7 @@ FORCE:
 layout_inputs = $(call stamps,flow/common.tcl $(wildcard constraints/*.sdc))
 
 .PHONY: all synth place route gds views equiv early images clean FORCE \
-	model-test function floorplan-check scan-sim xcheck tm2 flat check-faults signoff ci
+	model-test function floorplan-check scan-sim xcheck tm2 flat check-faults signoff handoff ci
 .SECONDARY:
 .DELETE_ON_ERROR:
 all: place
@@ -146,6 +146,18 @@ signoff: route gds views
 	$(SIGNOFF) run signoff/pdc_chan.toml -j 4 --out build/signoff/pdc_chan
 	$(SIGNOFF) run signoff/pdc_top.toml -j 4 --out build/signoff/pdc_top
 	$(MAKE) equiv floorplan-check scan-sim xcheck tm2 flat check-faults
+
+# Hand-off views of both levels: GDS, abstract, Liberty, netlists, parasitics and constraints
+handoff: route gds views
+	@mkdir -p build/handoff
+	cp $(chan)/pdc_chan.lef $(foreach corner,$(CORNERS),$(chan)/pdc_chan_$(corner).lib) build/handoff/
+	cp $(chan)/final.gds build/handoff/pdc_chan.gds
+	cp $(chan)/final.v build/handoff/pdc_chan.v
+	cp $(chan)/final.spef build/handoff/pdc_chan.spef
+	cp $(top)/final.gds build/handoff/pdc_top.gds
+	cp $(top)/final.v build/handoff/pdc_top.v
+	cp $(top)/final.spef build/handoff/pdc_top.spef
+	cp constraints/*.sdc build/handoff/
 
 ci:
 	scripts/ci.sh
