@@ -416,3 +416,14 @@ rail vias take the vertical tracks that the AXI4-Lite port (north) and the
 clock and test ports (south) need there. The partition's pins keep 3 um clear
 of its TopMetal1 straps, whose via stacks down to the rails close the tracks
 under them.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 9f81eed, the last change to rtl/, which put the
+partition's input register at its pins after flat timing. Both levels were
+rebuilt on it and closed again with the final budgets (doc/budgets.rst). A
+later RTL change needs a reason from a report, a review or a failing test,
+named in its commit. The outline is fixed from here on: the partition is
+1,490 by 774.90 um and the top 3,160 by 2,106.72 um (6.66 mm2), as derived in
+the floorplan section above.
