@@ -16,3 +16,5 @@ signoff_top_rest,2026-12-25 21:01,e6312be,pdc_top,signoff,,,,,,,drc without extr
 006,2026-12-25,a014545,pdc_top,final,0.43,0.00,0.08,33 edges / 33 tracks,0,5746605,kept scan trees at a drive of 4; sign-off electrical PASS; setup -0.028 ns into the integrator
 006,2026-12-25,322fbef,pdc_chan,final,0.72,0.00,0.10,3 edges / 3 tracks,0,841419,in_* registered at the pins and rebudgeted; sign-off slack +0.570/+0.032 and electrical PASS; flat ports close in all four placements
 006,2026-12-25,322fbef,pdc_top,final,0.53,0.00,0.08,14 edges / 14 tracks,0,5744341,routed repair to a 0.5 ns setup margin; sign-off slack +0.149/+0.077 and electrical PASS; flat +0.147/+0.032
+signoff_final_chan,2026-12-25 22:15,c908f4d,pdc_chan,signoff,0.570,0.000,0.032,3 edges / 3 tracks,0,363156,SIGNOFF PASS: 28 checks passed; recorded
+signoff_final_top,2026-12-25 22:27,c908f4d,pdc_top,signoff,0.149,0.000,0.077,14 edges / 14 tracks,0,523336,SIGNOFF PASS: 30 checks passed with the kit's extra DRC rules left out at the top; recorded
