@@ -21,7 +21,7 @@ Figure                                 pdc_chan            pdc_top
 =====================================  ==================  ==================
 Setup slack, slow corner               +0.570 ns           +0.149 ns
 Hold slack, fast corner                +0.032 ns           +0.077 ns
-Setup slack, shift mode (40 ns)        +12.659 ns          see report
+Setup slack, shift mode (40 ns)        +12.659 ns          +26.048 ns
 Clock slew at typical (worst)          91 ps               94 ps
 Clock skew                             0.244 ns            0.334 ns
 Logic cells (synthesis)                22,903              27,272
