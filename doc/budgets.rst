@@ -220,7 +220,10 @@ What was not checked
 --------------------
 
 The scan ports, ``scan_en`` and ``test_mode`` are left out, since the run
-times only the functional mode. The whole sign-off of the final layouts
-(DRC, LVS, equivalence, IR drop and the rest) was not run with this
-rebudget, and the final flat slacks rest on the two sign-off runs named
-above.
+times only the functional mode.
+
+The whole sign-off of the same layouts then passed at both levels
+(runs/007-both-signoff-pass.rst). Flat timing run again on the netlists and
+parasitics of those whole runs (commit 914696c, 2026-12-25 22:43 UTC) gave
+the same worst flat slack, +0.147 ns setup at the slow corner and +0.032 ns
+hold at the fast corner.
