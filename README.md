@@ -58,6 +58,7 @@ density rules are not checked, because no metal fill is drawn.
 | doc/interface.rst | ports, registers, handshakes and the outcome of requests that meet |
 | doc/design_review.rst | review findings with the test or run that covers each |
 | doc/budgets.rst | partition port budgets and flat timing in the four placements |
+| doc/integration.rst | hand-off views, placement, supply, boundary timing and test for chip integration |
 | runs/ | the table of runs (runs.csv), a record of each run that decided something, sign-off excerpts |
 | tools/README.rst | the programs of the flow, their versions and which step each one runs |
 
