@@ -92,8 +92,8 @@ First review
    * - DR-15
      - minor
      - Both amplitude macros in the south-west would fill lane 0 to 78%.
-     - The lane logic is placed freely between the memory rows; regions were not needed.
-     - partition run records (runs/002); partition utilization by region was not measured. Open.
+     - The lane logic is placed freely between the memory rows, and the placer balances the two sides, so no region is drawn.
+     - scripts/lane_utilization.tcl on the placed partition of run 007: 55.3% west and 57.2% east of the 900 um boundary.
    * - DR-16
      - minor
      - No buffer in front of the west registers conflicts with sign-off's port rule.
