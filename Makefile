@@ -119,6 +119,7 @@ function:
 floorplan-check: $(chan)/placed.def $(top)/placed.def
 	FP_LEVEL=pdc_chan openroad -exit -no_init scripts/check_floorplan.tcl
 	FP_LEVEL=pdc_top openroad -exit -no_init scripts/check_floorplan.tcl
+	openroad -exit -no_init scripts/lane_utilization.tcl
 
 scan-sim: $(chan)/final.def $(top)/final.def $(chan)/pdc_chan.lef
 	python3 scripts/scan_shift_sim.py pdc_chan --stage final
