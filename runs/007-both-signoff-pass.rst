@@ -54,3 +54,24 @@ reaches.
 What was not checked: the kit's density rules (no metal fill is drawn), the
 strict antenna deck of the closing notes, and the extra DRC rules at the top
 unless the run below finished.
+
+Rebuild from a clean checkout
+-----------------------------
+
+``make signoff`` was then run in a fresh clone at commit b305ca3 with an
+empty build folder. It rebuilt both levels from the RTL to GDS and the
+views, ran the whole sign-off of the partition and then the top, and the
+project's own checks. Both levels passed again, now with the record check
+comparing the figures with runs/signoff.csv:
+
+.. code-block:: text
+
+   SIGNOFF PASS pdc_chan: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
+   SIGNOFF PASS pdc_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+The own checks in the same run: both routed netlists equivalent to the RTL,
+4 and 24 chains shifted, no unknown control output at either level, no
+TopMetal2 spacing violation, flat timing +0.147 ns setup and +0.032 ns hold,
+and every fault test caught (16 floorplan faults, 4 scan faults, the reset
+fault, 15 TopMetal2 cases). The whole run took 50 minutes, with a separate
+DRC run competing for the cores.

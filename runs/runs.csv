@@ -18,3 +18,4 @@ signoff_top_rest,2026-12-25 21:01,e6312be,pdc_top,signoff,,,,,,,drc without extr
 006,2026-12-25,322fbef,pdc_top,final,0.53,0.00,0.08,14 edges / 14 tracks,0,5744341,routed repair to a 0.5 ns setup margin; sign-off slack +0.149/+0.077 and electrical PASS; flat +0.147/+0.032
 signoff_final_chan,2026-12-25 22:15,c908f4d,pdc_chan,signoff,0.570,0.000,0.032,3 edges / 3 tracks,0,363156,SIGNOFF PASS: 28 checks passed; recorded
 signoff_final_top,2026-12-25 22:27,c908f4d,pdc_top,signoff,0.149,0.000,0.077,14 edges / 14 tracks,0,523336,SIGNOFF PASS: 30 checks passed with the kit's extra DRC rules left out at the top; recorded
+make_signoff_clean,2026-12-25 22:33,b305ca3,both,signoff,0.570/0.149,0.000,0.032/0.077,,0,,make signoff from a clean clone: SIGNOFF PASS pdc_chan (29 checks) and pdc_top (31 checks) with the record compared; own checks passed
