@@ -19,7 +19,9 @@ starting utilization.
 
 Figures come from the whole sign-off runs of both levels on the tree at
 commit c908f4d (runs/007-both-signoff-pass.rst), with the RTL frozen at
-9f81eed. Both levels end **SIGNOFF PASS**.
+9f81eed. Both levels end **SIGNOFF PASS**, and `make signoff` from a clean
+clone at commit b305ca3 rebuilt both levels and passed again with the same
+figures.
 
 | Target (the block implementation specification) | Measured | Where |
 |---|---|---|
