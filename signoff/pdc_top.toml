@@ -67,10 +67,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the top's chains stitched after global placement"
 
-# The kit's extra rules take over an hour on the whole top, and a release of over 10,000 cells
-# leaves them out too. The partition's own runs keep them.
-[decks]
-extra_rules = false
 
 # Resets and status synchronizers
 [[crossing]]
