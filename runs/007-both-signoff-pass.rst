@@ -51,9 +51,16 @@ memory, the same in every shot), a sign bit of the normalizer that no input
 reaches, and the carry of a 32-bit counter past 2^24, which no short run
 reaches.
 
-What was not checked: the kit's density rules (no metal fill is drawn), the
-strict antenna deck of the closing notes, and the extra DRC rules at the top
-unless the run below finished.
+The top's DRC was then run alone with the kit's extra rules on the same GDS
+(``--only drc``, 18 minutes), and passed with no marker, so the top's
+configuration now keeps them:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1096 s
+
+What was not checked: the kit's density rules (no metal fill is drawn) and
+the strict antenna deck of the closing notes.
 
 Rebuild from a clean checkout
 -----------------------------

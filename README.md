@@ -48,9 +48,11 @@ padded. The partition is therefore below its starting utilization, because
 the outline keeps exactly 3:2 and gives the top its 62% (doc/plan.rst,
 Floorplan).
 
-At the top the kit's extra DRC rules are left out, as the sign-off command
-does for a release of over 10,000 cells; the partition runs them. The kit's
-density rules are not checked, because no metal fill is drawn.
+The whole top run above left the kit's extra DRC rules out, as the sign-off
+command does for a release of over 10,000 cells. A separate DRC run with
+them on the same top GDS then passed (18 minutes), and the configuration now
+keeps them; the partition always ran them. The kit's density rules are not
+checked, because no metal fill is drawn.
 
 ## Documents
 
