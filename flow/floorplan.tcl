@@ -54,29 +54,29 @@ proc macros_of {pattern} {
 if {$level eq "pdc_chan"} {
 
     # Outline
-    # Two previous-phasor memories (685.49 um) stand side by side along the north edge with about 110 um
-    # between them, which gives 1,490 um across. The height is set by the top, whose own utilization is
-    # 62 % when the partitions leave it a spine of the height below (the derivation is in the plan's
-    # floorplan section). It is a whole number of rows, so every copy lands on the top's rows.
-    set rows 205
-    set die_width 1490
+    # Two previous-phasor memories (685.49 um) stand side by side along the north edge with 72.86 um
+    # between them. The width and the height of 196 rows give the 64 % start in the partition and the
+    # 62 % start at the top with the outline at 3:2 (the derivation is in the plan's floorplan section).
+    # A whole number of rows lands every copy on the top's rows.
+    set rows 196
+    set die_width 1453.44
     set die_height [expr {$rows * 3.78}]
     set core_x1 4.80
     set core_y1 3.78
-    set core_x2 1485.12
+    set core_x2 1448.64
     set core_y2 [expr {$core_y1 + ($rows - 2) * 3.78}]
 } else {
 
     # Outline
-    # Two partitions across (1,490 um each) with a channel under 40 um between them, a strip of about
-    # 30 um beside each and the 40 um ring offset on both sides give 3,160 um. The height keeps the
-    # outline at 3:2 on the 0.42 um track pitch (5,016 tracks, 2,106.72 um, 6.66 mm2).
-    set die_width 3160
-    set die_height 2106.72
+    # Two partitions across (1,453.44 um each) with a 38.88 um channel between them, a 30.24 um strip
+    # beside each and the 40.32 um ring offset on both sides give 3,086.88 um. The height keeps the
+    # outline at 3:2 on the 0.42 um track pitch (4,900 tracks, 2,058 um, 6.35 mm2).
+    set die_width 3086.88
+    set die_height 2058.0
     set core_x1 40.32
     set core_y1 41.58
-    set core_x2 3119.52
-    set core_y2 [expr {$core_y1 + 535 * 3.78}]
+    set core_x2 3046.56
+    set core_y2 [expr {$core_y1 + 522 * 3.78}]
 }
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $core_x1 $core_y1 $core_x2 $core_y2] -site CoreSite
@@ -116,15 +116,16 @@ if {$level eq "pdc_chan"} {
     }
 
     # Ports
-    # Every port sits on the south edge within 120 um of the south-east corner. In all four placements
-    # that corner faces the centre of the top, and the 10 um keep-out of the top's memories stays clear.
+    # Every port sits on the south edge within 100 um of the south-east corner. In all four placements
+    # that corner faces the centre gap of the top's memory row, whose 10 um keep-out starts 2.7 um
+    # beyond the last pin.
     # The pins keep 3 um clear of the TopMetal1 straps (every 25 um from 25 um past the core's edge),
     # whose via stacks down to the rails close the vertical tracks under them.
     set_io_pin_constraint -pin_names [lmap port [get_ports *] {get_full_name $port}] \
-        -region bottom:[expr {$die_width - 120}]-[expr {$die_width - 5}]
+        -region bottom:[expr {$die_width - 100}]-[expr {$die_width - 5}]
     set pin_exclusions {}
     for {set strap [expr {$core_x1 + 25}]} {$strap < $die_width} {set strap [expr {$strap + 25}]} {
-        if {$strap > $die_width - 125} {
+        if {$strap > $die_width - 105} {
             lappend pin_exclusions -exclude bottom:[expr {$strap - 3}]-[expr {$strap + 3}]
         }
     }
@@ -132,11 +133,11 @@ if {$level eq "pdc_chan"} {
     set pin_exclusions {}
 
     # Partitions in the corners, each with its port corner facing the centre
-    # The west copies stand 30.24 um and the east copies 30.24 um in from the core's side edges, which
-    # puts the pins of every copy, mirrored or not, on the top's 0.48 um tracks and leaves a 38.72 um
-    # channel.
+    # The copies stand 30.24 um in from the core's side edges with a 38.88 um channel between them, all
+    # whole multiples of 0.48 um, so that the pins of every copy, mirrored or not, fall on the top's
+    # tracks.
     set west_x 70.56
-    set east_x 1599.28
+    set east_x 1562.88
     array set orientation {0 R0 1 MY 2 MX 3 R180}
     foreach inst [macros_of pdc_chan] {
         lassign [size_of $inst] width height
@@ -152,17 +153,16 @@ if {$level eq "pdc_chan"} {
     set channel_x2 [lindex $corner_of(1) 0]
 
     # Memory row on the north side of the spine, pins facing south
-    # The phase memories stand west of the centre and the drift memories east of it, lane 0 to the west
-    # in each pair. The 300 um gap at the centre takes the ports of the two north partitions and the
-    # north channel down into the spine.
-    set centre [expr {($channel_x1 + $channel_x2) / 2}]
+    # The phase memories stand at the west end and the drift memories at the east end, flush with the
+    # core's side edges and lane 0 to the west in each pair. The 264.28 um gap at the centre takes the
+    # ports of the two north partitions and the north channel down into the spine.
     foreach inst [macros_of *512x32*] {
         lassign [size_of $inst] width height
         set lane [number_in [$inst getName]]
         if {[regexp -nocase phase [$inst getName]]} {
-            set x [expr {$centre - 150 - (2 - $lane) * $width}]
+            set x [expr {$core_x1 + $lane * $width}]
         } else {
-            set x [expr {$centre + 150 + $lane * $width}]
+            set x [expr {$core_x2 - (2 - $lane) * $width}]
         }
         place_macro -macro_name [$inst getName] -location [list $x [expr {$spine_y2 - $height}]] -orientation R0 -exact
         set memory_y1 [expr {$spine_y2 - $height}]

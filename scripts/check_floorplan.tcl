@@ -36,17 +36,15 @@ set pending_file [env_or FP_PENDING [file join $root signoff pending]]
 
 # starting utilization of each level, standard-cell area over the placeable area
 array set utilization_start {pdc_chan 64.0 pdc_top 62.0}
-# The starting figures come from the size estimates and are set again from the first
-# synthesis, so we report the trial figure and fail only 6 points either side. That covers
-# a 10% miss of the cell-area estimate. Past it the outline, frozen at RTL freeze, must be
-# derived again, or the Metal1 to Metal4 channels beside the memories will not route.
-set utilization_band 6.0
+# The outline is fixed at RTL freeze from the synthesized cells, so the placed design must
+# hold each start within 2 points.
+set utilization_band 2.0
 # free runs this narrow between footprints, halos and the core edge are plain channels and
 # strips, because the widest plain channel is 40 um and the narrowest logic area (the
-# 300 um centre gap of the top memory row) is far wider
+# 264 um centre gap of the top memory row) is far wider
 set plain_strip_max_um 45.0
 
-# whole outline at 3:2 within 2% (about 60 um of width at 3,160 um)
+# whole outline at 3:2 within 2% (about 60 um of width at 3,087 um)
 set die_aspect 1.5
 set die_aspect_tolerance 0.02
 set die_area_max_mm2 7.0
@@ -56,7 +54,7 @@ set halo_um 10.0
 # a macro stands at a core edge when its outer side is within this distance of it
 set edge_margin_um 25.0
 # partition signal pins sit within this distance of the south-east corner
-set pin_corner_span_um 130.0
+set pin_corner_span_um 100.0
 # plain channels between partitions
 set channel_max_um 40.0
 
