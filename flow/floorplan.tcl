@@ -103,9 +103,12 @@ if {$level eq "pdc_chan"} {
     }
 
     # Amplitude memories at the west end of the south edge, mirrored so that their pins face north
+    # The memories' wordlines and rails run out to their side edges on Metal3, so two memories that
+    # abut short them. A pair stands 2.4 um apart, beyond the 1.8 um NWell spacing.
+    set memory_gap 2.4
     foreach inst [macros_of *512x16*] {
         lassign [size_of $inst] width height
-        set x [expr {$core_x1 + [number_in [$inst getName]] * $width}]
+        set x [expr {$core_x1 + [number_in [$inst getName]] * ($width + $memory_gap)}]
         place_macro -macro_name [$inst getName] -location [list $x $core_y1] -orientation MX -exact
     }
 
@@ -154,15 +157,17 @@ if {$level eq "pdc_chan"} {
 
     # Memory row on the north side of the spine, pins facing south
     # The phase memories stand at the west end and the drift memories at the east end, flush with the
-    # core's side edges and lane 0 to the west in each pair. The 264.28 um gap at the centre takes the
-    # ports of the two north partitions and the north channel down into the spine.
+    # core's side edges and lane 0 to the west in each pair. The 259.48 um gap at the centre takes the
+    # ports of the two north partitions and the north channel down into the spine. The two memories of
+    # a pair stand 2.4 um apart, because abutting memories short their wordlines on Metal3.
+    set memory_gap 2.4
     foreach inst [macros_of *512x32*] {
         lassign [size_of $inst] width height
         set lane [number_in [$inst getName]]
         if {[regexp -nocase phase [$inst getName]]} {
-            set x [expr {$core_x1 + $lane * $width}]
+            set x [expr {$core_x1 + $lane * ($width + $memory_gap)}]
         } else {
-            set x [expr {$core_x2 - (2 - $lane) * $width}]
+            set x [expr {$core_x2 - $width - (1 - $lane) * ($width + $memory_gap)}]
         }
         place_macro -macro_name [$inst getName] -location [list $x [expr {$spine_y2 - $height}]] -orientation R0 -exact
         set memory_y1 [expr {$spine_y2 - $height}]

@@ -51,6 +51,9 @@ set die_area_max_mm2 7.0
 
 # keep-out round every memory and partition, which the floorplan cuts the rows to
 set halo_um 10.0
+# The memories' wordlines and rails reach their side edges on Metal3, so two abutting memories
+# short them. Memories stay further apart than the 1.8 um NWell spacing.
+set macro_spacing_um 2.0
 # a macro stands at a core edge when its outer side is within this distance of it
 set edge_margin_um 25.0
 # partition signal pins sit within this distance of the south-east corner
@@ -595,6 +598,10 @@ foreach row [$block getRows] {
   set row_slack [expr {max($row_slack, [[$row getSite] getHeight])}]
 }
 
+proc memory {inst} {
+  string match RM_IHPSG13_* [[$inst getMaster] getName]
+}
+
 check keepouts {
   set problems {}
   if {[llength $unplaced] > 0} {
@@ -621,8 +628,13 @@ check keepouts {
     for {set b [expr {$a + 1}]} {$b < [llength $macros]} {incr b} {
       set first_macro [lindex $macros $a]
       set second_macro [lindex $macros $b]
+      lassign [rect_of [$first_macro getBBox]] ax0 ay0 ax1 ay1
+      set spacing [dbu_of $macro_spacing_um]
+      set grown [list [expr {$ax0 - $spacing}] [expr {$ay0 - $spacing}] [expr {$ax1 + $spacing}] [expr {$ay1 + $spacing}]]
       if {[overlaps [rect_of [$first_macro getBBox]] [rect_of [$second_macro getBBox]]]} {
         lappend problems "[$first_macro getName] overlaps [$second_macro getName]"
+      } elseif {[memory $first_macro] && [memory $second_macro] && [overlaps $grown [rect_of [$second_macro getBBox]]]} {
+        lappend problems "[$first_macro getName] within $macro_spacing_um um of [$second_macro getName]"
       }
     }
     set r [rect_of [[lindex $macros $a] getBBox]]
@@ -638,7 +650,7 @@ check keepouts {
   }]] ", "]
   report [expr {[llength $problems] == 0}] keepouts \
     "[llength $macros] macros, halos (W/S/E/N um) $halo_text, [llength $std_cells] cells[expr {[llength $problems] ? "; [join $problems {; }]" : ""}]" \
-    "no cell in a halo, no macro overlap, every instance placed"
+    "no cell in a halo, no macro overlap, memories over $macro_spacing_um um apart, every instance placed"
 }
 
 # Pins

@@ -114,6 +114,14 @@ switch $::env(FAULT) {
   pin_on_topmetal1 {
     move_pin [first_signal_pin out_*] same TopMetal1
   }
+  memories_abut {
+    # lane 1's amplitude memory moved against lane 0's, as the outline before the memory gap had it
+    set memories [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} \
+      [lmap inst [$block getInsts] {expr {[string match RM_IHPSG13_2P_512x16* [[$inst getMaster] getName]] ? $inst : [continue]}}]]
+    set west [[lindex $memories 0] getBBox]
+    set east [lindex $memories 1]
+    move $east [$west xMax] [[$east getBBox] yMin]
+  }
   cell_in_halo {
     # just beside the memory, inside its halo
     set memory [[first_inst RM_IHPSG13_2P_*] getBBox]

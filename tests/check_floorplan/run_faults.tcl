@@ -16,6 +16,7 @@ set faults {
     pin_on_north_edge      pin_sides
     pin_on_topmetal1       pin_layers
     cell_in_halo           keepouts
+    memories_abut          keepouts
     extra_plain_flop       scan_flops
     chain_broken           scan_chains
   }
