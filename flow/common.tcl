@@ -31,6 +31,7 @@ proc read_timing_views {{corners ""}} {
     } else {
         define_corners {*}$corners
     }
+    set ::timing_corners $corners
     foreach corner $corners {
         set option [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
         read_liberty {*}$option $::platform/lib/sg13g2_stdcell_$::cell_corner($corner).lib
@@ -86,9 +87,28 @@ proc report_timing {stage} {
     report_check_types -max_slew -max_capacitance -max_fanout -violators > ${prefix}_electrical.rpt
 }
 
-# Extracted parasitics for the timer, through a SPEF file as sign-off reads them
+# Extracted parasitics for the timer, through SPEF files as sign-off reads them
+# The rules are nominal and hold no via resistance. Sign-off scales their capacitance by 1.12 at the slow
+# corner and 0.88 at the fast one, and takes each cut's resistance from the technology LEF, where the
+# database still holds the 2 ohms that setRC.tcl gives the estimates.
+array set capacitance_scale {slow 1.12 typ 1.0 fast 0.88}
 proc extract_for_timing {name} {
+    foreach {layer ohms} {Via1 20 Via2 20 Via3 20 Via4 20 TopVia1 4 TopVia2 2.2} {
+        [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+    }
     extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
     write_spef $::build/$name.spef
-    read_spef $::build/$name.spef
+    set file [open $::build/$name.spef]
+    set nominal [read $file]
+    close $file
+    foreach corner $::timing_corners {
+        if {![regsub {\*C_UNIT 1 PF} $nominal "*C_UNIT $::capacitance_scale($corner) PF" scaled]} {
+            error "$name.spef gives no capacitance unit of 1 PF to scale"
+        }
+        set file [open $::build/${name}_$corner.spef w]
+        puts -nonewline $file $scaled
+        close $file
+        set option [expr {[llength $::timing_corners] > 1 ? [list -corner $corner] : {}}]
+        read_spef {*}$option $::build/${name}_$corner.spef
+    }
 }

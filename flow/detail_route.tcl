@@ -12,13 +12,16 @@ detailed_route -output_drc $build/route_drc.rpt -droute_end_iter 64 -verbose 1
 
 # Repair on extracted wires
 # The routed wires differ from the global routes' estimates, so setup and hold are repaired once more
-# on the extracted ones, and the nets that this changes are routed again. Sign-off extracts the slow
-# corner with the kit's maximum-RC rules, which read a top path of weak drivers on long wires 0.46 ns
-# slower than this extraction does, so setup is repaired to a margin of 0.5 ns.
+# on the extracted ones, and the nets that this changes are routed again. Port budgets count from the
+# mean clock arrival, so the constraints are read again on the extracted tree. This extraction reads
+# short nets up to a tenth above sign-off's and long ones alike, and a margin of 0.05 ns covers what
+# the rerouted nets and the two extractions still differ by on the optimistic side.
 extract_for_timing routed
+read_constraints
+set_propagated_clock [all_clocks]
 report_timing routed_before_repair
 global_route -start_incremental
-repair_timing -setup -setup_margin 0.5
+repair_timing -setup -setup_margin 0.05
 repair_timing -hold -hold_margin 0.05
 detailed_placement
 global_route -end_incremental
@@ -39,4 +42,6 @@ write_verilog -include_pwr_gnd $build/final_pg.v
 
 # Timing on extracted wires
 extract_for_timing final
+read_constraints
+set_propagated_clock [all_clocks]
 report_timing final
