@@ -27,7 +27,8 @@
     "seconds": 20,
     "timescale": "1ns/1ps",
     "plusargs": ["+test=shots", "+test=gaps", "+test=fade", "+test=weights",
-                 "+test=settings", "+test=extremes", "+test=probe", "+test=reset"]
+                 "+test=settings", "+test=extremes", "+test=probe", "+test=reset",
+                 "+test=restart"]
   },
   "spec": "doc/plan.rst",
   "model": "model/pdc_model.py",

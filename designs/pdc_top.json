@@ -78,7 +78,8 @@
       "+test=reset_traffic",
       "+test=reset_transfer",
       "+test=random_start +verilator+rand+reset+2 +verilator+seed+7",
-      "+test=test_mode"
+      "+test=test_mode",
+      "+test=counters"
     ]
   },
   "spec": "doc/plan.rst",

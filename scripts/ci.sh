@@ -26,8 +26,9 @@ step() {
     grep -E '^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)' "$log" || true
 }
 
-# reference model
+# reference model, and the proof of the normalizer's unreachable sign bit
 step model python3 -m pytest -q model
+step proof bash tests/proofs/run_normalize_sign.sh
 
 # benches and mutants at both levels
 step chan_function signoff run signoff/pdc_chan.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/signoff_chan_function

@@ -35,6 +35,7 @@ class Case:
         self.lines = []
         self.expected = []
         self.in_flight = []
+        self.last_pair = None
         self.faded = []
         self.config = (6, 0, 0)
         self.address = 0
@@ -57,8 +58,12 @@ class Case:
         for _ in range(cycles):
             self._line()
 
-    def reset(self, cycles):
-        """rst_n low for the given cycles, losing the outputs still inside the partition."""
+    def reset(self, cycles, keep_memory=False):
+        """rst_n low for the given cycles, losing the outputs still inside the partition.
+
+        With keep_memory the pipeline must have drained, so that no write was cut short, and the
+        model keeps both memories.
+        """
         line = len(self.lines)
         survivors = [entry for entry in self.in_flight if entry + LATENCY <= line]
         lost = len(self.in_flight) - len(survivors)
@@ -66,7 +71,11 @@ class Case:
             del self.expected[-lost:]
         self.in_flight = []
         self.model.reset()
-        self.model.forget()
+        if keep_memory:
+            # the amplitude memory is written on the edge after a pair's outputs appear
+            assert self.last_pair is None or self.last_pair + LATENCY + 2 <= line, "pipeline not drained"
+        else:
+            self.model.forget()
         self.address = 0
         self.rst_n = 0
         self.idle(cycles)
@@ -88,6 +97,7 @@ class Case:
                              | (out.out_exp << 64) | (out.out_incr << 32) | out.out_mant)
         self.in_flight = [entry for entry in self.in_flight if entry + LATENCY > line]
         self.in_flight.append(line)
+        self.last_pair = line
         if first:
             self.faded.append(0)
         self.faded[-1] += sum(out.fade)
@@ -99,6 +109,11 @@ class Case:
                 self.idle(self.random.randint(1, max_gap))
             data = phasor_word(*lanes[0]) | phasor_word(*lanes[1]) << 32
             self.pair(int(index == 0), prime, data, config if index == 0 else None)
+
+    def carry_on(self, phasors, prime=0):
+        """Pairs without first, which carry on the shot, or start one straight after a reset."""
+        for lanes in phasors:
+            self.pair(0, prime, phasor_word(*lanes[0]) | phasor_word(*lanes[1]) << 32)
 
     def write(self):
         os.makedirs(CASES, exist_ok=True)
@@ -397,10 +412,43 @@ def case_reset():
     return case
 
 
+def case_restart():
+    """Resets with the pipeline drained keep both memories. The pairs after such a reset are
+    addressed from 0 whether or not a first comes, so every bin must find its own amplitude state
+    in the shots that follow."""
+    case = Case("restart", 19)
+    generator = case.random
+    config = (3, 8000, 8600)
+    case.shot(random_shot(generator, 64), 1, config)
+    case.shot(random_shot(generator, 64), 0, config)
+
+    # a shot cut after 40 pairs, then 24 pairs without first straight after the reset, which run
+    # with the settings at their reset values
+    case.shot(random_shot(generator, 64)[:40], 0, config)
+    case.idle(LATENCY + 4)
+    case.reset(RESET_CYCLES, keep_memory=True)
+    case.carry_on(random_shot(generator, 24))
+    case.idle(5)
+    for shift in (2, 4):
+        case.shot(random_shot(generator, 64), 0, (shift, 8000, 8600))
+
+    # a whole shot without first after a reset, then one with first after a reset
+    case.idle(LATENCY + 4)
+    case.reset(RESET_CYCLES, keep_memory=True)
+    case.idle(3)
+    case.carry_on(random_shot(generator, 64))
+    case.shot(random_shot(generator, 64), 0, (1, 7000, 9000))
+    case.idle(LATENCY + 4)
+    case.reset(RESET_CYCLES, keep_memory=True)
+    case.shot(random_shot(generator, 64), 0, (3, 8000, 8600))
+    case.shot(random_shot(generator, 64), 0, (3, 8000, 8600), gap=0.2)
+    return case
+
+
 def main():
     total = 0
     for build in (case_shots, case_gaps, case_fade, case_weights, case_settings, case_extremes,
-                  case_probe, case_reset):
+                  case_probe, case_reset, case_restart):
         case = build()
         cycles, pairs = case.write()
         total += cycles

@@ -851,8 +851,67 @@ def case_test_mode():
     return case
 
 
+def case_counters():
+    """Amplitude states that decide the fade bits of 65- and 67-pair shots, across a core reset in
+    mid-shot with pairs running on without first, a change of bins per shot in mid-shot, an early
+    and a late first. The bench then streams long shots for the counters."""
+    case = Case("counters", seed=20)
+    typical = 3000
+    enter = logamp_of(typical)
+    settings = ((REG_BINS, 130), (REG_FADE, enter | (enter + 48) << 16), (REG_SMOOTH, 4))
+    for number, (offset, value) in enumerate(settings):
+        case.write(offset, value, 60 + 2 * number)
+    case.idle(71)
+    rng = random.Random(12)
+    pairs = 67
+    scene = Scene(pairs, rng)
+    for index in range(pairs):
+        for f in range(4):
+            for lane in range(2):
+                scene.amplitude[index][f][lane] = typical * math.exp(rng.uniform(-0.25, 0.25))
+
+    def shots(count, bins=130, **options):
+        for _ in range(count):
+            case.shot(bins, scene.values(), **options)
+            for index in range(pairs):
+                for f in range(4):
+                    for lane in range(2):
+                        scene.amplitude[index][f][lane] *= math.exp(rng.gauss(0, 0.08))
+            scene.advance(lambda index, f, lane: rng.randint(-3000, 3000))
+
+    shots(3)
+
+    # core reset in mid-shot: the pairs that run on without first are dropped, and the settings are
+    # written again before the priming shot
+    case.shot(130, scene.values(), pairs=40)
+    case.core_reset(20)
+    case.rest(scene.values(), 40, 25)
+    for _ in range(30):
+        case.pair(0, rng.getrandbits(256))
+    case.idle(20)
+    for offset, value in settings:
+        case.write(offset, value, wait=True)
+        case.idle(WAIT_LIMIT + 6)
+    shots(3, gap=0.1)
+
+    # bins per shot changed in mid-shot: the next shot primes, and shots of 67 pairs follow
+    case.shot(130, scene.values(), pairs=20)
+    case.write(REG_BINS, 134)
+    case.rest(scene.values(), 20, 45)
+    shots(3, bins=134)
+
+    # early first after 30 pairs, then a late one after three extra pairs
+    case.shot(134, scene.values(), pairs=30)
+    shots(2, bins=134)
+    case.rest(scene.values(), 67, 3)
+    case.idle(5)
+    shots(3, bins=134)
+    case.read_all()
+    return case
+
+
 CASES = [case_workload, case_combiner, case_highpass, case_framing, case_amplitude, case_settings,
-         case_reset_traffic, case_random_start, case_test_mode]
+         case_reset_traffic, case_random_start, case_test_mode, case_counters]
 
 
 def main():
