@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before design work by reviewers who had only the
 requirements and the plan. They worked cases by hand and reported only faults
 that they could show with a failing case. A second reading of the plan added
-cases R2-1 to R2-5. Every row names the test or run that covers it. Bench runs
+cases R2-1 to R2-5, and the first full pass and the final outline were read
+again. Every row names the test or run that covers it. Bench runs
 are those of tb/pdc_top_tb.sv and tb/pdc_chan_tb.sv as listed in designs/.
 
 First review
@@ -137,3 +138,123 @@ Second review
      - Writes accepted at the start of a core reset were lost with OKAY.
      - The slave accepts nothing from the second axi_clk edge after rst_n falls, and the configuration registers are reset 8 core cycles after the data path.
      - top bench run reset_transfer; it found the RTL accepting on the second edge, which was then fixed. Passes.
+
+Review of the first full pass and of the final outline
+-------------------------------------------------------
+
+Rows LR-1 to LR-3 come from a reading of the first full pass. The outline
+that LR-1 asked for was then reviewed by a reader who had only the
+requirements and the new floorplan section (rows FR-1 to FR-6).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 30
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - LR-1
+     - serious
+     - The die width came from the top's memory row with a 300 um centre gap (3,160 um), and 3:2 then fixed the height, so the partition that gave the top 62 % was left at 56.1 % against its 64 % start.
+     - The outline is derived from both starts at 3:2 (plan, Floorplan): partition 1,453.44 x 740.88 um, top 3,086.88 x 2,058 um.
+     - Floorplan check, now holding both starts within 2 points, fails the old outline (56.1 %) and passes the new one (64.2 % and 61.7 %); die_area_um2 goals of the locked limits; whole sign-off and flat timing again. runs/008.
+   * - LR-2
+     - minor
+     - A top path read +0.646 ns in the flow and +0.224 ns in sign-off, so the routed repair aimed at 0.5 ns.
+     - The flow extracts with the technology LEF's via resistance and scales the capacitance per corner as sign-off does (1.12 slow, 0.88 fast); the repair aims at 0.05 ns.
+     - runs/009: the path compared stage by stage in both; the flow then reads +0.183 ns against sign-off's +0.224 ns.
+   * - LR-3
+     - minor
+     - The handed-over SDC sources a file of the sign-off installation for the mean clock arrival, so chip integration cannot read it alone.
+     - Per-mode constraints with those figures resolved, written by a committed generator, are handed over beside the source SDC.
+     - The hand-off views read once in static timing without the sign-off installation (runs/011).
+   * - FR-1
+     - serious
+     - Memories placed edge to edge (the top's phase and drift pairs, the partition's amplitude pair) merge 393 Metal3 wordline and rail shapes across the join, which shorts the two memories. Sign-off reads the memories as black boxes in DRC and LVS, so it passed the earlier outline with this fault.
+     - Each pair stands 2.4 um apart, beyond the 1.8 um NWell spacing; the floorplan reads every size from the LEF.
+     - Floorplan check keepouts fails memories within 2 um; its fault copy memories_abut (amplitude memories moved together) fails it. With 2 um or more no shape crosses the gap.
+   * - FR-2
+     - minor
+     - The plan's table gave the top 61.2 % and 60.8 % for the two rejected widths, where its own arithmetic gives 63.4 % and 55.0 %.
+     - Figures corrected, and the reasons for rejecting both widths restated.
+     - plan, Floorplan; the chosen row is measured by the floorplan check (runs/008).
+   * - FR-3
+     - minor
+     - The 203 partition pins fit the 95 um window only at one pin per track (158 at every other track).
+     - The pin spacing is stated: one track on Metal2 and Metal4.
+     - Floorplan check pin_sides; the partition routes with no router violation (runs/008).
+   * - FR-4
+     - minor
+     - About 512 wires pass the centre gap (two partitions' pins and the AXI4-Lite port), half its vertical tracks, while the gap is also placeable area.
+     - None beyond the outline; the wires run straight down on Metal2 and Metal4.
+     - Global-route congestion of the top after placement (runs/008).
+   * - FR-5
+     - minor
+     - The 106 AXI4-Lite pins fit the 38.88 um north channel only at one pin per track.
+     - None; the channel holds no rows, so all 80 vertical tracks a layer are free.
+     - Floorplan check pins_north; the top routes with no router violation (runs/008).
+   * - FR-6
+     - minor
+     - The north copies' pins are about 230 um further from the spine's logic than the south copies'.
+     - None in the constraint set, which must hold in every placement.
+     - Flat timing in all four placements (runs/008).
+
+Mutant survivors
+----------------
+
+The mutation check of the last whole sign-off left five survivors over both
+levels. Four are now caught by new bench runs. The fifth changes no output for
+any input, which a proof shows, and it stays a survivor of the check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 50
+
+   * - Survivor
+     - Mutant
+     - Outcome
+   * - pdc_chan, all, 8
+     - rtl/chan/pdc_normalize.sv:41, bit 21 of ``-y0`` stuck at 0 in the quarter turn of lane 1
+     - No input reaches it. The shift is set by the leading one of ``abs(re) | abs(im)``, so ``y0`` stays within -2^18 to 2^18 and ``-y0`` never has bit 21 set. tests/proofs/run_normalize_sign.sh proves the normalizer equal to this mutant behind the conjugate product (abc pdr, 5 s), and fails on a copy whose leading-one search ignores ``im``. Still a survivor.
+   * - pdc_chan, control, 93
+     - rtl/chan/pdc_chan_address.sv:13, ``u_amplitude_address.address`` never reset
+     - Caught by partition run restart. After a reset with the pipeline drained, pairs without first must store their amplitude state from word 0 on, where the next shot reads it.
+   * - pdc_chan, control, 109
+     - rtl/chan/pdc_chan_address.sv:18, ``first`` loads 8 instead of 0
+     - Caught by partition run restart. The pairs without first after the reset start at word 0, and the next shot reads 8 words away from them.
+   * - pdc_top, all, 23
+     - ``u_chan1.u_amplitude_address.address[1]`` inverted
+     - Caught by top run counters. The check inverts the register output for every reader, including the hold path of its enable, so the bit toggles in every cycle without a pair at stage 11. The word that a pair uses then depends on the gaps before it in its shot, and the case part of counters has gaps in 65-pair shots whose amplitude states decide the fade bits.
+   * - pdc_top, control, 103
+     - rtl/top/pdc_regs.sv:221, ``g_counter[4].full[1]`` inverted in the carry into the top byte of FADED3
+     - Caught by top run counters. Its long part streams 66 shots of 1,024 bins with both fade levels at 0x7FFF, and FADED3 must read 0x0001_0400, where the mutant gives 0x0101_0400 once the count passes 2^16.
+
+Had the inverted bit of survivor 23 reached only the users of the count (the
+read address, the write address three cycles later and the increment), it
+would have changed no output at the top. Pair k of a shot, counted from its
+first, would then use word k xor 2 for even k and word k for odd k, the same
+one-to-one map in every shot. At the top every shot that a partition sees
+starts with first, because the west stage passes a pair without first only
+while its room flag is set, which the core reset clears and only a first sets,
+and the partitions leave reset on the same edge as the west stage. A partition
+reads its memories only in a non-priming shot, which follows a complete shot of
+the same bins per shot with no reset or late first between. Pair k of that shot
+reads the word that pair k of the previous shot wrote, in that map as in the
+design, and no other pair of either shot writes that word in between, so every
+read returns the design's value. A copy with that change in all four
+partitions passes all twelve top runs and fails partition run restart, where
+pairs without first follow a reset.
+
+The figures below are from
+``signoff run signoff/NAME.toml --only design,bench,mutants -j 4``.
+
+==========  =======  ====================  ==========  ==============
+Level       Group    Last whole sign-off   New runs    Run folder
+==========  =======  ====================  ==========  ==============
+pdc_chan    all      29 of 30              29 of 30    build/mut/chan1
+pdc_chan    control  18 of 20              20 of 20    build/mut/chan1
+pdc_top     all      29 of 30              30 of 30    build/mut/top2
+pdc_top     control  19 of 20              20 of 20    build/mut/top2
+==========  =======  ====================  ==========  ==============

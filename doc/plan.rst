@@ -363,59 +363,117 @@ the chains.
 Floorplan
 ---------
 
-The width of both levels follows from the top's memory row. Four 512x32
-macros of 685.49 um with the 300 um centre gap need 3,042 um, and the
-partitions (1,490 um each), the channel of 38.72 um between them, the strips
-of 30.24 um beside them and the 40 um ring offset give a die 3,160 um wide.
-The outline is kept at exactly 3:2, so the die is 3,160 by 2,106.72 um
-(5,016 tracks of 0.42 um, 6.66 mm2). The core is inset by 40.32 um and
-41.58 um, a whole number of sites and rows, and holds 535 rows.
+The outline is derived from the starting utilization of the block
+implementation specification (Physical requirements): 64 % in the partition
+and 62 % at the top, with the whole outline at 3:2. Utilization is the figure
+of the floorplan check, the standard-cell area at placement over the core less
+the footprints and 10 um halos of memories and partitions and less the plain
+channels and strips. The frozen netlists place 0.354 mm2 of cells in a
+partition and 0.500 mm2 at the top.
 
-The partition height is what we choose. Each row taken from the partition
-adds two rows (7.56 um) to the top's spine over the full core width of
-3,079 um, which is 0.023 mm2 of placeable area, or about 1.9 points of the
-top's utilization. Utilization here is the figure of the floorplan check: the
-standard-cell area at placement over the core less the footprints and halos of
-macros and partitions and less the plain channels and strips. With the first
-height of 800 um the top measured 77.4 % (0.486 mm2 over 0.628 mm2). For 62 %
-the placeable area has to grow to about 0.79 mm2, which takes 6.8 rows off
-the partition. We use 205 rows (774.90 um), and the placed top then measures
-62.7 % (0.491 mm2 over 0.783 mm2). The partition measures 55.7 % (0.350 mm2
-over 0.629 mm2), below its 64 % start, because synthesis gave 0.35 mm2 of
-cells against the estimate of 0.44 mm2. That miss is listed in
-signoff/pending. The figures come from the placement of run 001 (see
-runs/001-pdc_top-floorplan.rst).
+Partition. The two 512x32 phasor memories (685.49 x 219.77 um) stand side by
+side on the north edge, pins south, and the two 512x16 amplitude memories
+(402.61 x 219.77 um) at the west end of the south edge, mirrored so that their
+pins face north. The memories' wordlines and rails run out to their side edges
+on Metal3, so two memories must never abut: the amplitude memories stand
+2.4 um apart, beyond the 1.8 um NWell spacing. The halos clip at the core
+edge, so the memories take 0.507 mm2 of any core that is at least 1,391 um
+wide and 460 um high. For 64 %
+the placeable area must be 0.354 / 0.64 = 0.553 mm2, so the core must be
+about 1.060 mm2.
+
+Top. Two partitions stand across the die with a 38.88 um channel between them,
+a 30.24 um strip beside each and the 40.32 um ring offset, so the die is
+2 W + 180 um wide for a partition W um wide. The height at 3:2 is rounded to
+the 0.42 um tracks and the core to whole rows with at least 40 um below and
+above it. The spine between the partition rows holds the memory row of four
+512x32 macros in two pairs 2.4 um apart, flush with the core's side edges,
+and its logic band. Its placeable area is the core width times the spine less
+the two partition halos, less the memory pairs with their inner halos
+(0.608 mm2). For 62 % it must be 0.500 / 0.62 = 0.806 mm2.
+
+Each width fixes the top's height, so the partition height that gives the top
+62 % follows, and with it the partition's own figure. The widths are whole
+multiples of 0.48 um, because every copy, mirrored or not, must keep its pins
+on the top's tracks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition (um)
+     - Top die (um)
+     - Spine (um)
+     - Top (%)
+     - Partition (%)
+     - Memory-row gap (um)
+   * - 1,443.36 x 737.10
+     - 3,066.72 x 2,044.56
+     - 487.62
+     - 63.4
+     - 65.7
+     - 239.32
+   * - 1,453.44 x 740.88
+     - 3,086.88 x 2,058.00
+     - 491.40
+     - 61.7
+     - 64.2
+     - 259.48
+   * - 1,473.60 x 740.88
+     - 3,127.20 x 2,084.88
+     - 517.86
+     - 55.0
+     - 62.5
+     - 299.80
+
+We use 1,453.44 by 740.88 um (196 rows high, 194 of them in the core,
+1.077 mm2) for the partition and 3,086.88 by 2,058 um (4,900 tracks,
+6.353 mm2, 1.49994:1) for the top, which puts both levels within 0.3 points
+of their start. The figures of that row were measured by the floorplan check
+on the placed layouts (run 008); the others are the same arithmetic with the
+memory areas above. At the narrower width no partition height holds both
+levels near their start: 195 rows give the top 63.4 % and the partition
+65.7 %, and 194 rows give 61.7 % and 66.4 %. The wider one leaves the top
+seven points under its start.
+
+The memory row leaves a centre gap of 259.48 um (239.48 um between the
+halos). The partition's 203 pins lie on its south edge within 100 um of the
+south-east corner, so in all four placements they face that gap, clear of the
+nearest memory halo, and reach the spine straight down. They take one
+vertical track each on Metal2 and Metal4: the 95 um window has 198 tracks on
+each layer, and after 3 um on either side of each TopMetal1 strap (every
+25 um) about 300 remain, so the pins use about two thirds of them. At every
+other track they would not fit. The straps' via stacks down to the rails close
+the tracks under them.
 
 ========================  ======================  ===================  ==============
 Object                    Lower-left corner (um)  Size (um)            Orientation
 ========================  ======================  ===================  ==============
-pdc_chan die              (0, 0)                  1,490 x 774.90
-pdc_chan core             (4.80, 3.78)            1,480.32 x 767.34
-Phasor memory, lane 0     (4.80, 551.35)          685.49 x 219.77      R0, pins south
-Phasor memory, lane 1     (799.63, 551.35)        685.49 x 219.77      R0, pins south
-Amplitude memory, lane 0  (4.80, 3.78)            402.60 x 219.77      MX, pins north
-Amplitude memory, lane 1  (407.40, 3.78)          402.60 x 219.77      MX, pins north
-pdc_top die               (0, 0)                  3,160 x 2,106.72
-pdc_top core              (40.32, 41.58)          3,079.20 x 2,022.30
-u_chan0                   (70.56, 1,288.98)       1,490 x 774.90       R0
-u_chan1                   (1,599.28, 1,288.98)    1,490 x 774.90       MY
-u_chan2                   (70.56, 41.58)          1,490 x 774.90       MX
-u_chan3                   (1,599.28, 41.58)       1,490 x 774.90       R180
-Phase memory, lane 0      (58.93, 1,069.21)       685.49 x 219.77      R0, pins south
-Phase memory, lane 1      (744.42, 1,069.21)      685.49 x 219.77      R0, pins south
-Drift memory, lane 0      (1,729.92, 1,069.21)    685.49 x 219.77      R0, pins south
-Drift memory, lane 1      (2,415.41, 1,069.21)    685.49 x 219.77      R0, pins south
+pdc_chan die              (0, 0)                  1,453.44 x 740.88
+pdc_chan core             (4.80, 3.78)            1,443.84 x 733.32
+Phasor memory, lane 0     (4.80, 517.33)          685.49 x 219.77      R0, pins south
+Phasor memory, lane 1     (763.15, 517.33)        685.49 x 219.77      R0, pins south
+Amplitude memory, lane 0  (4.80, 3.78)            402.61 x 219.77      MX, pins north
+Amplitude memory, lane 1  (409.81, 3.78)          402.61 x 219.77      MX, pins north
+pdc_top die               (0, 0)                  3,086.88 x 2,058.00
+pdc_top core              (40.32, 41.58)          3,006.24 x 1,973.16
+u_chan0                   (70.56, 1,273.86)       1,453.44 x 740.88    R0
+u_chan1                   (1,562.88, 1,273.86)    1,453.44 x 740.88    MY
+u_chan2                   (70.56, 41.58)          1,453.44 x 740.88    MX
+u_chan3                   (1,562.88, 41.58)       1,453.44 x 740.88    R180
+Phase memory, lane 0      (40.32, 1,054.09)       685.49 x 219.77      R0, pins south
+Phase memory, lane 1      (728.21, 1,054.09)      685.49 x 219.77      R0, pins south
+Drift memory, lane 0      (1,673.18, 1,054.09)    685.49 x 219.77      R0, pins south
+Drift memory, lane 1      (2,361.07, 1,054.09)    685.49 x 219.77      R0, pins south
 ========================  ======================  ===================  ==============
 
-The partitions stand 30.24 um from the core's side edges, not 30 um, so that
-the pins of every copy, mirrored or not, fall on the top's 0.48 um tracks.
-That leaves a channel of 38.72 um between them, and a spine of 472.5 um
-between the partition rows: the memory row of 219.77 um, its halo and a logic
-band of 232.7 um. The channels between the partitions hold no rows, so no
-rail vias take the vertical tracks that the AXI4-Lite port (north) and the
-clock and test ports (south) need there. The partition's pins keep 3 um clear
-of its TopMetal1 straps, whose via stacks down to the rails close the tracks
-under them.
+The spine between the partition rows is 491.4 um high: the memory row of
+219.77 um, its halo and a logic band of 251.6 um, where the phasor bus enters
+from the west edge and the phase bus leaves on the east edge. The channels
+between the partitions hold no rows, so no rail vias take the vertical tracks
+that the AXI4-Lite port (north, 106 pins) and the clock and test ports (south,
+52 pins) need there. The outline before this one (1,490 by 774.90 um and
+3,160 by 2,106.72 um) took the die width from a 300 um centre gap and left the
+partition at 56.1 %, which the floorplan check now fails.
 
 RTL freeze
 ----------
@@ -425,5 +483,5 @@ partition's input register at its pins after flat timing. Both levels were
 rebuilt on it and closed again with the final budgets (doc/budgets.rst). A
 later RTL change needs a reason from a report, a review or a failing test,
 named in its commit. The outline is fixed from here on: the partition is
-1,490 by 774.90 um and the top 3,160 by 2,106.72 um (6.66 mm2), as derived in
-the floorplan section above.
+1,453.44 by 740.88 um and the top 3,086.88 by 2,058 um (6.35 mm2), as derived
+in the floorplan section above.
