@@ -25,7 +25,7 @@ FORCE:
 layout_inputs = $(call stamps,flow/common.tcl $(wildcard constraints/*.sdc))
 
 .PHONY: all synth place route gds views equiv early images clean FORCE \
-	model-test function floorplan-check scan-sim xcheck tm2 flat check-faults signoff handoff ci
+	model-test function floorplan-check scan-sim xcheck tm2 flat proof antenna-strict check-faults signoff handoff ci
 .SECONDARY:
 .DELETE_ON_ERROR:
 all: place
@@ -135,12 +135,21 @@ tm2: $(top)/final.gds $(chan)/final.gds
 flat: route
 	scripts/flat_timing.sh
 
+# Proof that the normalizer's sign bit 21 is never set
+proof:
+	bash tests/proofs/run_normalize_sign.sh
+
+# The stricter antenna deck on the top's GDS, outside sign-off (about 18 minutes on one core)
+antenna-strict: $(top)/final.gds
+	scripts/strict_antenna.sh $(top)/final.gds
+
 # Each own check must fail on a broken copy of its input
 check-faults: $(chan)/final.def $(top)/final.def $(chan)/pdc_chan.lef
 	tclsh tests/check_floorplan/run_faults.tcl
 	python3 tests/faults/scan_faults.py
 	bash tests/faults/xcheck_faults.sh
 	$(GDS_PYTHON) tests/faults/tm2_spacing_fault.py
+	$(GDS_PYTHON) tests/faults/strict_antenna_fault.py
 
 # Whole sign-off of both levels, partition first, then the project's own checks
 signoff: route gds views
@@ -148,17 +157,109 @@ signoff: route gds views
 	$(SIGNOFF) run signoff/pdc_top.toml -j 4 --out build/signoff/pdc_top
 	$(MAKE) equiv floorplan-check scan-sim xcheck tm2 flat check-faults
 
-# Hand-off views of both levels: GDS, abstract, Liberty, netlists, parasitics and constraints
-handoff: route gds views
-	@mkdir -p build/handoff
-	cp $(chan)/pdc_chan.lef $(foreach corner,$(CORNERS),$(chan)/pdc_chan_$(corner).lib) build/handoff/
-	cp $(chan)/final.gds build/handoff/pdc_chan.gds
-	cp $(chan)/final.v build/handoff/pdc_chan.v
-	cp $(chan)/final.spef build/handoff/pdc_chan.spef
-	cp $(top)/final.gds build/handoff/pdc_top.gds
-	cp $(top)/final.v build/handoff/pdc_top.v
-	cp $(top)/final.spef build/handoff/pdc_top.spef
-	cp constraints/*.sdc build/handoff/
+# Hand-off views of both levels
+# The routed layouts are copied into the hand-off first, and every view is made from those copies, so
+# that all files describe one layout while the layout folders are rebuilt.
+handoff_dir = build/handoff
+handoff_work = build/handoff_work
+HANDOFF_THREADS ?= 4
+HANDOFF_SESSION = HANDOFF_THREADS=$(HANDOFF_THREADS) openroad -threads $(HANDOFF_THREADS) -no_init -no_splash -exit
+LEVELS = pdc_chan pdc_top
+MODES = func shift
+level_files = $(foreach level,$(LEVELS),$(addprefix $(handoff_dir)/$(level),$(1)))
+
+handoff_layouts = $(call level_files,.odb .def .gds)
+handoff_views = $(handoff_dir)/pdc_chan.lef $(handoff_dir)/pdc_top.lef $(call level_files,$(CORNERS:%=_%.lib))
+handoff_netlists = $(call level_files,.v _pg.v $(CORNERS:%=_%.spef))
+handoff_sources = $(addprefix $(handoff_dir)/,$(notdir $(wildcard constraints/*.sdc)))
+handoff_resolved = $(foreach mode,$(MODES),$(call level_files,$(CORNERS:%=_$(mode)_%.sdc)))
+handoff_records = $(addprefix $(handoff_dir)/,budgets.rst signoff-pdc_chan.rst signoff-pdc_top.rst signoff.csv)
+handoff_files = $(handoff_layouts) $(handoff_views) $(handoff_netlists) $(handoff_sources) $(handoff_resolved) \
+	$(handoff_records)
+
+# Copies, each with the file it was taken from, for the manifest's check that none changed meanwhile
+handoff_copies = $(foreach level,$(LEVELS),$(foreach kind,odb def gds,$(handoff_dir)/$(level).$(kind)=build/$(level)/final.$(kind))) \
+	$(handoff_dir)/pdc_chan.lef=$(chan)/pdc_chan.lef \
+	$(foreach corner,$(CORNERS),$(handoff_dir)/pdc_chan_$(corner).lib=$(chan)/pdc_chan_$(corner).lib) \
+	$(foreach file,$(handoff_sources),$(file)=constraints/$(notdir $(file))) \
+	$(handoff_dir)/budgets.rst=doc/budgets.rst \
+	$(foreach file,$(filter-out %budgets.rst,$(handoff_records)),$(file)=runs/$(notdir $(file)))
+handoff_made = $(filter-out $(foreach copy,$(handoff_copies),$(firstword $(subst =, ,$(copy)))),$(handoff_files))
+
+handoff: $(handoff_files)
+	@for file in $(handoff_dir)/*; do \
+		case " $(handoff_files) $(handoff_dir)/MANIFEST " in *" $$file "*) continue ;; esac; \
+		case $$file in $(handoff_dir)/signoff-*-report.txt) continue ;; esac; \
+		echo "removing $$file, which the hand-off no longer holds"; rm -f "$$file"; \
+	done
+	python3 scripts/handoff_manifest.py --out $(handoff_dir)/MANIFEST $(handoff_copies) $(handoff_made)
+
+# Copies of the layouts, the partition's views and the committed files
+$(handoff_dir)/%.odb: build/%/final.odb
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(handoff_dir)/%.def: build/%/final.def
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(handoff_dir)/%.gds: build/%/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(handoff_dir)/pdc_chan.lef: $(chan)/pdc_chan.lef
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(handoff_dir)/pdc_chan_%.lib: $(chan)/pdc_chan_%.lib
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(handoff_sources): $(handoff_dir)/%: build/stamp/constraints/%.sha
+	@mkdir -p $(@D)
+	cp constraints/$* $@
+
+$(handoff_dir)/budgets.rst: $(call stamps,doc/budgets.rst)
+	@mkdir -p $(@D)
+	cp doc/budgets.rst $@
+
+$(handoff_dir)/signoff%: build/stamp/runs/signoff%.sha
+	@mkdir -p $(@D)
+	cp runs/signoff$* $@
+
+# Netlists and parasitics of each level, extracted from its DEF as sign-off extracts it
+define export_level
+$(addprefix $(handoff_dir)/$(1),.v _pg.v $(CORNERS:%=_%.spef)) $(CORNERS:%=$(handoff_work)/$(1)_def_%.spef) &: \
+		$(handoff_dir)/$(1).def $(2) \
+		$(call stamps,scripts/export_level.tcl scripts/handoff_common.tcl)
+	@mkdir -p $(handoff_work)
+	LEVEL=$(1) $(HANDOFF_SESSION) scripts/export_level.tcl > $(handoff_work)/export_$(1).log 2>&1
+endef
+$(eval $(call export_level,pdc_chan,))
+$(eval $(call export_level,pdc_top,$(handoff_dir)/pdc_chan.lef))
+
+# Constraints of each level, mode and corner with the port budgets' clock reference as numbers
+define resolve_constraints
+$(handoff_dir)/$(1)_$(2)_%.sdc: $(handoff_dir)/$(1).def $(handoff_work)/$(1)_def_%.spef $(3) \
+		$(call stamps,scripts/resolve_sdc.tcl scripts/handoff_common.tcl constraints/$(1).sdc constraints/$(1)_$(2).sdc)
+	@mkdir -p $(handoff_work)
+	LEVEL=$(1) MODE=$(2) CORNER=$$* $(HANDOFF_SESSION) scripts/resolve_sdc.tcl > $(handoff_work)/resolve_$(1)_$(2)_$$*.log 2>&1
+endef
+$(foreach mode,$(MODES),$(eval $(call resolve_constraints,pdc_chan,$(mode),)))
+$(foreach mode,$(MODES),$(eval $(call resolve_constraints,pdc_top,$(mode),$(handoff_dir)/pdc_chan_%.lib)))
+
+# Abstract and timing views of the top, one corner per session, the abstract with the slow one
+top_view_inputs = $(handoff_dir)/pdc_top.odb $(call stamps,flow/abstract_top.tcl) $(layout_inputs)
+
+$(handoff_dir)/pdc_top_slow.lib $(handoff_dir)/pdc_top.lef &: $(top_view_inputs) $(handoff_dir)/pdc_chan_slow.lib \
+		$(handoff_work)/pdc_top_def_slow.spef $(handoff_dir)/pdc_top_func_slow.sdc
+	@mkdir -p $(handoff_work)
+	LEVEL=pdc_top CORNER=slow HANDOFF_THREADS=$(HANDOFF_THREADS) $(PNR) flow/abstract_top.tcl > $(handoff_work)/views_pdc_top_slow.log 2>&1
+
+$(handoff_dir)/pdc_top_%.lib: $(top_view_inputs) $(handoff_dir)/pdc_chan_%.lib $(handoff_work)/pdc_top_def_%.spef \
+		$(handoff_dir)/pdc_top_func_%.sdc
+	@mkdir -p $(handoff_work)
+	LEVEL=pdc_top CORNER=$* HANDOFF_THREADS=$(HANDOFF_THREADS) $(PNR) flow/abstract_top.tcl > $(handoff_work)/views_pdc_top_$*.log 2>&1
 
 ci:
 	scripts/ci.sh
