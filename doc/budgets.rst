@@ -127,8 +127,8 @@ The shares are set in constraints/pdc_chan.sdc and held by the partition's
 65 %, ``cfg_*`` at 60 %, ``rst_n`` at 30 %, ``out_*`` at 40 %). The scan ports
 keep 0.45 T and 0.40 T.
 
-Final flat run
---------------
+Flat run after the rebudget
+---------------------------
 
 Both levels were rebuilt from a clean build folder at commit 322fbef and
 closed on their own with the final budgets (sign-off slack, electrical,
@@ -179,8 +179,44 @@ The combiner registers of the south copies catch ``out_*`` 0.02 ns inside the
 0.0 ns minimum, which the partition's own 0.14 ns of hold margin covers, so
 the flat hold slack stays at 0.255 ns or more.
 
+Flat run on the final outline
+-----------------------------
+
+The outline was derived again from the starting utilizations (plan,
+Floorplan), and both levels were laid out again on it with the same budgets
+and closed on their own (runs/008). The flat run of 2026-12-26 01:18 UTC
+(commit 6af6e99) read the netlists and parasitics of those whole sign-off
+runs: ``pdc_chan`` final.def 156da8acfd486e90 (final.v a753f46f617175a0) and
+``pdc_top`` final.def 97fd937e9ead3de0 (final.v b36d84adcc0fb45d). It took
+117 s at the slow corner and 121 s at the fast one.
+
+=========  ==================================  ==================================
+Group      Setup, u_chan0 / 1 / 2 / 3          Hold, u_chan0 / 1 / 2 / 3
+=========  ==================================  ==================================
+``in_*``   3.076 / 2.911 / 3.136 / 3.126       0.588 / 0.581 / 0.574 / 0.575
+``cfg_*``  3.737 / 3.749 / 3.683 / 3.666       0.500 / 0.491 / 0.513 / 0.514
+``out_*``  4.306 / 4.727 / 5.246 / 5.080       0.267 / 0.246 / 0.252 / 0.247
+``rst_n``  1.712 / 1.712 / 2.138 / 2.181       0.816 / 0.776 / 0.639 / 0.631
+=========  ==================================  ==================================
+
+Over the whole flat design the worst setup slack is 0.269 ns, inside the
+top's integrator (``u_core.prime_q[8]`` to ``phase_next[22]``), and the worst
+hold slack is 0.084 ns, at the top's AXI reset synchronizer. Both equal the
+top's own sign-off figures (0.269 ns and 0.084 ns), and the partition's own
+were 0.381 ns and 0.099 ns, so no path across the partition edge is the
+worst in any placement. The top delays at setup are now 3.57 to 3.79 ns for
+``in_*`` (1.21 ns of top margin or more), 2.45 to 2.52 ns for ``cfg_*`` and
+0.64 to 1.05 ns for ``out_*``. ``rst_n`` has the least setup slack of the
+groups, 1.712 ns in the north copies, with 1.02 ns of top margin and
+0.66 ns of partition margin. At hold the combiner registers of all four
+copies catch ``out_*`` within 0.006 to 0.034 ns of the 0.0 ns minimum, and
+the partition's own 0.094 ns or more keeps the flat figure at 0.246 ns or
+more.
+
 Budget table
 ------------
+
+The final flat slack below is that of the final outline.
 
 .. list-table::
    :header-rows: 1
@@ -195,25 +231,25 @@ Budget table
      - 0.45 T, min 0
      - -0.684 / -0.657 / 1.909 / 1.936; 0.665 / 0.784 / 0.511 / 0.552
      - 0.65 T, min 0.10 ns
-     - 2.329 / 2.647 / 3.237 / 2.736; 0.653 / 0.620 / 0.607 / 0.605
+     - 3.076 / 2.911 / 3.136 / 3.126; 0.588 / 0.581 / 0.574 / 0.575
      - The top needs up to 5.04 ns to the north copies, and the input register at the pins leaves the partition under 1.6 ns of need.
    * - ``cfg_*``
      - 0.45 T, min 0
      - 3.165 / 3.206 / 2.193 / 2.237; 0.365 / 0.360 / 0.531 / 0.496
      - 0.60 T, min 0
-     - 3.774 / 3.688 / 3.577 / 3.588; 0.405 / 0.476 / 0.596 / 0.586
+     - 3.737 / 3.749 / 3.683 / 3.666; 0.500 / 0.491 / 0.513 / 0.514
      - The top needs up to 4.25 ns to the south copies, and the settings copy keeps 2.5 ns behind the pins.
    * - ``out_*``
      - 0.40 T, min 0
      - 3.987 / 4.550 / 4.694 / 4.713; 0.363 / 0.350 / 0.288 / 0.272
      - unchanged
-     - 4.579 / 4.996 / 5.129 / 5.076; 0.309 / 0.335 / 0.255 / 0.257
+     - 4.306 / 4.727 / 5.246 / 5.080; 0.267 / 0.246 / 0.252 / 0.247
      - Both sides keep over 1.6 ns at setup.
    * - ``rst_n``
      - 0.45 T, min 0
      - 4.221 / 3.984 / 4.039 / 4.070; 0.440 / 0.510 / 0.499 / 0.498
      - 0.30 T, min 0
-     - 2.924 / 2.910 / 2.949 / 3.092; 0.587 / 0.590 / 0.579 / 0.537
+     - 1.712 / 1.712 / 2.138 / 2.181; 0.816 / 0.776 / 0.639 / 0.631
      - The reset copy arrives within 0.84 ns, and the recovery tree to every clear pin gets the rest.
 
 What was not checked
@@ -222,8 +258,7 @@ What was not checked
 The scan ports, ``scan_en`` and ``test_mode`` are left out, since the run
 times only the functional mode.
 
-The whole sign-off of the same layouts then passed at both levels
-(runs/007-both-signoff-pass.rst). Flat timing run again on the netlists and
+At the first outline the whole sign-off of the same layouts passed at both
+levels (runs/007-both-signoff-pass.rst), and flat timing on the netlists and
 parasitics of those whole runs (commit 914696c, 2026-12-25 22:43 UTC) gave
-the same worst flat slack, +0.147 ns setup at the slow corner and +0.032 ns
-hold at the fast corner.
++0.147 ns setup at the slow corner and +0.032 ns hold at the fast corner.

@@ -9,51 +9,85 @@ handshakes are in the interface description (doc/interface.rst).
 Views
 -----
 
-``make handoff`` collects the views of both levels into ``build/handoff/``.
+``make handoff`` builds the views of both levels into ``build/handoff/``
+from the final layouts, and ``MANIFEST`` there lists every file with its
+sha256 checksum and the commit it was built from.
 
-==========================  ================================================
-File                        Contents
-==========================  ================================================
-pdc_top.gds                 the whole block, partitions and SRAMs merged
-pdc_top.v                   routed netlist of the top (partitions as cells)
-pdc_top.spef                parasitics of the top
-pdc_chan.gds                the partition
-pdc_chan.lef                abstract of the partition
-pdc_chan_CORNER.lib         one Liberty view per corner (slow, typ, fast)
-pdc_chan.v, pdc_chan.spef   routed netlist and parasitics of the partition
-\*.sdc                      the constraint set, one file per level and mode
-==========================  ================================================
+========================================  =============================================================================
+File                                      Contents
+========================================  =============================================================================
+pdc_top.gds                               the whole block, partitions and SRAMs merged
+pdc_top.lef                               abstract of the block: pins, VDD and VSS on TopMetal2, obstructions
+pdc_top_CORNER.lib                        timing view of the block at slow, typ and fast
+pdc_top.v, pdc_top_pg.v                   routed netlist with scan (partitions as cells), without and with supplies
+pdc_top_CORNER.spef                       parasitics at slow (max RC), typ and fast (min RC), as sign-off extracts them
+pdc_top.odb, pdc_top.def                  final database and DEF
+pdc_chan\.\*                              the same for the partition, whose abstract and Liberty the top reads
+pdc_LEVEL_MODE.sdc, pdc_LEVEL.sdc         the constraint set as signed off, per level and mode (func, shift)
+pdc_LEVEL_MODE_CORNER.sdc                 the same constraints with the port budgets' clock reference resolved
+budgets.rst, signoff-\*.rst, signoff.csv  the budget table and the sign-off records of both levels
+========================================  =============================================================================
 
-The constraint set is the one the block was signed off with. The functional
-mode (``pdc_top_func.sdc``) and the scan shift mode (``pdc_top_shift.sdc``)
-both read ``pdc_top.sdc``, which sources the sign-off command's
-``sdc.tcl`` for the port budgets.
+The source constraints (``pdc_top_func.sdc`` and ``pdc_top_shift.sdc``, both
+reading ``pdc_top.sdc``) are the ones the block was signed off with. They
+count the port budgets from the mean clock arrival at the port registers,
+which they take from a helper of the sign-off installation. The resolved
+files (``pdc_top_func_slow.sdc`` and so on) hold that figure as a number per
+corner, written by scripts/resolve_sdc.tcl from the routed layout, and read
+without that installation. Read back in static timing with the handed-over
+netlist and SPEF, they give the sign-off slack of the top exactly
+(runs/011-handoff-readback.rst).
 
 Placement and supply
 --------------------
 
-The block is 3,160 by 2,106.72 um. Signals use Metal1 to Metal5, and the
-pins sit on Metal2 to Metal4: ``phasor_*`` on the west edge, ``phase_*`` on
-the east edge, ``s_axi_*`` on the north edge inside the channel between the
-north partitions, and ``clk``, ``rst_n``, the test ports, ``axi_clk`` and
-``axi_rst_n`` on the south edge inside the south channel. VDD and VSS are
-the TopMetal2 straps (10 um wide at a 100 um pitch) and the TopMetal1 and
-TopMetal2 ring in the 40 um core offset. The chip grid joins the TopMetal2
-straps from above. The sign-off drop of 0.074% at the top and 0.042% in the
-partition assumes supplies fed over those straps.
+The block is 3,086.88 by 2,058 um (6.353 mm2). Signals use Metal1 to Metal5,
+and every pin sits on the die edge, on the layers and in the spans below
+(coordinates from the block's lower-left corner). The order of the pins
+within a span is the one the pin placer chose for the wires inside, and the
+abstract gives each pin's place.
+
+===========  =====================================================  =====================  ==========================
+Edge         Pins                                                   Layer                  Span (um)
+===========  =====================================================  =====================  ==========================
+West         ``phasor_data[255:0]``, ``phasor_valid``,              Metal3                 y 789.6 to 1,039.1
+             ``phasor_first`` (258)
+East         ``phase_data[63:0]``, ``phase_nochan[1:0]``,           Metal3                 y 985.3 to 1,038.7
+             ``phase_first``, ``phase_valid`` (68)
+North        ``s_axi_*`` (106)                                      Metal2 and Metal4      x 1,525.4 to 1,561.4
+South        ``clk``, ``rst_n``, ``axi_clk``, ``axi_rst_n``,        Metal2 and Metal4      x 1,525.4 to 1,561.4
+             ``test_mode``, ``scan_en``, ``scan_in[23:0]``,
+             ``scan_out[23:0]`` (54)
+===========  =====================================================  =====================  ==========================
+
+The north and south pins sit at the ends of the 38.88 um channels between
+the partitions, so the chip's wires to them must arrive from north and south.
+
+VDD and VSS are horizontal TopMetal2 straps, 10 um wide and 3,070.24 um long,
+at a pitch of 100 um for each net with VSS 50 um above VDD (21 VDD and 22 VSS
+pin shapes), joined to a ring of TopMetal1 and TopMetal2 (10 um wide) in the
+40 um offset round the core. TopMetal2 is the kit's top layer, so the chip
+grid cannot cross the block above it: it must join the straps' ends at the
+ring, from the west and east edges, on TopMetal2. The sign-off drop of the
+top (0.055 % at most) and of the partition (see its record) assumes supplies
+ideal at every strap, so chip integration must repeat the drop analysis with
+its own feed points. The requirement's 3 % a rail is shared out as 1.0 % to
+the partition and 2.0 % to the top, which leaves the chip its own share.
 
 Timing at the boundary
 ----------------------
 
 The phasor bus must arrive within 5.0 ns of the ``clk`` edge (input delay
-65% of the period), and each input has one buffer in front of its west
+65 % of the period), and each input has one buffer in front of its west
 register. ``phase_*`` leaves 3.5 ns for the packetizer. The AXI4-Lite
-ports have 6.2 ns of their 15.384 ns period on each side. ``axi_clk`` must
-be divided from the source of ``clk`` and rise with it at the block's
-pins; the block's tree balances the two to within 76 ps at the registers
-that cross between them. Both resets are asynchronous; their minimum
-lengths are 16 ``clk`` cycles for ``rst_n`` and 8 ``axi_clk`` cycles for
-``axi_rst_n``, with both clocks running.
+ports have 6.2 ns of their 15.384 ns period on each side. These delays are
+counted from the mean clock arrival at the port registers, 2.25 ns after
+``clk`` at the pin at the slow corner. ``axi_clk`` must be divided from the
+source of ``clk`` and rise with it at the block's pins; at the registers the
+block keeps the port registers of each clock within 0.093 ns (``clk``) and
+0.018 ns (``axi_clk``) of their mean at the slow corner. Both resets are
+asynchronous; their minimum lengths are 16 ``clk`` cycles for ``rst_n`` and
+8 ``axi_clk`` cycles for ``axi_rst_n``, with both clocks running.
 
 The output follows the input by exactly 28 cycles, so the acquisition
 controller's delay line pairs outputs with shot timestamps at a fixed
@@ -64,7 +98,27 @@ Test
 
 ``test_mode`` and ``scan_en`` are 0 in function. In test, ``test_mode``
 bypasses the reset synchronizers and the partitions' reset copies, and
-``scan_en`` shifts 24 chains at 25 MHz: chains 0 to 15 run through the
-partitions (chain ``4f + c`` through partition ``f``'s chain ``c``), chains
-16 to 22 through the top's ``clk`` registers and chain 23 through its
-``axi_clk`` registers. The longest chain has 473 flops.
+``scan_en`` shifts 24 chains at 25 MHz, all on the rising edge. Chains 0 to 15
+run through the partitions (chain ``4f + c`` through partition ``f``'s chain
+``c``, 473 flops each), chains 16 to 22 through the top's ``clk`` registers
+(467 or 468 flops) and chain 23 through its ``axi_clk`` registers (73 flops),
+so a load takes 473 shift cycles. ``scan_en`` reaches every scan flop through
+a buffer tree. The 22 flops of the reset synchronizers and reset copies are
+not on a chain. A shift simulation of the final netlists passes every chain
+(``make scan-sim``).
+
+What chip integration must still do
+-----------------------------------
+
+- Metal fill and the kit's density rules. No fill is drawn in the block, and
+  sign-off did not check density.
+- Full-chip DRC and LVS with the SRAMs' own layouts. Sign-off read the SRAMs
+  as black boxes. Paired SRAMs stand 2.4 um apart, because abutting ones short
+  their wordlines on Metal3.
+- The supply connection at the ring and a drop analysis with the chip's feed
+  points.
+- The clock relation above (``axi_clk`` divided from the source of ``clk``),
+  the reset lengths, and the input and output delays of the budgets.
+- Antennas on the nets into the block's pins, which the chip's router must
+  judge with the block's abstract. Inside the block the stricter antenna deck
+  found no marker (runs/010-pdc_top-strict-antenna.rst).

@@ -1,5 +1,5 @@
 Run 009: the top's timing in the flow against sign-off
-=====================================================
+======================================================
 
 The flow read the top better than sign-off did, so its routed repair aimed at
 0.5 ns of setup. We took the routed top of the new outline (before the memory

@@ -19,3 +19,14 @@ signoff_top_rest,2026-12-25 21:01,e6312be,pdc_top,signoff,,,,,,,drc without extr
 signoff_final_chan,2026-12-25 22:15,c908f4d,pdc_chan,signoff,0.570,0.000,0.032,3 edges / 3 tracks,0,363156,SIGNOFF PASS: 28 checks passed; recorded
 signoff_final_top,2026-12-25 22:27,c908f4d,pdc_top,signoff,0.149,0.000,0.077,14 edges / 14 tracks,0,523336,SIGNOFF PASS: 30 checks passed with the kit's extra DRC rules left out at the top; recorded
 make_signoff_clean,2026-12-25 22:33,b305ca3,both,signoff,0.570/0.149,0.000,0.032/0.077,,0,,make signoff from a clean clone: SIGNOFF PASS pdc_chan (29 checks) and pdc_top (31 checks) with the record compared; own checks passed
+008,2026-12-26 00:14,29d2afa,pdc_chan,final,0.52,0.00,0.10,11 edges / 12 tracks,0,841026,new outline from the starting utilizations; placed 64.2 %; flow still on one nominal extraction
+008,2026-12-26 00:14,29d2afa,pdc_top,final,0.50,0.00,0.08,4 edges / 4 tracks,0,5431956,new outline; placed 61.7 %; centre gap 264.28 um
+signoff_outline_chan,2026-12-26 00:26,29d2afa,pdc_chan,signoff,0.330,0.000,0.098,,0,362760,SIGNOFF PASS (28 checks); set aside: the amplitude memories abutted (review FR-1)
+009,2026-12-26 00:21,29d2afa,pdc_top,signoff slack,0.224,0.000,0.077,,,,sign-off slack alone against the flow's +0.501: extraction corner and via resistance (run 009)
+008,2026-12-26 00:31,f3d5030,pdc_chan,final,0.31,0.00,0.10,11 edges / 12 tracks,0,841419,2.4 um memory gap; extraction per corner as sign-off; repair to 0.05 ns
+008,2026-12-26 00:31,f3d5030,pdc_top,final,0.19,0.00,0.08,9 edges / 9 tracks,0,5429770,2.4 um memory gaps; extraction per corner as sign-off; repair to 0.05 ns
+signoff_v2_chan,2026-12-26 00:43,f3d5030,pdc_chan,signoff,0.381,0.000,0.099,11 edges / 12 tracks,0,363160,SIGNOFF PASS (28 checks; lock not read in the scratch worktree)
+signoff_v2_top,2026-12-26 01:18,f3d5030,pdc_top,signoff,0.269,0.000,0.084,9 edges / 9 tracks,0,519871,SIGNOFF PASS (29 checks; lock not read); extra DRC rules included
+010,2026-12-26 00:50,f3d5030,pdc_top,antenna,,,,,0,,stricter antenna deck on the top GDS: 0 markers in 18 minutes
+signoff_final_chan,2026-12-26 01:35,c5f1c44,pdc_chan,signoff,0.381,0.000,0.099,11 edges / 12 tracks,0,363160,SIGNOFF PASS: 29 checks; layouts of f3d5030 with the new bench runs; recorded
+signoff_final_top,2026-12-26 02:01,c5f1c44,pdc_top,signoff,0.269,0.000,0.084,9 edges / 9 tracks,0,519871,SIGNOFF PASS: 30 checks with the kit's extra DRC rules; recorded; flat +0.269/+0.084
