@@ -15,7 +15,7 @@ Figure                                 pdc_chan                    pdc_top
 Sign-off                               SIGNOFF PASS                SIGNOFF PASS
 Setup slack, slow corner (7.692 ns)    +0.381 ns                   +0.269 ns
 Hold slack, fast corner                +0.099 ns                   +0.084 ns
-Flat timing, setup / hold              (both levels, 4 placements) +0.269 / +0.084 ns
+Flat timing, setup / hold              four placements             +0.269 / +0.084 ns
 Outline                                1,453.44 x 740.88 um        3,086.88 x 2,058 um (6.353 mm2)
 Utilization at placement (start)       64.2 % (64 %)               61.7 % (62 %)
 Logic cells (synthesis)                22,903                      27,272 (118,884 in all)
