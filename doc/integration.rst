@@ -43,7 +43,8 @@ Placement and supply
 
 The block is 3,086.88 by 2,058 um (6.353 mm2). Signals use Metal1 to Metal5,
 and every pin sits on the die edge, on the layers and in the spans below
-(coordinates from the block's lower-left corner). The order of the pins
+(coordinates from the block's lower-left corner, read from the final DEF of
+runs/008-both-final-outline.rst). The order of the pins
 within a span is the one the pin placer chose for the wires inside, and the
 abstract gives each pin's place.
 
@@ -69,7 +70,7 @@ pin shapes), joined to a ring of TopMetal1 and TopMetal2 (10 um wide) in the
 40 um offset round the core. TopMetal2 is the kit's top layer, so the chip
 grid cannot cross the block above it: it must join the straps' ends at the
 ring, from the west and east edges, on TopMetal2. The sign-off drop of the
-top (0.055 % at most) and of the partition (see its record) assumes supplies
+top (0.055 % at most) and of the partition (0.058 %) in run 008 assumes supplies
 ideal at every strap, so chip integration must repeat the drop analysis with
 its own feed points. The requirement's 3 % a rail is shared out as 1.0 % to
 the partition and 2.0 % to the top, which leaves the chip its own share.
@@ -82,10 +83,11 @@ The phasor bus must arrive within 5.0 ns of the ``clk`` edge (input delay
 register. ``phase_*`` leaves 3.5 ns for the packetizer. The AXI4-Lite
 ports have 6.2 ns of their 15.384 ns period on each side. These delays are
 counted from the mean clock arrival at the port registers, 2.25 ns after
-``clk`` at the pin at the slow corner. ``axi_clk`` must be divided from the
+``clk`` at the pin at the slow corner (flat timing, run 008). ``axi_clk`` must be divided from the
 source of ``clk`` and rise with it at the block's pins; at the registers the
 block keeps the port registers of each clock within 0.093 ns (``clk``) and
-0.018 ns (``axi_clk``) of their mean at the slow corner. Both resets are
+0.018 ns (``axi_clk``) of their mean at the slow corner (sign-off clocks,
+run 008). Both resets are
 asynchronous; their minimum lengths are 16 ``clk`` cycles for ``rst_n`` and
 8 ``axi_clk`` cycles for ``axi_rst_n``, with both clocks running.
 
@@ -104,8 +106,9 @@ run through the partitions (chain ``4f + c`` through partition ``f``'s chain
 (467 or 468 flops) and chain 23 through its ``axi_clk`` registers (73 flops),
 so a load takes 473 shift cycles. ``scan_en`` reaches every scan flop through
 a buffer tree. The 22 flops of the reset synchronizers and reset copies are
-not on a chain. A shift simulation of the final netlists passes every chain
-(``make scan-sim``).
+not on a chain. A shift simulation of the final netlists of run 008 passes every chain
+(``make scan-sim``), and the release run repeats it
+(runs/012-release-1.0.rst).
 
 What chip integration must still do
 -----------------------------------
