@@ -4,7 +4,7 @@ Release 1.0
 Release 1.0 of Chiemsee-PDC is the block ``pdc_top`` with four copies of the
 hardened partition ``pdc_chan``, in IHP SG13G2 at 130 MHz, signed off at both
 levels with one constraint set. It was built and checked from a clean clone
-at commit RELEASE_COMMIT with an empty build folder (runs/012-release-1.0.rst).
+at commit ec66954 with an empty build folder (runs/012-release-1.0.rst).
 
 Figures
 -------
@@ -18,7 +18,7 @@ Hold slack, fast corner                +0.099 ns                   +0.084 ns
 Flat timing, setup / hold              four placements             +0.269 / +0.084 ns
 Outline                                1,453.44 x 740.88 um        3,086.88 x 2,058 um (6.353 mm2)
 Utilization at placement (start)       64.2 % (64 %)               61.7 % (62 %)
-Logic cells (synthesis)                22,903                      27,272 (118,884 in all)
+Logic cells (sign-off size)            22,903                      27,341 (118,953 in all)
 Power on the workload (typical)        55.7 mW                     315.6 mW
 Static IR drop                         0.058 %                     0.055 %
 Latency, throughput                    (at the top)                28 cycles, 2 bins a cycle

@@ -30,3 +30,4 @@ signoff_v2_top,2026-12-26 01:18,f3d5030,pdc_top,signoff,0.269,0.000,0.084,9 edge
 010,2026-12-26 00:50,f3d5030,pdc_top,antenna,,,,,0,,stricter antenna deck on the top GDS: 0 markers in 18 minutes
 signoff_final_chan,2026-12-26 01:35,c5f1c44,pdc_chan,signoff,0.381,0.000,0.099,11 edges / 12 tracks,0,363160,SIGNOFF PASS: 29 checks; layouts of f3d5030 with the new bench runs; recorded
 signoff_final_top,2026-12-26 02:01,c5f1c44,pdc_top,signoff,0.269,0.000,0.084,9 edges / 9 tracks,0,519871,SIGNOFF PASS: 30 checks with the kit's extra DRC rules; recorded; flat +0.269/+0.084
+012,2026-12-26 02:56,ec66954,both,signoff,0.381/0.269,0.000,0.099/0.084,11 edges / 12 tracks; 9 edges / 9 tracks,0,,release 1.0 from a clean clone: make signoff SIGNOFF PASS pdc_chan (30 checks) and pdc_top (31) with lock and record; own checks and make handoff pass; final DEFs identical to run 008

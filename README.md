@@ -34,7 +34,7 @@ runs/012-release-1.0.rst.
 | Latency at most 31 cycles | exactly 28 | top bench, run 008 |
 | Whole outline within 7 mm2, 3:2 | 3,086.88 x 2,058 um, 6.353 mm2, 1.49994 | sign-off goals, floorplan check, run 008 |
 | Starting utilization 64% partition, 62% top | 64.2%, 61.7% | floorplan check, run 008 |
-| About 26,000 cells a partition, 30,000 in the top, 134,000 in all | 22,903, 27,272, 118,884 | sign-off size and levels |
+| About 26,000 cells a partition, 30,000 in the top, 134,000 in all | 22,903, 27,341, 118,953 (buffers and ties aside) | sign-off size, run 012 |
 | 20 SRAMs | 4 in each partition, 4 in the top | flow |
 | Static IR drop 3% per rail (1.0% partition, 2.0% top) | 0.058%, 0.055% | sign-off ir, run 008 |
 | TopMetal2 wide-line spacing 5 um | no violation | scripts/check_tm2_spacing.py, run 012 |
