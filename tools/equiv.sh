@@ -1,13 +1,15 @@
 #!/usr/bin/env bash
-# Equivalence of a level's routed netlist with its RTL: tools/equiv.sh LEVEL FILELIST
+# Equivalence of a level's routed netlist with its RTL: tools/equiv.sh LEVEL FILELIST [NETLIST NAME]
 set -euo pipefail
 level=$1
 filelist=$2
+netlist=${3:-build/$level/final.v}
+name=${4:-$level}
 root=$(pwd)
 
 # eqcheck refuses paths through links and inputs in its own folder, so it works in the build cache
 # itself, with the inputs one folder down.
-work=$(realpath build)/equiv_$level
+work=$(realpath build)/equiv_$name
 rm -rf "$work"
 mkdir -p "$work/in"
 
@@ -34,7 +36,7 @@ gatesyn ref --top "$level" $(printf -- '--lib %s ' "${libs[@]}") "${boxes[@]}" -
     --findings "$work/in/findings.txt" -o "$work/in/ref.v" $sources
 
 # Netlist without the scan outputs, which stay as inner wires
-python3 - "$root/build/$level/final.v" "$work/in/net.v" "$level" <<'PY'
+python3 - "$root/$netlist" "$work/in/net.v" "$level" <<'PY'
 import re, sys
 text = open(sys.argv[1]).read()
 header = re.search(r"(module %s\s*\()(.*?)(\);)" % sys.argv[3], text, re.S)
