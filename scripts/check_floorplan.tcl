@@ -13,6 +13,7 @@ proc env_or {name default} {
 
 set root [file normalize [file join [file dirname [info script]] ..]]
 set level [env_or FP_LEVEL ""]
+set skipped [env_or FP_SKIP ""]
 set def_file [env_or FP_DEF [file join $root build $level placed.def]]
 # The platform's technology LEF has the via rules that the power grid in the DEF uses.
 set kit_ref [file join [env_or PDK_ROOT /opt/pdk] ihp-sg13g2 libs.ref]
@@ -120,8 +121,13 @@ proc report {ok name measured target {measurable 1}} {
   puts [format "%s %-20s %s (target: %s)" $verdict $name $measured $target]
 }
 
-# Runs one check; an error inside it is a failure of that check.
+# Runs one check; an error inside it is a failure of that check. FP_SKIP names checks that do not
+# apply to the layout given, and each one skipped is printed.
 proc check {name body} {
+  if {$name in $::skipped} {
+    puts [format "SKIP %-20s (FP_SKIP)" $name]
+    return
+  }
   if {[catch {uplevel 1 $body} message]} {
     report 0 $name "could not measure: [lindex [split $message \n] 0]" "measurable" 0
   }

@@ -53,6 +53,14 @@ step top_routed signoff run signoff/pdc_top.toml --only macros,grid,routing,slac
 # the last netlist of the flow against the RTL
 step equivalence make equiv
 
+# ECO 1 on the routed top: patched sources and bench, the ECO stage through detailed routing, its
+# routing and slack, and its netlist against the patched RTL
+step eco_sources make build/eco1/pdc_top.f
+step eco_function signoff run signoff/pdc_top_eco1.toml --only lock,design,bench -j 8 --out build/ci/signoff_eco_function
+step eco_route make eco-route
+step eco_routed signoff run signoff/pdc_top_eco1.toml --only macros,grid,routing,slack --out build/ci/signoff_eco_routed
+step eco_equivalence make eco-equiv
+
 echo "failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -10,7 +10,10 @@ import sys
 HANDOFF = os.environ.get("HANDOFF_DIR", "build/handoff")
 OUT = os.path.join(os.environ.get("HANDOFF_WORK", "build/handoff_work"), "readback")
 THREADS = os.environ.get("HANDOFF_THREADS", "4")
-CORNER_NAMES = {"slow": "slow_1p08V_125C", "fast": "fast_1p32V_m40C"}
+CORNER_NAMES = {"slow": "slow_1p08V_125C", "fast": "fast_1p32V_m40C", "typ": "typ_1p20V_25C"}
+# The top as handed over and the sign-off run that judged it (the ECO's for release 1.1)
+LAYOUT = os.environ.get("READBACK_LAYOUT", "build/pdc_top")
+SIGNOFF = os.environ.get("READBACK_SIGNOFF", "build/signoff/pdc_top")
 TOOLS = {
     "netlist": ["sta", "-no_splash", "-threads", THREADS, "-exit"],
     "block": ["openroad", "-no_init", "-no_splash", "-threads", THREADS, "-exit"],
@@ -49,11 +52,11 @@ def run(view, mode, corner):
 # The figures to compare with: a sign-off run of the same DEF, or else the flow's own summary
 def reference():
     handed = checksum(os.path.join(HANDOFF, "pdc_top.def"))
-    report_path = "build/signoff/pdc_top/report.json"
+    report_path = os.path.join(SIGNOFF, "report.json")
     if os.path.exists(report_path):
         with open(report_path) as stream:
             report = json.load(stream)
-        judged = report.get("inputs", {}).get("build/pdc_top/final.def")
+        judged = report.get("inputs", {}).get(os.path.join(LAYOUT, "final.def"))
         figures = {}
         for mode in ("func", "shift"):
             for corner, name in CORNER_NAMES.items():
@@ -64,10 +67,10 @@ def reference():
         if judged == handed:
             return f"sign-off run in {report_path} (verdict {report.get('verdict')}), of the same DEF", figures
         print(f"{report_path} judged another DEF ({judged}), so it is not compared")
-    summary_path = "build/pdc_top/final_summary.rpt"
+    summary_path = os.path.join(LAYOUT, "final_summary.rpt")
     with open(summary_path) as stream:
         text = stream.read()
-    same = checksum("build/pdc_top/final.def") == handed
+    same = checksum(os.path.join(LAYOUT, "final.def")) == handed
     setup = float(re.search(r"worst slack max (\S+)", text)[1])
     hold = float(re.search(r"worst slack min (\S+)", text)[1])
     source = (f"the flow's {summary_path} (slow and fast in one session, the flow's own extraction), "
@@ -81,7 +84,7 @@ def main():
     sessions = {}
     for view in ("netlist", "block"):
         for mode in ("func", "shift"):
-            for corner in ("slow", "fast"):
+            for corner in ("slow", "fast", "typ"):
                 session = run(view, mode, corner)
                 sessions[(view, mode, corner)] = session
                 results = session["results"]
@@ -101,7 +104,8 @@ def main():
     lines.append("Worst slack over all checks (ns), setup side at max and hold side at min:")
     lines.append(f"{'mode':6} {'corner':6} {'side':5} {'netlist':>9} {'block':>9} {'reference':>10} {'netlist-ref':>12}")
     for mode in ("func", "shift"):
-        for corner, side, check in (("slow", "max", "setup"), ("fast", "min", "hold"), ("slow", "min", "hold"), ("fast", "max", "setup")):
+        for corner, side, check in (("slow", "max", "setup"), ("fast", "min", "hold"), ("slow", "min", "hold"),
+                                    ("fast", "max", "setup"), ("typ", "max", "setup"), ("typ", "min", "hold")):
             netlist = sessions[("netlist", mode, corner)]["results"].get(side, [""])[0]
             block = sessions[("block", mode, corner)]["results"].get(side, [""])[0]
             figure = figures.get((mode, corner, check))
@@ -114,7 +118,7 @@ def main():
             checks = sorted((key[1], key[2], value) for key, value in session["results"].items() if isinstance(key, tuple) and key[0] == "check")
             lines.append(f"  {mode} {corner}: " + ", ".join(f"{check} {value}" for side, check, value in checks))
     lines += ["", "Worst port-group slack, netlist against block views (func):"]
-    for corner in ("slow", "fast"):
+    for corner in ("slow", "fast", "typ"):
         netlist = sessions[("netlist", "func", corner)]["results"]
         block = sessions[("block", "func", corner)]["results"]
         for key in sorted(key for key in netlist if isinstance(key, tuple) and key[0] == "port"):

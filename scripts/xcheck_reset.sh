@@ -3,7 +3,8 @@
 set -uo pipefail
 repo=$(cd "$(dirname "$0")/.." && pwd)
 
-# ROOT holds rtl/ with its file lists, the checkout itself unless a patched copy is given
+# ROOT holds rtl/ with its file lists, the checkout itself unless a patched copy is given, and the
+# bench where the copy has its own
 # Logs go beside a patched copy, so that they never replace the checkout's own
 root=$repo
 work=$repo/build/xcheck
@@ -29,7 +30,11 @@ for level in "${levels[@]}"; do
     esac
     log=$work/$level.log
     start=$SECONDS
-    (cd "$root" && timeout 600 "$repo/tools/simulate.sh" --kit ${level}_xcheck -f $files "$repo/tb/${level}_xcheck.sv") > "$log" 2>&1
+    bench=$repo/tb/${level}_xcheck.sv
+    if [[ -f $root/tb/${level}_xcheck.sv ]]; then
+        bench=$root/tb/${level}_xcheck.sv
+    fi
+    (cd "$root" && timeout 600 "$repo/tools/simulate.sh" --kit ${level}_xcheck -f $files "$bench") > "$log" 2>&1
     status=$?
     grep -E "^(unknown|  |ERROR|$level:)" "$log" | head -n 30
 
