@@ -23,6 +23,13 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
+# Supply connections of new cells and fill, as the power grid stage makes them
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -pin_pattern {^VSS!$}
+
 # Patch from the resynthesized netlist
 source $build/patch.tcl
 
@@ -38,6 +45,18 @@ set moved [dict create]
 foreach endpoint $eco_endpoints {
     dict set moved [[$block findInst [lindex $endpoint 0]] getName]/[lindex $endpoint 1] 1
 }
+# A register or a reused net feeds the new cells through a buffer of its own, so that its start net
+# gains one load only
+proc feed {source name} {
+    set net [odb::dbNet_create $::block $name]
+    set buffer [odb::dbInst_create $::block [$::db findMaster sg13g2_buf_2] ${name}_buffer]
+    [$buffer findITerm A] connect $source
+    [$buffer findITerm X] connect $net
+    lappend ::added $buffer
+    touch $source
+    return $net
+}
+
 foreach leaf $eco_leaves {
     lassign $leaf name kind object pin
     if {$kind eq "pin"} {
@@ -51,15 +70,7 @@ foreach leaf $eco_leaves {
             set source [odb::dbNet_create $block ${name}_source]
             $iterm connect $source
         }
-
-        # A register or a reused net feeds the new cells through a buffer of its own, so that its
-        # start net gains one load only
-        set net [odb::dbNet_create $block $name]
-        set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_2] ${name}_buffer]
-        [$buffer findITerm A] connect $source
-        [$buffer findITerm X] connect $net
-        lappend added $buffer
-        touch $source
+        set net [feed $source $name]
     } elseif {$kind eq "net"} {
         set source [$block findNet $object]
         if {$source eq "NULL"} {
@@ -80,16 +91,16 @@ foreach leaf $eco_leaves {
             touch $source
             continue
         }
-        set net [odb::dbNet_create $block $name]
-        set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_2] ${name}_buffer]
-        [$buffer findITerm A] connect $source
-        [$buffer findITerm X] connect $net
-        lappend added $buffer
-        touch $source
+        set net [feed $source $name]
     } else {
         # An input port is read behind its buffer, as the rest of the top reads it
         set net [[$block findBTerm $object] getNet]
-        set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} {
+                lappend loads $iterm
+            }
+        }
         if {[llength $loads] == 1 && [string match sg13g2_buf_* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
             set net [[[[lindex $loads 0] getInst] findITerm X] getNet]
         }
@@ -266,7 +277,8 @@ foreach inst [$block getInsts] {
     }
 }
 foreach net [$block getNets] {
-    if {![dict exists $touched [$net getName]] && ![string match ${eco_prefix}* [$net getName]]} {
+    if {![dict exists $touched [$net getName]] && ![string match ${eco_prefix}* [$net getName]]
+            && ![$net isSpecial]} {
         $net setDoNotTouch 1
     }
 }
@@ -310,12 +322,16 @@ global_route -end_incremental
 detailed_route -output_drc $build/route_drc.rpt -droute_end_iter 64 -verbose 1
 save_stage routed
 
-# Start cells go back to their own status
+# Start cells go back to their own status, and nothing stays held
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $start_status $name]} {
         $inst setPlacementStatus [dict get $start_status $name]
+        $inst setDoNotTouch 0
     }
+}
+foreach net [$block getNets] {
+    $net setDoNotTouch 0
 }
 
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
