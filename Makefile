@@ -335,7 +335,8 @@ eco-checks: $(eco)/final.gds
 	python3 scripts/scan_shift_sim.py pdc_top --def $(eco)/final.def --work build/scan_sim/pdc_top_$(ECO)
 	scripts/xcheck_reset.sh --rtl $(eco_src) pdc_top
 	$(GDS_PYTHON) scripts/check_tm2_spacing.py $(eco)/final.gds --cell pdc_top
-	FLAT_OUT=build/flat_$(ECO) FLAT_TOP_SIGNOFF=build/signoff/pdc_top_$(ECO) scripts/flat_timing.sh
+	FLAT_OUT=build/flat_$(ECO) FLAT_TOP_SIGNOFF=build/signoff/pdc_top_$(ECO) FLAT_TOP_DEF=$(eco)/final.def \
+		scripts/flat_timing.sh
 
 eco-signoff: $(eco)/final.gds $(eco)/synth.v
 	$(SIGNOFF) run signoff/pdc_top_$(ECO).toml -j 4 --out build/signoff/pdc_top_$(ECO)

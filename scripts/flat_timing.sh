@@ -31,7 +31,7 @@ pick() {
     echo "commit $(git rev-parse --short HEAD)$(git diff --quiet HEAD -- constraints scripts/flat_timing.tcl scripts/flat_timing.sh || echo ' with local changes')"
 } >"$record"
 stamp build/pdc_chan/final.def
-stamp build/pdc_top/final.def
+stamp "${FLAT_TOP_DEF:-build/pdc_top/final.def}"
 
 status=0
 for corner in slow fast; do
