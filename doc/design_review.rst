@@ -201,6 +201,76 @@ requirements and the new floorplan section (rows FR-1 to FR-6).
      - None in the constraint set, which must hold in every placement.
      - Flat timing in all four placements (runs/008).
 
+Review of ECO 1
+---------------
+
+The ECO of release 1.1 (doc/eco1.rst) was reviewed before layout by a reviewer
+who had only the specification and the ECO description. The reviewer checked
+every cell of the saturation table, the priming and shift-0 cases, and that
+the output's rounding cannot wrap for any reachable state, and found these
+faults.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 30
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - ECO-1
+     - serious
+     - The keep list said placement allowed the removal of the old cones' gates, but the check fails on every removed start cell unless the configuration names it.
+     - The configuration lists the 12 removed gates of the read data multiplexer under except, with the reason. The high-pass keeps its old gates, which now feed the new multiplexers.
+     - ECO sign-off, frozen: 7 of 7 items, cells_removed 12 (run 013).
+   * - ECO-2
+     - moderate
+     - The ECO removes and places the fill again, and about 21,000 fill cells would have counted against the cell bounds if fill were counted.
+     - None needed: the frozen check does not count fill (a name pattern for the fill matched no change in a trial run), and the goals bound cells_added, cells_removed and cells_moved.
+     - ECO sign-off, frozen and goals (run 013).
+   * - ECO-3
+     - moderate
+     - A clamp of u ahead of the shifter adds at least three levels to a path with +0.52 ns, which leaves about +0.04 ns, or less once the select needs buffers.
+     - The RTL keeps the adder, shifter and subtractor of 1.0 and selects the limit after the subtraction, since a clamped sum gives a state that depends on the shift alone. The ECO adds one gate at the state register.
+     - ECO sign-off, slack (run 013); bench run highpass.
+   * - ECO-4
+     - moderate
+     - A new cell that connects only to other new cells has no start place in the plan's rule.
+     - Each new cell starts at the mean place of its drivers and loads, found by repeated averaging from the start cells, and the legalizer moves only new cells.
+     - Run 013: largest move by the legalizer, and slack on extracted wires.
+   * - ECO-5
+     - minor
+     - A ramp just above the limit at hs = 12 folds the 1.0 output from +524,160 to -524,160, by 1,048,320 LSB and not 2^20.
+     - The ECO description gives the fold as 2^20 - 2^(20-hs).
+     - Document only.
+   * - ECO-6
+     - minor
+     - The equivalence check proves the ECO netlist equal to the patched RTL, not that the patch changes only the saturation and the ID.
+     - The patch script lists every endpoint whose function differs between the synthesized netlists of 1.0 and 1.1 (64 drift state bits and read data bits 0 and 1), and every bench run but high-pass and the ID reads keeps its expected values of 1.0.
+     - Run 013: changed endpoints; the regenerated cases of the other runs equal those of 1.0 but for the ID read.
+   * - ECO-7
+     - minor
+     - The plan still said that large ramps wrap, and the interface still gave 0x50444301 for ID.
+     - Both documents name the behaviour of 1.1 and of 1.0.
+     - Document only; bench runs highpass and axi check the new behaviour.
+   * - ECO-8
+     - minor
+     - The ID change shows only on an accepted read of offset 0, which few random samples reach.
+     - The biased sample groups reach it (read data bits 0 and 1 are found), and the equivalence check would fail on a missed endpoint.
+     - Run 013: changed endpoints and eqcheck verdict.
+
+The patched bench was written from the specification of the change by
+someone other than the RTL's author. It fails on the RTL of 1.0 in all twelve
+runs (the high-pass run on the wrapped outputs, every run on the ID) and
+passes on the patched RTL. Two weaknesses of it are known. Its range check
+(no output beyond the limit of the shift in use) cannot tell saturation from
+wrapping, because the wrapped output of 1.0 also stays within the limit, so
+only its sign rule (no output beyond 2^15 changes sign between shots of its
+bin) and the expected values catch a wrap. At shifts 1 to 3 a steady ramp
+cannot reach the limit with a 16-bit mean, so the run reaches it there only
+in the shot after the shift is lowered from a saturated state.
+
 Mutant survivors
 ----------------
 

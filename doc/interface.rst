@@ -98,7 +98,7 @@ The slave decodes a 12-bit byte address. Every register is 32 bits wide.
 =======  ===============  ======  ==========  ===============================================
 Offset   Name             Access  Reset       Contents
 =======  ===============  ======  ==========  ===============================================
-0x000    ID               RO      0x50444301  identification
+0x000    ID               RO      0x50444302  identification (0x50444301 in release 1.0)
 0x004    BINS             RW      1024        bins per shot, bits 10:0, even, 128 to 1024
 0x008    FADE             RW      0           enter level bits 14:0, exit level bits 30:16
 0x00C    SMOOTH           RW      6           smoothing shift, bits 3:0

@@ -163,8 +163,9 @@ still decays. The largest shift is 12 because the word has 32 bits and needs
 as many fraction bits as the shift. The integer part then has 20 bits, so the
 output range is -2^19 to 2^19 - 1 LSB (plus or minus 8 turns). A steady ramp
 of ``a`` LSB per shot settles at ``e = a * (2^hs - 1)``, so ramps up to 127
-LSB per shot stay in range at ``hs = 12``. Larger values wrap modulo 2^32 and
-are not saturated.
+LSB per shot stay in range at ``hs = 12``. In release 1.0 larger values wrap
+modulo 2^32 and are not saturated. Release 1.1 saturates ``u`` at the 32-bit
+signed limits instead, as the ECO description (doc/eco1.rst) derives.
 
 Note that a positive residue of ``u`` below ``2^hs`` is kept, because the
 arithmetic shift rounds towards minus infinity, while a negative one decays
