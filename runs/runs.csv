@@ -31,3 +31,10 @@ signoff_v2_top,2026-12-26 01:18,f3d5030,pdc_top,signoff,0.269,0.000,0.084,9 edge
 signoff_final_chan,2026-12-26 01:35,c5f1c44,pdc_chan,signoff,0.381,0.000,0.099,11 edges / 12 tracks,0,363160,SIGNOFF PASS: 29 checks; layouts of f3d5030 with the new bench runs; recorded
 signoff_final_top,2026-12-26 02:01,c5f1c44,pdc_top,signoff,0.269,0.000,0.084,9 edges / 9 tracks,0,519871,SIGNOFF PASS: 30 checks with the kit's extra DRC rules; recorded; flat +0.269/+0.084
 012,2026-12-26 02:56,ec66954,both,signoff,0.381/0.269,0.000,0.099/0.084,11 edges / 12 tracks; 9 edges / 9 tracks,0,,release 1.0 from a clean clone: make signoff SIGNOFF PASS pdc_chan (30 checks) and pdc_top (31) with lock and record; own checks and make handoff pass; final DEFs identical to run 008
+eco1_cones,2026-12-26 04:55,work tree before ecd2073,pdc_top_eco1,eco route,-5.580,-250.870,0.080,,0,,whole cones copied (1259 added/1145 removed); no repair at placement; flow extraction
+eco1_remap,2026-12-26 04:58,work tree before ecd2073,pdc_top_eco1,eco route,-1.990,-72.340,0.080,,0,,whole cones with repair at placement: +0.30 placed; 2951 cells added
+eco1_reuse,2026-12-26 05:00,work tree before ecd2073,pdc_top_eco1,eco route,-0.430,-2.290,0.080,,0,,select after the subtraction; routed nets reused; buffers at register leaves
+eco1_gates,2026-12-26 05:03,work tree before ecd2073,pdc_top_eco1,eco route,-0.640,-4.430,0.080,,0,,endpoint gates for 37 of 66 endpoints
+eco1_limit,2026-12-26 05:10,work tree before ecd2073,pdc_top_eco1,eco route,0.120,0.000,0.080,,0,,limit module kept; 65 endpoint gates; reuse from 16 cells; eqcheck NOT-EQUIVALENT on drift_next[24] before the second sample set
+eco1_trial_signoff,2026-12-26 05:25,ecd2073,pdc_top_eco1,signoff,,,,,,,stopped: grid (fill supply pins) and port_buffers (s_axi_araddr[3] [5]) failed
+013,2026-12-26 05:38,1a59151+42a5417,pdc_top_eco1,signoff,0.207,0.000,0.084,20 tracks (incremental),0,523449,SIGNOFF PASS pdc_top-eco1 31 checks with extra DRC rules; recorded; flat +0.207/+0.084; 396 added 12 removed 0 moved

@@ -33,3 +33,19 @@ pdc_top,setup_slack_ns,0.268584
 pdc_top,synth_cells,27623
 pdc_top,timed_endpoints,16137
 pdc_top,wire_length_um,2.48014e+06
+pdc_top-eco1,bench_bins_per_cycle,2
+pdc_top-eco1,bench_cycles,3793
+pdc_top-eco1,bench_latency_cycles,28
+pdc_top-eco1,cell_area_um2,523449
+pdc_top-eco1,core_area_um2,5.93179e+06
+pdc_top-eco1,die_area_um2,6.3528e+06
+pdc_top-eco1,excepted_endpoints,1554
+pdc_top-eco1,exceptions,6
+pdc_top-eco1,hold_slack_ns,0.084386
+pdc_top-eco1,max_delays_ns,47.692
+pdc_top-eco1,period_ns,7.692
+pdc_top-eco1,power_mw,315.799
+pdc_top-eco1,setup_slack_ns,0.207337
+pdc_top-eco1,synth_cells,27808
+pdc_top-eco1,timed_endpoints,16137
+pdc_top-eco1,wire_length_um,2.50354e+06
