@@ -337,6 +337,7 @@ eco-checks: $(eco)/final.gds
 	$(GDS_PYTHON) scripts/check_tm2_spacing.py $(eco)/final.gds --cell pdc_top
 	FLAT_OUT=build/flat_$(ECO) FLAT_TOP_SIGNOFF=build/signoff/pdc_top_$(ECO) FLAT_TOP_DEF=$(eco)/final.def \
 		scripts/flat_timing.sh
+	bash tests/faults/eco_equiv_fault.sh
 
 eco-signoff: $(eco)/final.gds $(eco)/synth.v
 	$(SIGNOFF) run signoff/pdc_top_$(ECO).toml -j 4 --out build/signoff/pdc_top_$(ECO)
