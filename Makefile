@@ -338,6 +338,8 @@ eco-checks: $(eco)/final.gds
 	FLAT_OUT=build/flat_$(ECO) FLAT_TOP_SIGNOFF=build/signoff/pdc_top_$(ECO) FLAT_TOP_DEF=$(eco)/final.def \
 		scripts/flat_timing.sh
 	bash tests/faults/eco_equiv_fault.sh
+	bash tests/proofs/run_highpass_eco1.sh
+	bash tests/proofs/run_highpass_eco1.sh --broken
 
 eco-signoff: $(eco)/final.gds $(eco)/synth.v
 	$(SIGNOFF) run signoff/pdc_top_$(ECO).toml -j 4 --out build/signoff/pdc_top_$(ECO)

@@ -247,8 +247,8 @@ faults.
    * - ECO-6
      - minor
      - The equivalence check proves the ECO netlist equal to the patched RTL, not that the patch changes only the saturation and the ID.
-     - The patch script lists every endpoint whose function differs between the synthesized netlists of 1.0 and 1.1 (64 drift state bits and read data bits 0 and 1), and every bench run but high-pass and the ID reads keeps its expected values of 1.0.
-     - Run 013: changed endpoints; the regenerated cases of the other runs equal those of 1.0 but for the ID read.
+     - A proof (tests/proofs/highpass_eco1.sv, k-induction) shows that the high-pass of 1.1 gives exactly the clamped formula of the specification and equals the high-pass of 1.0 whenever the sum fits 32 bits; it fails when the high-pass of 1.0 stands in. The patch script lists every endpoint whose function differs between the synthesized netlists of 1.0 and 1.1 (64 drift state bits and read data bits 0 and 1), and every bench run but high-pass keeps its expected values of 1.0 except the ID reads.
+     - make eco-checks and CI (proof and its fault); run 013: changed endpoints.
    * - ECO-7
      - minor
      - The plan still said that large ramps wrap, and the interface still gave 0x50444301 for ID.

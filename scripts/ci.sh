@@ -60,6 +60,8 @@ step eco_function signoff run signoff/pdc_top_eco1.toml --only lock,design,bench
 step eco_route make eco-route
 step eco_routed signoff run signoff/pdc_top_eco1.toml --only macros,grid,routing,slack --out build/ci/signoff_eco_routed
 step eco_equivalence make eco-equiv
+step eco_proof bash tests/proofs/run_highpass_eco1.sh
+step eco_proof_fault bash tests/proofs/run_highpass_eco1.sh --broken
 
 echo "failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
