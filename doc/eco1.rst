@@ -151,17 +151,17 @@ had to be placed in the little free space beside the old and because synthesis
 had built the adder tail and the saturation together. With the endpoints kept
 behind one gate, the patch is:
 
-=====================================  ===================================
-Item                                   Cells
-=====================================  ===================================
-Gates at the changed endpoints         65 (32 multiplexers, 33 gates with
-                                       a constant alternative)
-Copied cones (overflow, limit, ID)     240
-Buffers that feed them from start nets 66
-Repair buffers                         34
-Added in all                           405
-Removed (old gates of the ID bits)     12
-=====================================  ===================================
+========================================  ===================================
+Item                                      Cells
+========================================  ===================================
+Gates at the changed endpoints            65 (32 multiplexers, 33 gates with
+                                          a constant alternative)
+Copied cones (overflow, limit, ID bit 0)  240
+Buffers that feed them from start nets    66
+Repair buffers                            34
+Added in all                              405 (396 as sign-off counts them)
+Removed (old gates of ID bit 0)           12
+========================================  ===================================
 
 The configuration of the ECO bounds the added cells at 600, the removed cells
 at 100 and the moved start cells at 0. The run record of the ECO

@@ -6,12 +6,22 @@ copies of the hardened partition ``pdc_chan``. This page says what chip
 integration receives and what it must provide. Ports, registers and
 handshakes are in the interface description (doc/interface.rst).
 
+Release 1.1 hands over the top of its ECO (doc/eco1.rst) beside the
+partition of 1.0. The ECO changed the high-pass saturation and the ID value
+inside the top only: ports, pins, outline, supply straps and the clock tree
+are those of 1.0, and the top's abstract is byte for byte the same file, so a
+chip floorplan made for 1.0 takes 1.1 unchanged. The top's GDS, netlist,
+SPEF, Liberty views and resolved constraints are new and must replace those
+of 1.0.
+
 Views
 -----
 
 ``make handoff`` builds the views of both levels into ``build/handoff/``
-from the final layouts, and ``MANIFEST`` there lists every file with its
-sha256 checksum and the commit it was built from.
+from the final layouts, the top from the ECO's layout
+(``build/pdc_top_eco1``) and the partition from its own, and ``MANIFEST``
+there lists every file with its sha256 checksum and the commit it was built
+from.
 
 ========================================  =============================================================================
 File                                      Contents
@@ -25,7 +35,7 @@ pdc_top.odb, pdc_top.def                  final database and DEF
 pdc_chan\.\*                              the same for the partition, whose abstract and Liberty the top reads
 pdc_LEVEL_MODE.sdc, pdc_LEVEL.sdc         the constraint set as signed off, per level and mode (func, shift)
 pdc_LEVEL_MODE_CORNER.sdc                 the same constraints with the port budgets' clock reference resolved
-budgets.rst, signoff-\*.rst, signoff.csv  the budget table and the sign-off records of both levels
+budgets.rst, signoff-\*.rst, signoff.csv  the budget table and the sign-off records of both levels and of the ECO top
 ========================================  =============================================================================
 
 The source constraints (``pdc_top_func.sdc`` and ``pdc_top_shift.sdc``, both
@@ -35,8 +45,9 @@ which they take from a helper of the sign-off installation. The resolved
 files (``pdc_top_func_slow.sdc`` and so on) hold that figure as a number per
 corner, written by scripts/resolve_sdc.tcl from the routed layout, and read
 without that installation. Read back in static timing with the handed-over
-netlist and SPEF, they give the sign-off slack of the top exactly
-(runs/011-handoff-readback.rst).
+netlist and SPEF, they give the sign-off slack of the top exactly, at the
+slow, fast and typical corners (runs/013-pdc_top-eco1.rst for 1.1,
+runs/011-handoff-readback.rst for 1.0).
 
 Placement and supply
 --------------------
@@ -70,7 +81,7 @@ pin shapes), joined to a ring of TopMetal1 and TopMetal2 (10 um wide) in the
 40 um offset round the core. TopMetal2 is the kit's top layer, so the chip
 grid cannot cross the block above it: it must join the straps' ends at the
 ring, from the west and east edges, on TopMetal2. The sign-off drop of the
-top (0.055 % at most) and of the partition (0.058 %) in run 008 assumes supplies
+top (0.055 % at most, in run 008 and in run 013 for 1.1) and of the partition (0.058 %) assumes supplies
 ideal at every strap, so chip integration must repeat the drop analysis with
 its own feed points. The requirement's 3 % a rail is shared out as 1.0 % to
 the partition and 2.0 % to the top, which leaves the chip its own share.
@@ -83,7 +94,7 @@ The phasor bus must arrive within 5.0 ns of the ``clk`` edge (input delay
 register. ``phase_*`` leaves 3.5 ns for the packetizer. The AXI4-Lite
 ports have 6.2 ns of their 15.384 ns period on each side. These delays are
 counted from the mean clock arrival at the port registers, 2.25 ns after
-``clk`` at the pin at the slow corner (flat timing, run 008). ``axi_clk`` must be divided from the
+``clk`` at the pin at the slow corner (flat timing, run 008, and 2.247 ns on the ECO top of 1.1, run 013). ``axi_clk`` must be divided from the
 source of ``clk`` and rise with it at the block's pins; at the registers the
 block keeps the port registers of each clock within 0.093 ns (``clk``) and
 0.018 ns (``axi_clk``) of their mean at the slow corner (sign-off clocks,
@@ -108,7 +119,8 @@ so a load takes 473 shift cycles. ``scan_en`` reaches every scan flop through
 a buffer tree. The 22 flops of the reset synchronizers and reset copies are
 not on a chain. A shift simulation of the final netlists of run 008 passes every chain
 (``make scan-sim``), and the release run repeats it
-(runs/012-release-1.0.rst).
+(runs/012-release-1.0.rst). The ECO kept every chain; the same simulation on
+the ECO top's netlist passes all 24 (``make eco-checks``, run 013).
 
 What chip integration must still do
 -----------------------------------

@@ -1,5 +1,50 @@
+Release notes
+=============
+
+Release 1.1
+-----------
+
+Release 1.1 of Chiemsee-PDC is release 1.0 with one functional ECO on the
+routed top (doc/eco1.rst). The high-pass sum ``u`` saturates at the limits of
+a 32-bit signed number instead of wrapping, so a ramp beyond the filter's
+range holds the output at ``+-(2^19 - 2^(19-hs))`` LSB instead of folding it
+by almost 16 turns. The ID register reads ``0x50444302``. Every other
+register, port, formula and timing of 1.0 stays as it was. The partition
+``pdc_chan`` is the one of 1.0, unchanged and not laid out again.
+
+The ECO was made on the routed database of the 1.0 top, with every start cell
+in place: 396 cells added, 12 removed, none moved, the ports, pins, outline
+and clock tree kept, as the ECO's sign-off configuration checks
+(signoff/pdc_top_eco1.toml). The RTL of 1.0 is locked and untouched. The
+change lives in the patches of eco/eco1/, which ``make`` applies to a copy.
+
+===================================  ==========================  ==========================
+Figure                               pdc_top 1.0 (run 008)       pdc_top 1.1 (run 013)
+===================================  ==========================  ==========================
+Sign-off                             SIGNOFF PASS                SIGNOFF PASS
+Setup slack, slow corner             +0.269 ns                   +0.207 ns
+Hold slack, fast corner              +0.084 ns                   +0.084 ns
+Flat timing, setup / hold            +0.269 / +0.084 ns          +0.207 / +0.084 ns
+Static IR drop                       0.055 %                     0.055 %
+Power on the workload (typical)      315.6 mW                    315.8 mW
+Logic cells (sign-off size)          27,341                      27,499
+ID                                   0x50444301                  0x50444302
+===================================  ==========================  ==========================
+
+The setup loss of 0.061 ns is on the path that was the worst in 1.0, whose
+logic is unchanged but whose nets now lie beside new wires of the ECO
+(runs/013-pdc_top-eco1.rst). The changed high-pass path reads +0.233 ns.
+
+Chip integration receives the ECO top of 1.1 beside the partition of 1.0.
+``make handoff`` builds exactly that, and the top's abstract is byte for byte
+that of 1.0, so the floorplan of the chip needs no change. The timing views,
+netlist, SPEF, resolved constraints and GDS of the top are new. The hand-off
+views were read back in static timing at the slow, fast and typical corners
+and give sign-off's slack at each. The release run from a clean clone is
+runs/014-release-1.1.rst.
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 of Chiemsee-PDC is the block ``pdc_top`` with four copies of the
 hardened partition ``pdc_chan``, in IHP SG13G2 at 130 MHz, signed off at both
@@ -7,7 +52,7 @@ levels with one constraint set. It was built and checked from a clean clone
 at commit ec66954 with an empty build folder (runs/012-release-1.0.rst).
 
 Figures
--------
+~~~~~~~
 
 =====================================  ==========================  ==========================
 Figure                                 pdc_chan                    pdc_top
@@ -28,7 +73,7 @@ Every figure is that of the release run, which matched the whole sign-off
 runs of run 008 on the same layouts.
 
 What is open
-------------
+~~~~~~~~~~~~
 
 - Metal fill and the kit's density rules are not drawn or checked in the
   block.
@@ -39,7 +84,7 @@ What is open
   own feed points must be analysed again.
 
 What chip integration receives
-------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make handoff`` builds, for both levels, the final databases and DEF, the
 merged GDS of the top and the partition's GDS, LEF abstracts of both levels,

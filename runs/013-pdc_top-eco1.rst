@@ -45,6 +45,10 @@ Timing before and after
 Slack at sign-off (ns)                 1.0 (top)    1.1 (ECO)
 =====================================  ===========  ===========
 Setup, slow corner, func               +0.269       +0.207
+Hold, slow corner, func                +0.234       +0.246
+Setup, typical corner, func            +1.293       +1.292
+Hold, typical corner, func             +0.146       +0.149
+Setup, fast corner, func               +1.712       +1.711
 Hold, fast corner, func                +0.084       +0.084
 Setup, shift mode                      +25.79       +25.79
 Static IR drop                         0.055 %      0.055 %
