@@ -155,4 +155,10 @@ Failures on the way
   ``make eco-checks`` skips that one item by name and runs the rest on the
   ECO's DEF.
 
-Not checked here: the stricter antenna deck on the ECO's GDS.
+- The stricter antenna deck (``scripts/strict_antenna.sh``) stopped at the
+  end of its first run on the ECO's GDS: the deck resolved the relative path
+  of its report from the GDS's folder and could not write it, so the script
+  failed without a count. The script now passes absolute paths. Run again, it
+  found 0 markers on the ECO's GDS (525d67514ce314d8) in 20 minutes. Run 010
+  had run the deck by hand in one folder, and the script's fault test passes
+  absolute paths, so neither had met this.

@@ -20,9 +20,12 @@ if cmp -s "$decks/antenna.drc" "$work/strict.drc"; then
     exit 1
 fi
 
-klayout -b -r "$work/strict.drc" -rd input="$gds" -rd topcell=pdc_top -rd report="$out/antenna.lyrdb" >"$out/antenna.log" 2>&1
+# The deck takes a relative report path from the GDS's folder, so both paths are made absolute.
+report=$(cd "$out" && pwd)/antenna.lyrdb
+rm -f "$report"
+klayout -b -r "$work/strict.drc" -rd input="$(realpath "$gds")" -rd topcell=pdc_top -rd report="$report" >"$out/antenna.log" 2>&1
 
 # Markers in the report
-count=$(python3 -c "import sys, xml.etree.ElementTree as tree; print(sum(1 for _ in tree.parse(sys.argv[1]).getroot().iter('item')))" "$out/antenna.lyrdb")
+count=$(python3 -c "import sys, xml.etree.ElementTree as tree; print(sum(1 for _ in tree.parse(sys.argv[1]).getroot().iter('item')))" "$report")
 echo "strict antenna deck on $gds ($(sha256sum "$gds" | cut -c1-16)): $count marker(s)"
 test "$count" -eq 0
