@@ -155,11 +155,23 @@ check-faults: $(chan)/final.def $(top)/final.def $(chan)/pdc_chan.lef
 	$(GDS_PYTHON) tests/faults/strict_antenna_fault.py
 
 # Whole sign-off of both levels, partition first, then the project's own checks
-signoff: route gds views
-	$(SIGNOFF) run signoff/pdc_chan.toml -j 4 --out build/signoff/pdc_chan
-	$(SIGNOFF) run signoff/pdc_top.toml -j 4 --out build/signoff/pdc_top
+# Every layout, the ECO's included, is built before the first sign-off run, so that no sign-off reads
+# a file that a later step rebuilds. After a fresh build, the first later make call that reaches the
+# ECO's prerequisites has taken the synthesis of 1.0 as out of date once, for no reason that make's
+# debug output gives, and built everything again (the same layouts, but a GDS differs in its date);
+# the second call settles that before any sign-off, and the third must find nothing to do.
+SIGNOFF_JOBS ?= 8
+signoff:
+	$(MAKE) route gds views eco
+	$(MAKE) route gds views eco
+	@sha256sum $(chan)/final.gds $(top)/final.gds $(eco)/final.gds > build/signoff_layouts.sha
+	$(MAKE) route gds views eco
+	sha256sum -c --quiet build/signoff_layouts.sha
+	$(SIGNOFF) run signoff/pdc_chan.toml -j $(SIGNOFF_JOBS) --out build/signoff/pdc_chan
+	$(SIGNOFF) run signoff/pdc_top.toml -j $(SIGNOFF_JOBS) --out build/signoff/pdc_top
 	$(MAKE) equiv floorplan-check scan-sim xcheck tm2 flat check-faults
 	$(MAKE) eco-signoff
+	sha256sum -c --quiet build/signoff_layouts.sha
 
 # Hand-off views of both levels
 # The routed layouts are copied into the hand-off first, and every view is made from those copies, so
@@ -342,7 +354,7 @@ eco-checks: $(eco)/final.gds
 	bash tests/proofs/run_highpass_eco1.sh --broken
 
 eco-signoff: $(eco)/final.gds $(eco)/synth.v
-	$(SIGNOFF) run signoff/pdc_top_$(ECO).toml -j 4 --out build/signoff/pdc_top_$(ECO)
+	$(SIGNOFF) run signoff/pdc_top_$(ECO).toml -j $(SIGNOFF_JOBS) --out build/signoff/pdc_top_$(ECO)
 	$(MAKE) eco-equiv eco-checks
 
 # Static timing of the handed-over top at every corner, outside the sign-off installation
