@@ -38,3 +38,5 @@ eco1_gates,2026-12-26 05:03,work tree before ecd2073,pdc_top_eco1,eco route,-0.6
 eco1_limit,2026-12-26 05:10,work tree before ecd2073,pdc_top_eco1,eco route,0.120,0.000,0.080,,0,,limit module kept; 65 endpoint gates; reuse from 16 cells; eqcheck NOT-EQUIVALENT on drift_next[24] before the second sample set
 eco1_trial_signoff,2026-12-26 05:25,ecd2073,pdc_top_eco1,signoff,,,,,,,stopped: grid (fill supply pins) and port_buffers (s_axi_araddr[3] [5]) failed
 013,2026-12-26 05:38,1a59151+42a5417,pdc_top_eco1,signoff,0.207,0.000,0.084,20 tracks (incremental),0,523449,SIGNOFF PASS pdc_top-eco1 31 checks with extra DRC rules; recorded; flat +0.207/+0.084; 396 added 12 removed 0 moved
+014,2026-12-26 07:48,d9302b2,all,signoff,0.381/0.269/0.207,0.000,0.099/0.084/0.084,,0,,release 1.1 from a clean clone: SIGNOFF PASS pdc_chan (30) pdc_top (31) pdc_top-eco1 (32) with lock and record; own checks pass; make handoff and read-back; DEFs identical to runs 008 and 013
+release_2f5a9e2,2026-12-26 06:17,2f5a9e2,all,signoff,0.381/0.269/,0.000,0.099/0.084/,,,,FAIL: pdc_chan and pdc_top PASS; the ECO sub-make rebuilt the flow and the partition GDS changed, so the ECO's LVS found no passing report for it
