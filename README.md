@@ -61,8 +61,9 @@ padded, and the outline was derived from the cells that synthesis gave
 
 Closed: all three configurations sign off, flat timing closes, the own checks
 pass and each is seen to fail on a bad input, the routed ECO netlist is
-proved equal to the patched RTL, and the hand-off views read back in static
-timing with sign-off's slack at the slow, fast and typical corners (run 013).
+proved equal to the patched RTL, the stricter antenna deck finds no marker
+on the ECO top, and the hand-off views read back in static timing with
+sign-off's slack at the slow, fast and typical corners (runs 013 and 014).
 Open: the kit's density rules are not checked, because no metal fill is
 drawn, and the SRAMs are black boxes to sign-off's DRC and LVS. One mutant of
 the partition (the normalizer's sign bit) survives the mutation check; a
@@ -119,7 +120,7 @@ simulation and equivalence programs named in tools/README.rst. The
 | `make signoff` | the whole sign-off of the partition, then the top of 1.0, then the own checks, then the ECO top with its own checks |
 | `make handoff` | the hand-off views (the ECO top of 1.1 and the partition) into build/handoff, with a manifest |
 | `make handoff-readback` | static timing of the handed-over views at the slow, fast and typical corners |
-| `make ci` | the landing checks (the test command), about 21 minutes on this machine, the ECO's bench, stage, routing, slack and equivalence included |
+| `make ci` | the landing checks (the test command), 18 minutes on a clean clone here, the ECO's bench, stage, routing, slack, equivalence and proof included |
 
 The ECO's mutants, coverage, gate simulation, DRC and LVS run in `make
 signoff`, outside CI, since the whole ECO sign-off takes about half an hour.
