@@ -9,9 +9,6 @@ GDS_PYTHON ?= $(PYTHON_EXE)
 
 chan = build/pdc_chan
 top = build/pdc_top
-ECO = eco1
-eco = build/pdc_top_$(ECO)
-eco_src = build/$(ECO)/src
 sources = $(shell sed -e 's|//.*||' -e 's|\#.*||' -e '/^[-+]/d' $(1) 2>/dev/null)
 
 # A stage depends on the content of its inputs, not their dates: each input has a stamp that is
@@ -28,7 +25,8 @@ FORCE:
 layout_inputs = $(call stamps,flow/common.tcl $(wildcard constraints/*.sdc))
 
 .PHONY: all synth place route gds views equiv early images clean FORCE \
-	model-test function floorplan-check scan-sim xcheck tm2 flat proof antenna-strict check-faults signoff handoff ci
+	model-test function floorplan-check scan-sim xcheck tm2 flat proof antenna-strict check-faults signoff handoff \
+	handoff-readback ci
 .SECONDARY:
 .DELETE_ON_ERROR:
 all: place
@@ -38,7 +36,7 @@ place: $(chan)/placed.def $(top)/placed.def
 route: $(chan)/final.def $(top)/final.def
 gds: $(chan)/final.gds $(top)/final.gds
 views: $(foreach corner,$(CORNERS),$(chan)/pdc_chan_$(corner).lib) $(chan)/pdc_chan.lef
-images: doc/img/pdc_chan.png doc/img/pdc_top.png doc/img/pdc_top_$(ECO).png
+images: doc/img/pdc_chan.png doc/img/pdc_top.png
 
 # Synthesis
 $(chan)/synth.v: $(call stamps,$(CHAN_FILES) $(call sources,$(CHAN_FILES)) tools/synth.tcl constraints/pdc_chan.sdc constraints/pdc_chan_func.sdc)
@@ -105,8 +103,8 @@ doc/img/%.png: build/%/final.def $(call stamps,flow/image.tcl) $(layout_inputs)
 
 # Early sign-off on the placed levels
 early: $(chan)/placed.def $(top)/placed.def
-	$(SIGNOFF) run signoff/pdc_chan.toml --early $(chan)/placed.def --out build/signoff_chan_early
-	$(SIGNOFF) run signoff/pdc_top.toml --early $(top)/placed.def --out build/signoff_top_early
+	$(SIGNOFF) run signoff/pdc_chan_g140.toml --early $(chan)/placed.def --out build/signoff_chan_early
+	$(SIGNOFF) run signoff/pdc_top_g140.toml --early $(top)/placed.def --out build/signoff_top_early
 
 clean:
 	rm -rf $(chan) $(top)
@@ -116,8 +114,8 @@ model-test:
 	python3 -m pytest -q model
 
 function:
-	$(SIGNOFF) run signoff/pdc_chan.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff_chan_function
-	$(SIGNOFF) run signoff/pdc_top.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff_top_function
+	$(SIGNOFF) run signoff/pdc_chan_g140.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff_chan_function
+	$(SIGNOFF) run signoff/pdc_top_g140.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff_top_function
 
 floorplan-check: $(chan)/placed.def $(top)/placed.def
 	FP_LEVEL=pdc_chan openroad -exit -no_init scripts/check_floorplan.tcl
@@ -138,9 +136,11 @@ tm2: $(top)/final.gds $(chan)/final.gds
 flat: route
 	scripts/flat_timing.sh
 
-# Proof that the normalizer's sign bit 21 is never set
+# Proofs: the normalizer's sign bit 21 is never set, and the high-pass saturates as specified
 proof:
 	bash tests/proofs/run_normalize_sign.sh
+	bash tests/proofs/run_highpass_limit.sh
+	bash tests/proofs/run_highpass_limit.sh --broken
 
 # The stricter antenna deck on the top's GDS, outside sign-off (about 18 minutes on one core)
 antenna-strict: $(top)/final.gds
@@ -155,22 +155,18 @@ check-faults: $(chan)/final.def $(top)/final.def $(chan)/pdc_chan.lef
 	$(GDS_PYTHON) tests/faults/strict_antenna_fault.py
 
 # Whole sign-off of both levels, partition first, then the project's own checks
-# Every layout, the ECO's included, is built before the first sign-off run, so that no sign-off reads
-# a file that a later step rebuilds. After a fresh build, the first later make call that reaches the
-# ECO's prerequisites has taken the synthesis of 1.0 as out of date once, for no reason that make's
-# debug output gives, and built everything again (the same layouts, but a GDS differs in its date);
-# the second call settles that before any sign-off, and the third must find nothing to do.
+# Every layout is built before the first sign-off run, and a second make call must find nothing to do,
+# so that no sign-off reads a file that a later step rebuilds.
 SIGNOFF_JOBS ?= 8
+layouts = $(chan)/final.gds $(top)/final.gds
 signoff:
-	$(MAKE) route gds views eco
-	$(MAKE) route gds views eco
-	@sha256sum $(chan)/final.gds $(top)/final.gds $(eco)/final.gds > build/signoff_layouts.sha
-	$(MAKE) route gds views eco
+	$(MAKE) route gds views
+	@sha256sum $(layouts) > build/signoff_layouts.sha
+	$(MAKE) route gds views
 	sha256sum -c --quiet build/signoff_layouts.sha
-	$(SIGNOFF) run signoff/pdc_chan.toml -j $(SIGNOFF_JOBS) --out build/signoff/pdc_chan
-	$(SIGNOFF) run signoff/pdc_top.toml -j $(SIGNOFF_JOBS) --out build/signoff/pdc_top
-	$(MAKE) equiv floorplan-check scan-sim xcheck tm2 flat check-faults
-	$(MAKE) eco-signoff
+	$(SIGNOFF) run signoff/pdc_chan_g140.toml -j $(SIGNOFF_JOBS) --out build/signoff/pdc_chan_g140
+	$(SIGNOFF) run signoff/pdc_top_g140.toml -j $(SIGNOFF_JOBS) --out build/signoff/pdc_top_g140
+	$(MAKE) equiv floorplan-check scan-sim xcheck tm2 flat proof check-faults
 	sha256sum -c --quiet build/signoff_layouts.sha
 
 # Hand-off views of both levels
@@ -189,15 +185,13 @@ handoff_views = $(handoff_dir)/pdc_chan.lef $(handoff_dir)/pdc_top.lef $(call le
 handoff_netlists = $(call level_files,.v _pg.v $(CORNERS:%=_%.spef))
 handoff_sources = $(addprefix $(handoff_dir)/,$(notdir $(wildcard constraints/*.sdc)))
 handoff_resolved = $(foreach mode,$(MODES),$(call level_files,$(CORNERS:%=_$(mode)_%.sdc)))
-handoff_records = $(addprefix $(handoff_dir)/,budgets.rst signoff-pdc_chan.rst signoff-pdc_top.rst \
-	signoff-pdc_top-$(ECO).rst signoff.csv)
+handoff_records = $(addprefix $(handoff_dir)/,budgets.rst signoff-pdc_chan_g140.rst signoff-pdc_top_g140.rst \
+	signoff.csv)
 handoff_files = $(handoff_layouts) $(handoff_views) $(handoff_netlists) $(handoff_sources) $(handoff_resolved) \
 	$(handoff_records)
 
 # Copies, each with the file it was taken from, for the manifest's check that none changed meanwhile
-# Release 1.1 hands over the top of its ECO beside the partition of 1.0.
-layout_of = $(if $(filter pdc_top,$(1)),$(eco),build/$(1))
-handoff_copies = $(foreach level,$(LEVELS),$(foreach kind,odb def gds,$(handoff_dir)/$(level).$(kind)=$(call layout_of,$(level))/final.$(kind))) \
+handoff_copies = $(foreach level,$(LEVELS),$(foreach kind,odb def gds,$(handoff_dir)/$(level).$(kind)=build/$(level)/final.$(kind))) \
 	$(handoff_dir)/pdc_chan.lef=$(chan)/pdc_chan.lef \
 	$(foreach corner,$(CORNERS),$(handoff_dir)/pdc_chan_$(corner).lib=$(chan)/pdc_chan_$(corner).lib) \
 	$(foreach file,$(handoff_sources),$(file)=constraints/$(notdir $(file))) \
@@ -214,18 +208,6 @@ handoff: $(handoff_files)
 	python3 scripts/handoff_manifest.py --out $(handoff_dir)/MANIFEST $(handoff_copies) $(handoff_made)
 
 # Copies of the layouts, the partition's views and the committed files
-$(handoff_dir)/pdc_top.odb: $(eco)/final.odb
-	@mkdir -p $(@D)
-	cp $< $@
-
-$(handoff_dir)/pdc_top.def: $(eco)/final.def
-	@mkdir -p $(@D)
-	cp $< $@
-
-$(handoff_dir)/pdc_top.gds: $(eco)/final.gds
-	@mkdir -p $(@D)
-	cp $< $@
-
 $(handoff_dir)/%.odb: build/%/final.odb
 	@mkdir -p $(@D)
 	cp $< $@
@@ -292,74 +274,22 @@ $(handoff_dir)/pdc_top_%.lib: $(top_view_inputs) $(handoff_dir)/pdc_chan_%.lib $
 	@mkdir -p $(handoff_work)
 	LEVEL=pdc_top CORNER=$* HANDOFF_THREADS=$(HANDOFF_THREADS) $(PNR) flow/abstract_top.tcl > $(handoff_work)/views_pdc_top_$*.log 2>&1
 
-# ECO 1 (release 1.1) on the routed top of 1.0
-# The frozen sources are copied with the ECO's patches applied, the patched RTL is synthesized with the
-# settings of 1.0, and the stage flow/eco.tcl adds the changed cones to the routed top.
-eco_sources = $(wildcard rtl/*/*.sv rtl/*/*.f model/*.py tb/*.sv tests/*.py) $(wildcard eco/$(ECO)/*.patch)
-
-$(eco_src)/rtl/top/pdc_top.f build/$(ECO)/pdc_top.f &: $(call stamps,$(eco_sources) scripts/eco_apply.sh)
-	scripts/eco_apply.sh $(ECO)
-
-$(eco)/synth.v: build/$(ECO)/pdc_top.f $(chan)/pdc_chan_slow.lib $(call stamps,tools/synth.tcl constraints/pdc_top.sdc constraints/pdc_top_func.sdc)
-	@mkdir -p $(@D)
-	$(call synthesize,pdc_top,build/$(ECO)/pdc_top.f,$(eco)) > $(@D)/synth.log 2>&1
-
-eco_libraries = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-	$(foreach sram,RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_512x16_c2_bm_bist,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(sram)_slow_1p08V_125C.lib) \
-	$(chan)/pdc_chan_slow.lib
-
-$(eco)/patch.tcl: $(eco)/synth.v $(top)/synth.v $(top)/final.v $(call stamps,scripts/eco_patch.py)
-	python3 scripts/eco_patch.py --old $(top)/synth.v --new $(eco)/synth.v --routed $(top)/final.v \
-		$(addprefix --lib ,$(eco_libraries)) --top pdc_top --prefix $(ECO)_ --tcl $@ --report $(eco)/patch.txt
-
-build/stamp/$(eco)/patch.tcl.sha: $(eco)/patch.tcl
-
-$(eco)/final.odb $(eco)/final.def $(eco)/final.v &: $(top)/final.odb $(call stamps,$(eco)/patch.tcl flow/eco.tcl) $(layout_inputs)
-	LEVEL=pdc_top ECO=$(ECO) $(PNR) flow/eco.tcl > $(eco)/eco.log 2>&1
-
-# The GDS is streamed by the script of 1.0, in a folder whose build/pdc_top is the ECO's
-$(eco)/final.gds: $(eco)/final.def $(chan)/final.gds $(chan)/pdc_chan.lef $(call stamps,flow/gds.py)
-	@mkdir -p build/$(ECO)/layout/build
-	ln -sfn ../../../pdc_top_$(ECO) build/$(ECO)/layout/build/pdc_top
-	ln -sfn ../../../pdc_chan build/$(ECO)/layout/build/pdc_chan
-	cd build/$(ECO)/layout && $(GDS_PYTHON) $(CURDIR)/flow/gds.py pdc_top > $(CURDIR)/$(eco)/gds.log 2>&1
-
-doc/img/pdc_top_$(ECO).png: $(eco)/final.def $(call stamps,flow/image.tcl) $(layout_inputs)
-	@mkdir -p build/$(ECO)/layout/build build/$(ECO)/layout/doc/img
-	ln -sfn ../../../pdc_top_$(ECO) build/$(ECO)/layout/build/pdc_top
-	ln -sfn ../../../pdc_chan build/$(ECO)/layout/build/pdc_chan
-	ln -sfn $(CURDIR)/flow build/$(ECO)/layout/flow
-	cd build/$(ECO)/layout && LEVEL=pdc_top $(VIEWER) flow/image.tcl > $(CURDIR)/$(eco)/image.log 2>&1
-	cp build/$(ECO)/layout/doc/img/pdc_top.png $@
-
-.PHONY: eco eco-route eco-equiv eco-signoff eco-checks handoff-readback
-eco: $(eco)/final.gds
-eco-route: $(eco)/final.def
-
-# Equivalence of the ECO's routed netlist with the patched RTL
-eco-equiv: $(eco)/final.v
-	$(EQUIV) pdc_top build/$(ECO)/pdc_top.f $(eco)/final.v pdc_top_$(ECO) > $(eco)/equiv.log 2>&1 || (tail -3 $(eco)/equiv.log; false)
-	@grep -h Verdict $(eco)/equiv.log | sed 's/.*Verdict: //' | cut -c1-60
-
-# Own checks of the ECO top, after its sign-off run
-eco-checks: $(eco)/final.gds
-	FP_LEVEL=pdc_top FP_DEF=$(eco)/final.def FP_SKIP=utilization openroad -exit -no_init scripts/check_floorplan.tcl
-	python3 scripts/scan_shift_sim.py pdc_top --def $(eco)/final.def --work build/scan_sim/pdc_top_$(ECO)
-	scripts/xcheck_reset.sh --rtl $(eco_src) pdc_top
-	$(GDS_PYTHON) scripts/check_tm2_spacing.py $(eco)/final.gds --cell pdc_top
-	FLAT_OUT=build/flat_$(ECO) FLAT_TOP_SIGNOFF=build/signoff/pdc_top_$(ECO) FLAT_TOP_DEF=$(eco)/final.def \
-		scripts/flat_timing.sh
-	bash tests/faults/eco_equiv_fault.sh
-	bash tests/proofs/run_highpass_eco1.sh
-	bash tests/proofs/run_highpass_eco1.sh --broken
-
-eco-signoff: $(eco)/final.gds $(eco)/synth.v
-	$(SIGNOFF) run signoff/pdc_top_$(ECO).toml -j $(SIGNOFF_JOBS) --out build/signoff/pdc_top_$(ECO)
-	$(MAKE) eco-equiv eco-checks
-
 # Static timing of the handed-over top at every corner, outside the sign-off installation
 handoff-readback: handoff
-	READBACK_LAYOUT=$(eco) READBACK_SIGNOFF=build/signoff/pdc_top_$(ECO) python3 scripts/handoff_readback.py
+	READBACK_SIGNOFF=build/signoff/pdc_top_g140 python3 scripts/handoff_readback.py
 
 ci:
 	scripts/ci.sh
+
+# Earlier releases, each signed off again from its release commit in a worktree under build/releases
+# (make release-1.0 or make release-1.1). The lock of that time is not part of the repository, so the
+# lock check has nothing to compare there.
+RELEASES = 1.0:ec66954 1.1:d9302b2
+release-%:
+	@test -n "$(filter $*:%,$(RELEASES))" || (echo "no release $*; known: $(RELEASES)"; false)
+	rm -rf build/releases/$*
+	git worktree prune
+	git worktree add --detach build/releases/$*/main $(patsubst $*:%,%,$(filter $*:%,$(RELEASES)))
+	mkdir -p build/releases/$*/build
+	ln -sfn ../build build/releases/$*/main/build
+	$(MAKE) -C build/releases/$*/main signoff

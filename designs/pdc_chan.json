@@ -17,7 +17,7 @@
     "rtl/chan/pdc_chan.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 7.692, "target_ns": 7.692}],
+  "clocks": [{"port": "clk", "period_ns": 7.143, "target_ns": 7.143}],
   "reset": {"port": "rst_n", "active": "low", "sync": false},
   "bench": {
     "top": "pdc_chan_tb",

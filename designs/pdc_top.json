@@ -20,6 +20,7 @@
     "rtl/top/pdc_weighted_sum.sv",
     "rtl/top/pdc_divider.sv",
     "rtl/top/pdc_integrator.sv",
+    "rtl/top/pdc_highpass_limit.sv",
     "rtl/top/pdc_highpass.sv",
     "rtl/top/pdc_east_stage.sv",
     "rtl/top/pdc_core_path.sv",
@@ -35,13 +36,13 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 7.692,
-      "target_ns": 7.692
+      "period_ns": 7.143,
+      "target_ns": 7.143
     },
     {
       "port": "axi_clk",
-      "period_ns": 15.384,
-      "target_ns": 15.384
+      "period_ns": 14.286,
+      "target_ns": 14.286
     }
   ],
   "reset": {

@@ -258,7 +258,7 @@ faults.
      - minor
      - The ID change shows only on an accepted read of offset 0, which few random samples reach.
      - The biased sample groups reach it (read data bits 0 and 1 are found), and the equivalence check would fail on a missed endpoint.
-     - Run 013: changed endpoints and eqcheck verdict.
+     - Run 013: changed endpoints and equivalence check verdict.
 
 The patched bench was written from the specification of the change by
 someone other than the RTL's author. It fails on the RTL of 1.0 in all twelve

@@ -21,7 +21,7 @@ REG_FADED = (0x024, 0x028, 0x02C, 0x030)
 REG_NOCHAN = 0x034
 REG_FRAME_ERR = 0x038
 
-ID_VALUE = 0x50444301
+ID_VALUE = 0x50444302
 OKAY = 0
 SLVERR = 2
 
@@ -180,7 +180,7 @@ def phase_update(p, e, mean, hp_shift, prime):
     if hp_shift == 0:
         return p_new, 0, signed(p_new, 32)
 
-    u = signed(e + mean * 4096, 32)
+    u = min(max(e + mean * 4096, -(1 << 31)), (1 << 31) - 1)
     e_new = signed(u - (u >> hp_shift), 32)
     out = signed(e_new + 2048, 32) >> 12
     return p_new, e_new, out

@@ -35,7 +35,7 @@ eco1_cones,2026-12-26 04:55,work tree before ecd2073,pdc_top_eco1,eco route,-5.5
 eco1_remap,2026-12-26 04:58,work tree before ecd2073,pdc_top_eco1,eco route,-1.990,-72.340,0.080,,0,,whole cones with repair at placement: +0.30 placed; 2951 cells added
 eco1_reuse,2026-12-26 05:00,work tree before ecd2073,pdc_top_eco1,eco route,-0.430,-2.290,0.080,,0,,select after the subtraction; routed nets reused; buffers at register leaves
 eco1_gates,2026-12-26 05:03,work tree before ecd2073,pdc_top_eco1,eco route,-0.640,-4.430,0.080,,0,,endpoint gates for 37 of 66 endpoints
-eco1_limit,2026-12-26 05:10,work tree before ecd2073,pdc_top_eco1,eco route,0.120,0.000,0.080,,0,,limit module kept; 65 endpoint gates; reuse from 16 cells; eqcheck NOT-EQUIVALENT on drift_next[24] before the second sample set
+eco1_limit,2026-12-26 05:10,work tree before ecd2073,pdc_top_eco1,eco route,0.120,0.000,0.080,,0,,limit module kept; 65 endpoint gates; reuse from 16 cells; equivalence check NOT-EQUIVALENT on drift_next[24] before the second sample set
 eco1_trial_signoff,2026-12-26 05:25,ecd2073,pdc_top_eco1,signoff,,,,,,,stopped: grid (fill supply pins) and port_buffers (s_axi_araddr[3] [5]) failed
 013,2026-12-26 05:38,1a59151+42a5417,pdc_top_eco1,signoff,0.207,0.000,0.084,20 tracks (incremental),0,523449,SIGNOFF PASS pdc_top-eco1 31 checks with extra DRC rules; recorded; flat +0.207/+0.084; 396 added 12 removed 0 moved
 014,2026-12-26 07:48,d9302b2,all,signoff,0.381/0.269/0.207,0.000,0.099/0.084/0.084,,0,,release 1.1 from a clean clone: SIGNOFF PASS pdc_chan (30) pdc_top (31) pdc_top-eco1 (32) with lock and record; own checks pass; make handoff and read-back; DEFs identical to runs 008 and 013

@@ -26,20 +26,23 @@ step() {
     grep -E '^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)' "$log" || true
 }
 
-# reference model, and the proof of the normalizer's unreachable sign bit
+# reference model, the proof of the normalizer's unreachable sign bit, and the high-pass saturation
+# proof with its fault
 step model python3 -m pytest -q model
 step proof bash tests/proofs/run_normalize_sign.sh
+step highpass_proof bash tests/proofs/run_highpass_limit.sh
+step highpass_proof_fault bash tests/proofs/run_highpass_limit.sh --broken
 
 # benches and mutants at both levels
-step chan_function signoff run signoff/pdc_chan.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/signoff_chan_function
-step top_function signoff run signoff/pdc_top.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/signoff_top_function
+step chan_function signoff run signoff/pdc_chan_g140.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/signoff_chan_function
+step top_function signoff run signoff/pdc_top_g140.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/signoff_top_function
 
 # the flow at full size, both levels
 step flow make -j 2 route
 
 # constraints and taps of the placed levels
-step chan_early signoff run signoff/pdc_chan.toml --early build/pdc_chan/placed.def --out build/ci/signoff_chan_early
-step top_early signoff run signoff/pdc_top.toml --early build/pdc_top/placed.def --out build/ci/signoff_top_early
+step chan_early signoff run signoff/pdc_chan_g140.toml --early build/pdc_chan/placed.def --out build/ci/signoff_chan_early
+step top_early signoff run signoff/pdc_top_g140.toml --early build/pdc_top/placed.def --out build/ci/signoff_top_early
 
 # floorplan and scan targets, and the check itself on broken copies
 step chan_floorplan env FP_LEVEL=pdc_chan openroad -exit -no_init scripts/check_floorplan.tcl
@@ -47,21 +50,11 @@ step top_floorplan env FP_LEVEL=pdc_top openroad -exit -no_init scripts/check_fl
 step floorplan_faults tclsh tests/check_floorplan/run_faults.tcl
 
 # routed levels: macros, supplies, routing and slack against the pending list
-step chan_routed signoff run signoff/pdc_chan.toml --only macros,grid,routing,slack --out build/ci/signoff_chan_routed
-step top_routed signoff run signoff/pdc_top.toml --only macros,grid,routing,slack --out build/ci/signoff_top_routed
+step chan_routed signoff run signoff/pdc_chan_g140.toml --only macros,grid,routing,slack --out build/ci/signoff_chan_routed
+step top_routed signoff run signoff/pdc_top_g140.toml --only macros,grid,routing,slack --out build/ci/signoff_top_routed
 
 # the last netlist of the flow against the RTL
 step equivalence make equiv
-
-# ECO 1 on the routed top: patched sources and bench, the ECO stage through detailed routing, its
-# routing and slack, and its netlist against the patched RTL
-step eco_sources make build/eco1/pdc_top.f
-step eco_function signoff run signoff/pdc_top_eco1.toml --only lock,design,bench -j 8 --out build/ci/signoff_eco_function
-step eco_route make eco-route
-step eco_routed signoff run signoff/pdc_top_eco1.toml --only macros,grid,routing,slack --out build/ci/signoff_eco_routed
-step eco_equivalence make eco-equiv
-step eco_proof bash tests/proofs/run_highpass_eco1.sh
-step eco_proof_fault bash tests/proofs/run_highpass_eco1.sh --broken
 
 echo "failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"

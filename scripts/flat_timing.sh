@@ -4,8 +4,8 @@ set -eu
 cd "$(dirname "$0")/.."
 
 out=${FLAT_OUT:-build/flat}
-chan_signoff=${FLAT_CHAN_SIGNOFF:-build/signoff/pdc_chan}
-top_signoff=${FLAT_TOP_SIGNOFF:-build/signoff/pdc_top}
+chan_signoff=${FLAT_CHAN_SIGNOFF:-build/signoff/pdc_chan_g140}
+top_signoff=${FLAT_TOP_SIGNOFF:-build/signoff/pdc_top_g140}
 mkdir -p "$out"
 record=$out/run.txt
 

@@ -11,9 +11,9 @@ HANDOFF = os.environ.get("HANDOFF_DIR", "build/handoff")
 OUT = os.path.join(os.environ.get("HANDOFF_WORK", "build/handoff_work"), "readback")
 THREADS = os.environ.get("HANDOFF_THREADS", "4")
 CORNER_NAMES = {"slow": "slow_1p08V_125C", "fast": "fast_1p32V_m40C", "typ": "typ_1p20V_25C"}
-# The top as handed over and the sign-off run that judged it (the ECO's for release 1.1)
+# The top as handed over and the sign-off run that judged it
 LAYOUT = os.environ.get("READBACK_LAYOUT", "build/pdc_top")
-SIGNOFF = os.environ.get("READBACK_SIGNOFF", "build/signoff/pdc_top")
+SIGNOFF = os.environ.get("READBACK_SIGNOFF", "build/signoff/pdc_top_g140")
 TOOLS = {
     "netlist": ["sta", "-no_splash", "-threads", THREADS, "-exit"],
     "block": ["openroad", "-no_init", "-no_splash", "-threads", THREADS, "-exit"],

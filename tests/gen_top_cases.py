@@ -447,9 +447,18 @@ def case_highpass():
     pairs = 64
     scene = Scene(pairs, rng)
 
+    # from shot 64 on, full-scale ramps of both signs drive the drift state into its limits: pairs of
+    # kinds 0 and 1 stop at shift 12, those of kinds 5 and 6 go on through shifts 5 and 2
+    saturation = 63
+    ramp = 32700
+
     def increments(index, f, lane, shot):
         kind = index % 8
         bin_number = 2 * index + lane
+        if shot >= saturation and kind in (0, 1):
+            return (ramp if kind == 0 else -ramp) if shot < 82 else 0
+        if shot >= saturation and kind in (5, 6):
+            return (ramp if kind == 5 else -ramp) if shot < 93 else 0
         if kind == 0:
             return 700 if shot == 3 else 0
         if kind == 1:
@@ -468,13 +477,10 @@ def case_highpass():
             return -127
         return rng.randint(-3000, 3000) if f == 0 else 0
 
-    for shot in range(64):
-        if shot == 24:
-            case.write(REG_HPF, 12, case.edge - 4)
-        if shot == 58:
-            case.write(REG_HPF, 0, case.edge - 4)
-        if shot == 61:
-            case.write(REG_HPF, 1, case.edge - 4)
+    changes = {24: 12, 58: 0, 61: 1, 64: 12, 88: 5, 91: 2}
+    for shot in range(100):
+        if shot in changes:
+            case.write(REG_HPF, changes[shot], case.edge - 4)
         case.shot(128, scene.values())
         scene.advance(lambda index, f, lane, shot=shot: increments(index, f, lane, shot))
     case.read_all()

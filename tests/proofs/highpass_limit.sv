@@ -1,5 +1,5 @@
-// Miter of the high-pass of release 1.1 against its specification and against release 1.0
-module highpass_eco1 (
+// Miter of the saturating high-pass against its specification and against the wrapping one of release 1.0
+module highpass_limit (
     input logic        clk,
     input logic        load,
     input logic [15:0] mean,
@@ -14,10 +14,10 @@ module highpass_eco1 (
     logic [31:0] base_phase;
     logic        base_bypass;
     logic        base_nochan;
-    logic [31:0] eco_next;
-    logic [31:0] eco_phase;
-    logic        eco_bypass;
-    logic        eco_nochan;
+    logic [31:0] limit_next;
+    logic [31:0] limit_phase;
+    logic        limit_bypass;
+    logic        limit_nochan;
 
     pdc_highpass_base u_base (
         .clk        (clk),
@@ -35,7 +35,7 @@ module highpass_eco1 (
         .nochan     (base_nochan)
     );
 
-    pdc_highpass u_eco (
+    pdc_highpass u_limit (
         .clk        (clk),
         .scan_en    (1'b0),
         .load       (load),
@@ -45,10 +45,10 @@ module highpass_eco1 (
         .shift      (shift),
         .prime      (prime),
         .nochan_in  (nochan_in),
-        .drift_next (eco_next),
-        .phase_out  (eco_phase),
-        .bypass     (eco_bypass),
-        .nochan     (eco_nochan)
+        .drift_next (limit_next),
+        .phase_out  (limit_phase),
+        .bypass     (limit_bypass),
+        .nochan     (limit_nochan)
     );
 
     // Release 1.1: u = e + mean * 2^12 clamped to 32-bit signed, e' = u - (u >>> shift)
@@ -97,12 +97,12 @@ module highpass_eco1 (
 
     always_comb begin
         if (loaded) begin
-            assert (eco_next == expected_q);
-            assert (eco_phase == base_phase && eco_bypass == base_bypass && eco_nochan == base_nochan);
+            assert (limit_next == expected_q);
+            assert (limit_phase == base_phase && limit_bypass == base_bypass && limit_nochan == base_nochan);
             if (fits_q)
-                assert (eco_next == base_next);
-            cover (!fits_q && eco_next == 32'h7FF8_0000 && shift == 4'd12);
-            cover (!fits_q && eco_next == 32'h8008_0000 && shift == 4'd12);
+                assert (limit_next == base_next);
+            cover (!fits_q && limit_next == 32'h7FF8_0000 && shift == 4'd12);
+            cover (!fits_q && limit_next == 32'h8008_0000 && shift == 4'd12);
         end
     end
 

@@ -1,4 +1,5 @@
-include = "signoff/pdc_top.limits.toml"
+# The 140 MHz grade (release 2.0): the specification's limits with the grade's periods
+include = "signoff/pdc_top_g140.limits.toml"
 design = "designs/pdc_top.json"
 
 # axi_clk is divided outside the block from the source of clk and rises with it at the pins, so every
@@ -17,6 +18,7 @@ name = "pdc_chan"
 lef = "build/pdc_chan/pdc_chan.lef"
 gds = "build/pdc_chan/final.gds"
 lib = { slow = "build/pdc_chan/pdc_chan_slow.lib", typical = "build/pdc_chan/pdc_chan_typ.lib", fast = "build/pdc_chan/pdc_chan_fast.lib" }
+report = "build/signoff/pdc_chan_g140/report.json"
 
 [files]
 synth = "build/pdc_top/synth.v"

@@ -1,4 +1,5 @@
-include = "signoff/pdc_chan.limits.toml"
+# The 140 MHz grade (release 2.0): the specification's limits with the grade's period
+include = "signoff/pdc_chan_g140.limits.toml"
 design = "designs/pdc_chan.json"
 
 [[macro]]
@@ -22,7 +23,7 @@ name = "shift"
 sdc = ["constraints/pdc_chan_shift.sdc"]
 
 # Port budgets of the partition, as shares of the period left to the top, rebudgeted once from
-# flat timing. The earliest in_* arrival of 0.10 ns is 1.3 % of the period.
+# flat timing. The earliest in_* arrival is 1.3 % of the period in the constraints too.
 [[timing.port]]
 name = "in_*"
 input_pct = [1.3, 65.0]
