@@ -43,10 +43,13 @@ proc pin_of {iterm} {
 # Memory clock branches
 # Each memory's read data goes into registers beside it that must catch it under 1 ns after the macro's
 # 6.6 ns clock-to-output, and its inputs need 0.85 ns of hold. So each memory is clocked about 0.8 ns
-# ahead of its read registers: a buffer beside its clock pins is fed from the tree net, nearest the
-# root, whose arrival still leaves that lead, and no deeper one. Only nets of the tree's own polarity
-# qualify.
+# ahead of its read registers: a buffer beside its clock pins is fed from the first tree net, counted
+# from the leaf, whose arrival leaves that lead, up to the clock port's own net. Only nets of the
+# tree's own polarity qualify. At 7.143 ns the read needs a lead of at least 0.7 ns (register setup
+# of 0.30 to 0.36 ns at these slews) and the macros' input hold 0.55 ns, so a shorter lead stops the
+# stage.
 set memory_lead 0.8
+set memory_lead_min 0.7
 foreach memory [$block getInsts] {
     if {![string match RM_IHPSG13_* [[$memory getMaster] getName]]} continue
     set name [$memory getName]
@@ -69,7 +72,12 @@ foreach memory [$block getInsts] {
     set inverted 0
     while {1} {
         set driver [driver_of $net]
-        if {$driver eq ""} break
+        if {$driver eq ""} {
+            if {!$inverted && [llength [$net getBTerms]] > 0} {
+                lappend candidates [list $net 0.0]
+            }
+            break
+        }
         if {!$inverted} {
             lappend candidates [list $net [get_property [pin_of $driver] arrival_max_rise]]
         }
@@ -95,19 +103,51 @@ foreach memory [$block getInsts] {
         -net_name [regsub -all {[^A-Za-z0-9_]} $name _]_clock]
     set input [[$block findInst [get_full_name $buffer]] findITerm A]
 
-    # Move up the tree until the lead is reached
-    set chosen ""
-    foreach candidate $candidates {
-        lassign $candidate net arrival
-        $input disconnect
-        $input connect $net
-        estimate_parasitics -placement
-        set arrival [get_property [lindex [lmap pin $clock_pins {pin_of $pin}] 0] arrival_max_rise]
-        set chosen [format "%s: read registers at %.3f ns, memory clock at %.3f ns (lead %.3f ns) from %s" \
-            $name [expr {$target + $memory_lead}] $arrival [expr {$target + $memory_lead - $arrival}] [$net getName]]
-        if {$arrival <= $target + 0.05} break
+    # Move up the tree until the lead is reached. Where the wire from the tree's upper levels leaves too
+    # little, a larger buffer is tried, beside the memory and halfway along the wire.
+    set instance [$block findInst [get_full_name $buffer]]
+    set near [$instance getLocation]
+    set best {}
+    set reached 0
+    foreach cell {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} {
+        replace_cell $buffer $cell
+        foreach candidate $candidates {
+            lassign $candidate net
+            $input disconnect
+            $input connect $net
+            set places [list $near]
+            set source [driver_of $net]
+            if {$source ne "" && $cell ne "sg13g2_buf_4"} {
+                lassign [[$source getInst] getLocation] source_x source_y
+                lappend places [list [expr {([lindex $near 0] + $source_x) / 2}] [expr {([lindex $near 1] + $source_y) / 2}]]
+            }
+            foreach place $places {
+                $instance setLocation {*}$place
+                estimate_parasitics -placement
+                set arrival [get_property [lindex [lmap pin $clock_pins {pin_of $pin}] 0] arrival_max_rise]
+                puts [format "  %s %s from %s at %s: %.3f ns" $name $cell [$net getName] $place $arrival]
+                if {$best eq "" || $arrival < [lindex $best 0]} {
+                    set best [list $arrival $cell $net $place]
+                }
+                if {$arrival <= $target + 0.05} {
+                    set reached 1
+                    break
+                }
+            }
+            if {$reached} break
+        }
+        if {$reached} break
     }
-    puts $chosen
+    lassign $best arrival cell net place
+    $instance setLocation {*}$place
+    replace_cell $buffer $cell
+    $input disconnect
+    $input connect $net
+    puts [format "%s: read registers at %.3f ns, memory clock at %.3f ns (lead %.3f ns) from %s by %s" \
+        $name [expr {$target + $memory_lead}] $arrival [expr {$target + $memory_lead - $arrival}] [$net getName] $cell]
+    if {$target + $memory_lead - $arrival < $memory_lead_min} {
+        error "$name: the memory clock leads its read registers by less than $memory_lead_min ns"
+    }
 }
 detailed_placement
 
