@@ -27,7 +27,10 @@ layout_inputs = $(call stamps,flow/common.tcl $(wildcard constraints/*.sdc))
 .PHONY: all synth place route gds views equiv early images clean FORCE \
 	model-test function floorplan-check scan-sim xcheck tm2 flat proof antenna-strict check-faults signoff handoff \
 	handoff-readback ci
-.SECONDARY:
+# Every step's output is kept and none is intermediate. With a bare .SECONDARY: make 4.4 takes the
+# stamps as intermediate as well, looks through them to FORCE, and remakes a finished synthesis when a
+# later call reaches it through a target that does not yet exist.
+.NOTINTERMEDIATE:
 .DELETE_ON_ERROR:
 all: place
 

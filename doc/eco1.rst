@@ -158,8 +158,8 @@ Gates at the changed endpoints            65 (32 multiplexers, 33 gates with
                                           a constant alternative)
 Copied cones (overflow, limit, ID bit 0)  240
 Buffers that feed them from start nets    66
-Repair buffers                            34
-Added in all                              405 (396 as sign-off counts them)
+Repair buffers (8 for fanout, 17 setup)   25
+Added in all                              396, as sign-off counts them
 Removed (old gates of ID bit 0)           12
 ========================================  ===================================
 

@@ -20,11 +20,12 @@ read data bit 1 on a read of ID. Read data bit 0 takes a copied cone.
 ===========================================  ========
 Cells and nets                               Count
 ===========================================  ========
-Cells new by name in the final DEF           405
+Logic cells new by name in the final DEF     396
   copied cones: overflow, limit, ID bit 0    240
   gates at the changed endpoints             65
   buffers that feed the new cells            66
-  repair buffers                             34
+  repair buffers                             25
+Fill cells placed again                      369
 Cells added, as sign-off counts them         396
 Cells removed (old gates of ID bit 0)        12
 Start cells moved, resized                   0, 0
@@ -32,8 +33,14 @@ Nets routed again                            795
 Router violations after detailed routing     0
 ===========================================  ========
 
-Sign-off's ``cells_added`` is 9 below the count of new instance names in the
-DEF. The difference was not traced.
+An earlier version of this table gave 405 new cells, 9 more than sign-off's
+``cells_added``. A later count of the DEF's components found the cause in the
+table, not in the layout: the final DEF holds 765 names that 1.0 lacks, of
+which 369 are fill cells placed again after the ECO and 396 are logic cells,
+371 from the patch (``eco1_*``) and 25 from the repair (8 ``fanout*`` for
+fanout and 17 ``rebuffer*`` for setup, as the stage's log reports). The table
+had counted 34 repair buffers. No name of 1.0 is reused, and the 893 antenna
+diodes are those of 1.0.
 
 The legalizer moved new cells by 39.8 um at most. Incremental global routing
 of 534 nets left 20 tracks of overflow, which detailed routing cleared.

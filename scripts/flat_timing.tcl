@@ -108,8 +108,8 @@ if {[catch {
     sta::set_gated_clk_checks_enabled 1
     set period [expr {[get_property [get_clocks clk] period] * 1e-9}]
 
-    # Budgets of each port group, as the partition's SDC sets them: the -max delay as a share of the
-    # period, and the -min delay in ns
+    # Budgets of each port group, as the partition's SDC sets them: each delay as a share of the period,
+    # or the -min delay in ns
     set text [read [set channel [open constraints/pdc_chan.sdc]]]
     close $channel
     foreach line [split $text \n] {
@@ -119,6 +119,8 @@ if {[catch {
             set latest($ports) [expr {$shares($name) * $period}]
         } elseif {[regexp {^set_(?:in|out)put_delay \S+ -min ([0-9.]+) \[get_ports (\S+)\]$} $line -> value ports]} {
             set earliest($ports) [expr {$value * 1e-9}]
+        } elseif {[regexp {^set_(?:in|out)put_delay \S+ -min \$(\w+) \[get_ports (\S+)\]$} $line -> name ports]} {
+            set earliest($ports) [expr {$shares($name) * $period}]
         }
     }
     foreach pattern {in_* cfg_* out_* rst_n} {
