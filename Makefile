@@ -84,8 +84,9 @@ build/%/final.gds: build/%/final.def $(call stamps,flow/gds.py)
 
 $(top)/final.gds: $(chan)/final.gds $(chan)/pdc_chan.lef
 
-# The top is laid out round the views of the routed partition
-$(top)/floorplan.odb: $(chan)/pdc_chan.lef $(foreach corner,$(CORNERS),$(chan)/pdc_chan_$(corner).lib)
+# The top is laid out round the views of the routed partition, with its pins where earlier releases had them
+$(top)/floorplan.odb: $(chan)/pdc_chan.lef $(foreach corner,$(CORNERS),$(chan)/pdc_chan_$(corner).lib) \
+	$(call stamps,flow/pins/pdc_top.tcl)
 
 $(chan)/pdc_chan_slow.lib $(chan)/pdc_chan.lef &: $(chan)/final.odb $(call stamps,flow/views.tcl) $(layout_inputs)
 	LEVEL=pdc_chan CORNER=slow $(PNR) flow/views.tcl > $(chan)/views_slow.log 2>&1

@@ -225,6 +225,18 @@ if {$level eq "pdc_top"} {
     }
 }
 
-place_pins -hor_layers Metal3 -ver_layers {Metal2 Metal4} -min_distance 1 -min_distance_in_tracks {*}$pin_exclusions
+# The top's pins stay where releases 1.0 and 1.1 put them, since chip integration has them. The
+# partition's pins are placed afresh on their edge, inside the block.
+if {$level eq "pdc_top"} {
+    source flow/pins/pdc_top.tcl
+    foreach port [$block getBTerms] {
+        if {[$port getSigType] in {POWER GROUND}} continue
+        if {[llength [$port getBPins]] == 0} {
+            error "port [$port getName] has no pin in flow/pins/pdc_top.tcl"
+        }
+    }
+} else {
+    place_pins -hor_layers Metal3 -ver_layers {Metal2 Metal4} -min_distance 1 -min_distance_in_tracks {*}$pin_exclusions
+}
 
 save_stage floorplan

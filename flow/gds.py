@@ -55,5 +55,8 @@ if missing:
     sys.exit("cells without a layout: " + ", ".join(missing[:10]))
 
 layout.cell(top_index).name = level
-layout.write(os.path.join(build, "final.gds"))
+# Without dates, the same layout always gives the same file.
+save = db.SaveLayoutOptions()
+save.gds2_write_timestamps = False
+layout.write(os.path.join(build, "final.gds"), save)
 print(f"wrote {build}/final.gds, {len(placed & macros)} masters from {len(layouts)} libraries")

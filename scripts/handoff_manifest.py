@@ -21,10 +21,15 @@ def git(*words):
     return subprocess.run(["git", *words], capture_output=True, text=True, check=True).stdout.strip()
 
 
+# Sign-off configuration of each level in this release
+CONFIGURATIONS = {"pdc_chan": "pdc_chan_g140", "pdc_top": "pdc_top_g140"}
+
+
 # The report's record of the layout it judged, against the layout in the hand-off
 def signoff_excerpt(level, folder, handoff_sums):
-    report_path = os.path.join("build", "signoff", level, "report.json")
-    path = os.path.join(folder, f"signoff-{level}-report.txt")
+    configuration = CONFIGURATIONS[level]
+    report_path = os.path.join("build", "signoff", configuration, "report.json")
+    path = os.path.join(folder, f"signoff-{configuration}-report.txt")
     if not os.path.exists(report_path):
         if os.path.exists(path):
             os.remove(path)
@@ -73,9 +78,9 @@ def main():
     for level in ("pdc_chan", "pdc_top"):
         excerpt = signoff_excerpt(level, folder, sums)
         if excerpt:
-            entries.append((excerpt, checksum(excerpt), f"build/signoff/{level}/report.json"))
+            entries.append((excerpt, checksum(excerpt), f"build/signoff/{CONFIGURATIONS[level]}/report.json"))
         else:
-            print(f"no sign-off report of {level} under build/signoff, so none is excerpted")
+            print(f"no sign-off report of {CONFIGURATIONS[level]} under build/signoff, so none is excerpted")
 
     commit = git("rev-parse", "HEAD")
     changed = [line for line in git("status", "--porcelain").splitlines() if line]
