@@ -4,7 +4,7 @@ Partition port budgets
 ``pdc_chan`` is hardened once and placed four times, so one constraint set
 must hold in ``u_chan0`` (R0), ``u_chan1`` (MY), ``u_chan2`` (MX) and
 ``u_chan3`` (R180). Each port group gets a budget, which is the share of the
-7.692 ns core period given to the top. It is counted from the mean clock
+core period given to the top (7.143 ns since release 2.0, 7.692 ns before). It is counted from the mean clock
 arrival at the partition's registers (constraints/pdc_chan.sdc). The
 partition closes its own side against that budget, and the top closes its
 side against the partition's timing views.
@@ -251,6 +251,59 @@ The final flat slack below is that of the final outline.
      - 0.30 T, min 0
      - 1.712 / 1.712 / 2.138 / 2.181; 0.816 / 0.776 / 0.639 / 0.631
      - The reset copy arrives within 0.84 ns, and the recovery tree to every clear pin gets the rest.
+
+Release 2.0 at 7.143 ns
+-----------------------
+
+The shares of 1.1 were carried to the 140 MHz grade unchanged, so each budget
+shrank with the period by 7 %. Only the earliest ``in_*`` arrival, written in
+ns until 1.1, is now a share as well (1.3 %, 0.093 ns), so that it keeps its
+share of the shorter period. A first flat run on the trial's layouts with the
+flow's top extraction, and the final run on the sign-off netlists and
+parasitics of run 016 (build/flat/run.txt: ``pdc_chan`` final.def
+e740740c1b2540fb, ``pdc_top`` final.def fb963d09d909f6b7, 107 s at the slow
+corner and 109 s at the fast one), both closed every group in every placement,
+so no share moved.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - 1.1 budget at 7.692 ns
+     - 2.0 first and final budget at 7.143 ns
+     - 2.0 flat slack, u_chan0 / 1 / 2 / 3 (setup; hold)
+     - Top delay at setup, 0 / 1 / 2 / 3
+     - Reason
+   * - ``in_*``
+     - 0.65 T (5.000), min 0.10 ns
+     - 0.65 T (4.643), min 0.013 T (0.093)
+     - 1.706 / 1.431 / 2.449 / 2.167; 0.616 / 0.622 / 0.590 / 0.594
+     - 4.34 / 4.44 / 3.72 / 3.99
+     - The top needs at most 4.44 ns into the north copies, which leaves it 0.20 ns, and the partition keeps 1.23 ns or more behind the pins. The minimum became a share because 0.10 ns was over 1.3 % of the new period.
+   * - ``cfg_*``
+     - 0.60 T (4.615), min 0
+     - 0.60 T (4.286), min 0
+     - 3.120 / 3.152 / 3.037 / 3.036; 0.553 / 0.541 / 0.612 / 0.601
+     - 2.53 / 2.51 / 2.57 / 2.57
+     - Both sides keep over 1.2 ns.
+   * - ``out_*``
+     - 0.40 T (3.077), min 0
+     - 0.40 T (2.857), min 0
+     - 3.489 / 4.466 / 4.978 / 4.767; 0.270 / 0.268 / 0.285 / 0.254
+     - 1.03 / 0.60 / 0.95 / 0.92
+     - Both sides keep over 1.6 ns at setup. At hold the combiner registers catch ``out_*`` within 0.001 to 0.030 ns of the 0.0 ns minimum, and the partition's own 0.097 ns or more keeps the flat figure at 0.254 ns or more.
+   * - ``rst_n``
+     - 0.30 T (2.308), min 0
+     - 0.30 T (2.143), min 0
+     - 2.833 / 2.766 / 3.045 / 3.079; 0.679 / 0.698 / 0.615 / 0.607
+     - 1.25 / 1.31 / 1.09 / 1.06
+     - The reset copy arrives within 1.31 ns, and the recovery tree inside keeps 1.93 ns or more.
+
+Over the whole flat design the worst setup slack is +0.141 ns, inside the
+partitions (the partition's own sign-off figure), and the worst hold slack
++0.081 ns, the top's own figure. The ``in_*`` group into ``u_chan1`` is the
+tightest boundary at setup, with 0.20 ns of top margin: its pins are the
+farthest from the west input registers.
 
 What was not checked
 --------------------

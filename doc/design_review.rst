@@ -4,8 +4,8 @@ Design review
 The plan was reviewed before design work by reviewers who had only the
 requirements and the plan. They worked cases by hand and reported only faults
 that they could show with a failing case. A second reading of the plan added
-cases R2-1 to R2-5, and the first full pass and the final outline were read
-again. Every row names the test or run that covers it. Bench runs
+cases R2-1 to R2-5, and the first full pass, the final outline, ECO 1 and
+the plan of the 140 MHz grade were read again. Every row names the test or run that covers it. Bench runs
 are those of tb/pdc_top_tb.sv and tb/pdc_chan_tb.sv as listed in designs/.
 
 First review
@@ -247,8 +247,8 @@ faults.
    * - ECO-6
      - minor
      - The equivalence check proves the ECO netlist equal to the patched RTL, not that the patch changes only the saturation and the ID.
-     - A proof (tests/proofs/highpass_eco1.sv, k-induction) shows that the high-pass of 1.1 gives exactly the clamped formula of the specification and equals the high-pass of 1.0 whenever the sum fits 32 bits; it fails when the high-pass of 1.0 stands in. The patch script lists every endpoint whose function differs between the synthesized netlists of 1.0 and 1.1 (64 drift state bits and read data bits 0 and 1), and every bench run but high-pass keeps its expected values of 1.0 except the ID reads.
-     - make eco-checks and CI (proof and its fault); run 013: changed endpoints.
+     - A proof (tests/proofs/highpass_limit.sv since 2.0, k-induction) shows that the high-pass of 1.1 gives exactly the clamped formula of the specification and equals the high-pass of 1.0 whenever the sum fits 32 bits; it fails when the high-pass of 1.0 stands in. The patch script lists every endpoint whose function differs between the synthesized netlists of 1.0 and 1.1 (64 drift state bits and read data bits 0 and 1), and every bench run but high-pass keeps its expected values of 1.0 except the ID reads.
+     - make proof and CI (proof and its fault, at the head on rtl/ since 2.0); run 013: changed endpoints.
    * - ECO-7
      - minor
      - The plan still said that large ramps wrap, and the interface still gave 0x50444301 for ID.
@@ -270,6 +270,71 @@ only its sign rule (no output beyond 2^15 changes sign between shots of its
 bin) and the expected values catch a wrap. At shifts 1 to 3 a steady ramp
 cannot reach the limit with a 16-bit mean, so the run reaches it there only
 in the shot after the shift is lowered from a saturated state.
+
+Review of the 140 MHz grade
+---------------------------
+
+The plan of release 2.0 (the same block at 7.143 ns, doc/plan.rst) was
+reviewed before the first run by a reviewer with the requirements, the plan,
+the limits and the records of 1.0 and 1.1, who worked cases by reading.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 30
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - G140-1
+     - serious
+     - The hand-off read-back of 1.0 gave the phasor inputs +0.56 ns at 7.692 ns. With the 5.0 ns input delay kept, the same layout leaves about +0.01 ns at 7.143 ns in sign-off and less in the flow. The plan had counted the path as a port buffer and a wire, and suspected the west bank's clock gates and a shared hold cell.
+     - Taken apart on the 1.1 sign-off layout before the trial (run 015). The gates were not the cause: their enable paths from ``phasor_valid`` kept +1.30 ns. The worst path ran into ``u_west.west_valid`` through one ``sg13g2_buf_2`` on 0.225 pF (1.07 ns from the pin, 0.77 ns slew at the D pin, hence a 0.52 ns setup), with that register clocked 0.30 ns ahead of the mean. At 7.143 ns the flow's repair drives that wire through two inverters (0.69 ns from the pin, 0.38 ns setup), and each of the 22 hold cells on ``phasor_data`` nets serves one bit beside the port. The clock gating is unchanged.
+     - Run 015: the group at +0.45 ns placed in the flow and +0.578 ns in sign-off. Run 016: +0.52 ns placed, +0.55 ns at global route, +0.36 ns routed in the flow, +0.421 ns in sign-off.
+   * - G140-2
+     - serious
+     - The memory clock lead was derived with a 0.11 ns register setup. At these slews the read register's setup is 0.30 to 0.36 ns, so a lead of 0.25 ns fails the read by about 0.11 ns and the macros' input hold by about 0.3 ns at the slow corner.
+     - The tree keeps its 0.8 ns aim, searches up to the clock port's net with larger buffers where the wire is long, and stops the stage on any lead under 0.7 ns (flow/cts.tcl). The trial's partition lane 0 phasor memory had 0.658 ns; it now has 0.712 ns.
+     - Runs 015 and 016: each memory's lead, read setup and input hold at slow and fast. In run 016 the leads are 0.712 to 0.852 ns, reads +0.248 ns or more and input hold +0.096 ns or more.
+   * - G140-3
+     - minor
+     - The partition's minimum ``in_*`` input delay was written as 0.10 ns, which is 1.4 % of 7.143 ns against the 1.3 % share of the configuration.
+     - The constraints write it as 0.013 of the period (0.093 ns), and the flat timing script reads it as a share.
+     - Sign-off sdc check of ``pdc_chan_g140`` (20 of 20 items, run 016).
+   * - G140-4
+     - minor
+     - The plan gave the AXI port 7.86 ns, which holds only for registered paths. The handshakes that pass through the slave combinationally keep about 1.66 ns between the two 6.2 ns delays.
+     - The plan names these paths, and both runs report them.
+     - Run 015: +0.699 ns in sign-off. Run 016: +0.739 ns setup and +0.221 ns hold.
+
+Release review of 1.1
+---------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 30
+
+   * - ID
+     - Severity
+     - Finding
+     - Fix
+     - Test or run
+   * - R11-1
+     - minor
+     - A tool's own name stood outside tools/, in this table and in runs.csv.
+     - Both now speak of the equivalence check. A search of the repository outside tools/ for the four program names finds none.
+     - Search at the release commit of 2.0.
+   * - R11-2
+     - minor
+     - Sign-off counted 396 cells added by the ECO, the run record 405.
+     - A count of the ECO DEF's components gives 396 new logic cells (371 from the patch, 25 repair buffers) and 369 fill cells placed again. The record's table had counted 34 repair buffers where the stage inserted 25. Run 013's record and doc/eco1.rst are corrected.
+     - Run 013's record.
+   * - R11-3
+     - minor
+     - After a fresh build, make took the partition's synthesis as out of date once.
+     - A bare ``.SECONDARY:`` made make 4.4 take the content stamps as intermediate files and look through them to their ``FORCE`` prerequisite, so a call that reached a finished synthesis through a target not yet built remade it. The Makefile now declares ``.NOTINTERMEDIATE:`` instead.
+     - A copy of a finished build folder: make route gds views found nothing to do, and a removed top was rebuilt without touching the partition. The release run's second make call (run 017).
 
 Mutant survivors
 ----------------
@@ -328,3 +393,8 @@ pdc_chan    control  18 of 20              20 of 20    build/mut/chan1
 pdc_top     all      29 of 30              30 of 30    build/mut/top2
 pdc_top     control  19 of 20              20 of 20    build/mut/top2
 ==========  =======  ====================  ==========  ==============
+
+The whole sign-off of release 2.0 (run 016), on the RTL with ECO 1 folded in,
+gave 29 of 30 and 20 of 20 at the partition and 30 of 30 and 20 of 20 at the
+top. Its one survivor is the normalizer's sign bit above, in RTL that 2.0 did
+not change, so no mutant of the new RTL escapes the locked bench.

@@ -8,6 +8,11 @@ touched. The change is made as an ECO on the routed top of 1.0, so that the
 floorplan, the pins, the clock tree and every placed cell of 1.0 stay where
 they are.
 
+Since release 2.0 the change is part of rtl/, model/ and the locked bench, and
+the patches, the configuration and the make targets named below are found at
+1.1's release commit d9302b2 (``make release-1.1`` signs that release off
+again). The ECO stage's scripts stay at the head for the next ECO.
+
 Why the high-pass saturates
 ---------------------------
 

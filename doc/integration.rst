@@ -6,20 +6,32 @@ copies of the hardened partition ``pdc_chan``. This page says what chip
 integration receives and what it must provide. Ports, registers and
 handshakes are in the interface description (doc/interface.rst).
 
-Release 1.1 hands over the top of its ECO (doc/eco1.rst) beside the
-partition of 1.0. The ECO changed the high-pass saturation and the ID value
-inside the top only: ports, pins, outline, supply straps and the clock tree
-are those of 1.0, and the top's abstract is byte for byte the same file, so a
-chip floorplan made for 1.0 takes 1.1 unchanged. The top's GDS, netlist,
-SPEF, Liberty views and resolved constraints are new and must replace those
-of 1.0.
+Release 2.0 is the 140 MHz grade of the block: ``clk`` at 7.143 ns and
+``axi_clk`` at 14.286 ns (70 MHz), with the function of 1.1 and the same
+latency in cycles (28 from ``phasor_*`` to ``phase_*``). Ports, pin sides,
+the pins' places and layers, the outline and the supply straps are those of
+1.0 and 1.1: the floorplan places all 486 signal pins where the abstract of
+1.0 has them, and the new abstract's pin shapes equal the old ones. The
+abstract file itself differs in its antenna figures and obstructions, and
+every other view is new, so all must replace those of 1.1. Both levels were
+laid out again, so the clock tree, the insertion delay and the power differ
+(below).
+
+=======================================  ==================  ==================
+Figure at the slow corner                1.1                 2.0
+=======================================  ==================  ==================
+Core clock, AXI clock                    7.692, 15.384 ns    7.143, 14.286 ns
+Mean clock arrival at the port registers 2.25 ns             2.16 ns
+Power on the workload (typical)          315.8 mW            338.6 mW
+Static IR drop, top and partition        0.055 %, 0.058 %    0.073 %, 0.062 %
+Latency                                  28 cycles           28 cycles
+=======================================  ==================  ==================
 
 Views
 -----
 
 ``make handoff`` builds the views of both levels into ``build/handoff/``
-from the final layouts, the top from the ECO's layout
-(``build/pdc_top_eco1``) and the partition from its own, and ``MANIFEST``
+from the final layouts, and ``MANIFEST``
 there lists every file with its sha256 checksum and the commit it was built
 from.
 
@@ -35,7 +47,7 @@ pdc_top.odb, pdc_top.def                  final database and DEF
 pdc_chan\.\*                              the same for the partition, whose abstract and Liberty the top reads
 pdc_LEVEL_MODE.sdc, pdc_LEVEL.sdc         the constraint set as signed off, per level and mode (func, shift)
 pdc_LEVEL_MODE_CORNER.sdc                 the same constraints with the port budgets' clock reference resolved
-budgets.rst, signoff-\*.rst, signoff.csv  the budget table and the sign-off records of both levels and of the ECO top
+budgets.rst, signoff-\*.rst, signoff.csv  the budget table and the sign-off records of both levels
 ========================================  =============================================================================
 
 The source constraints (``pdc_top_func.sdc`` and ``pdc_top_shift.sdc``, both
@@ -46,7 +58,7 @@ files (``pdc_top_func_slow.sdc`` and so on) hold that figure as a number per
 corner, written by scripts/resolve_sdc.tcl from the routed layout, and read
 without that installation. Read back in static timing with the handed-over
 netlist and SPEF, they give the sign-off slack of the top exactly, at the
-slow, fast and typical corners (runs/013-pdc_top-eco1.rst for 1.1,
+slow, fast and typical corners (runs/016-both-g140-signoff.rst for 2.0,
 runs/011-handoff-readback.rst for 1.0).
 
 Placement and supply
@@ -55,9 +67,9 @@ Placement and supply
 The block is 3,086.88 by 2,058 um (6.353 mm2). Signals use Metal1 to Metal5,
 and every pin sits on the die edge, on the layers and in the spans below
 (coordinates from the block's lower-left corner, read from the final DEF of
-runs/008-both-final-outline.rst). The order of the pins
-within a span is the one the pin placer chose for the wires inside, and the
-abstract gives each pin's place.
+runs/008-both-final-outline.rst and unchanged since). The order of the pins
+within a span is the one the pin placer chose for 1.0, and the abstract gives
+each pin's place.
 
 ===========  =====================================================  =====================  ==========================
 Edge         Pins                                                   Layer                  Span (um)
@@ -81,7 +93,7 @@ pin shapes), joined to a ring of TopMetal1 and TopMetal2 (10 um wide) in the
 40 um offset round the core. TopMetal2 is the kit's top layer, so the chip
 grid cannot cross the block above it: it must join the straps' ends at the
 ring, from the west and east edges, on TopMetal2. The sign-off drop of the
-top (0.055 % at most, in run 008 and in run 013 for 1.1) and of the partition (0.058 %) assumes supplies
+top (0.073 % at most in run 016) and of the partition (0.062 %) assumes supplies
 ideal at every strap, so chip integration must repeat the drop analysis with
 its own feed points. The requirement's 3 % a rail is shared out as 1.0 % to
 the partition and 2.0 % to the top, which leaves the chip its own share.
@@ -89,16 +101,20 @@ the partition and 2.0 % to the top, which leaves the chip its own share.
 Timing at the boundary
 ----------------------
 
-The phasor bus must arrive within 5.0 ns of the ``clk`` edge (input delay
-65 % of the period), and each input has one buffer in front of its west
-register. ``phase_*`` leaves 3.5 ns for the packetizer. The AXI4-Lite
-ports have 6.2 ns of their 15.384 ns period on each side. These delays are
-counted from the mean clock arrival at the port registers, 2.25 ns after
-``clk`` at the pin at the slow corner (flat timing, run 008, and 2.247 ns on the ECO top of 1.1, run 013). ``axi_clk`` must be divided from the
-source of ``clk`` and rise with it at the block's pins; at the registers the
-block keeps the port registers of each clock within 0.093 ns (``clk``) and
-0.018 ns (``axi_clk``) of their mean at the slow corner (sign-off clocks,
-run 008). Both resets are
+The phasor bus must arrive within 5.0 ns of the ``clk`` edge, as in 1.1, which
+leaves the block 1.91 ns of the 7.143 ns period; each input has one buffer
+in front of its west register, and the group keeps +0.42 ns in sign-off.
+``phase_*`` leaves 3.5 ns for the packetizer. The AXI4-Lite ports have 6.2 ns
+of their 14.286 ns period on each side, so the handshakes that pass through
+the slave combinationally (``s_axi_awvalid``, ``s_axi_wvalid`` and
+``s_axi_bready`` to ``s_axi_awready`` and ``s_axi_wready``, ``s_axi_rready``
+to ``s_axi_arready``) have 1.66 ns inside the block and keep +0.74 ns. These
+delays are counted from the mean clock arrival at the port registers,
+2.16 ns after ``clk`` at the pin at the slow corner (sign-off, run 016).
+``axi_clk`` must be divided from the source of ``clk`` and rise with it at
+the block's pins; at the registers the block keeps the port registers of each
+clock within 0.127 ns (``clk``) and 0.037 ns (``axi_clk``) of their mean at
+the slow corner (sign-off clocks, run 016). Both resets are
 asynchronous; their minimum lengths are 16 ``clk`` cycles for ``rst_n`` and
 8 ``axi_clk`` cycles for ``axi_rst_n``, with both clocks running.
 
@@ -117,10 +133,9 @@ run through the partitions (chain ``4f + c`` through partition ``f``'s chain
 (467 or 468 flops) and chain 23 through its ``axi_clk`` registers (73 flops),
 so a load takes 473 shift cycles. ``scan_en`` reaches every scan flop through
 a buffer tree. The 22 flops of the reset synchronizers and reset copies are
-not on a chain. A shift simulation of the final netlists of run 008 passes every chain
+not on a chain. A shift simulation of the final netlists of run 016 passes every chain
 (``make scan-sim``), and the release run repeats it
-(runs/012-release-1.0.rst). The ECO kept every chain; the same simulation on
-the ECO top's netlist passes all 24 (``make eco-checks``, run 013).
+(runs/017-release-2.0.rst).
 
 What chip integration must still do
 -----------------------------------
@@ -136,4 +151,4 @@ What chip integration must still do
   the reset lengths, and the input and output delays of the budgets.
 - Antennas on the nets into the block's pins, which the chip's router must
   judge with the block's abstract. Inside the block the stricter antenna deck
-  found no marker (runs/010-pdc_top-strict-antenna.rst).
+  found no marker on the top's GDS of 2.0 (run 016).

@@ -11,9 +11,9 @@ Top-level ports
 ===================  =====  =====  ============  ==========================================
 Port                 Dir    Width  Clock         Function
 ===================  =====  =====  ============  ==========================================
-clk                  in     1                    core clock, 7.692 ns
+clk                  in     1                    core clock, 7.143 ns
 rst_n                in     1      async         core reset, active low
-axi_clk              in     1                    configuration clock, 15.384 ns, rises with clk
+axi_clk              in     1                    configuration clock, 14.286 ns, rises with clk
 axi_rst_n            in     1      async         AXI reset, active low
 phasor_valid         in     1      clk           qualifies phasor_data and phasor_first
 phasor_first         in     1      clk           first bin pair of a shot

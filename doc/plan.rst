@@ -6,8 +6,10 @@ four-frequency DAS interrogator. It takes one complex phasor per range bin
 and shot from each of four optical probe frequencies, turns the change of
 phase since the previous shot into a phase increment with a weight, combines
 the four increments of a bin, integrates the result into an unwrapped phase
-and removes slow drift. It runs at 130 MHz (7.692 ns) in IHP SG13G2 and takes
-two bins per cycle without stalls.
+and removes slow drift. It runs at 140 MHz (7.143 ns) in IHP SG13G2 and takes
+two bins per cycle without stalls. Releases 1.0 and 1.1 ran at 130 MHz
+(7.692 ns); release 2.0 is the same block at 140 MHz, with the same function,
+interface, outline and latency in cycles.
 
 The block is a top level ``pdc_top`` that holds four copies of one hardened
 partition ``pdc_chan`` (``u_chan0`` to ``u_chan3``, one per frequency), the
@@ -272,7 +274,7 @@ retiming the top-level buses.
 Clocks
 ------
 
-``clk`` runs at 7.692 ns. ``axi_clk`` is divided from the source of ``clk``
+``clk`` runs at 7.143 ns (7.692 ns up to release 1.1). ``axi_clk`` is divided from the source of ``clk``
 outside the block and rises with it at the block's pins, with twice the
 period. Every transfer between the two domains is therefore a timed
 synchronous path of one core period, and no crossing needs a synchronizer
@@ -479,10 +481,13 @@ partition at 56.1 %, which the floorplan check now fails.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 9f81eed, the last change to rtl/, which put the
-partition's input register at its pins after flat timing. Both levels were
-rebuilt on it and closed again with the final budgets (doc/budgets.rst). A
-later RTL change needs a reason from a report, a review or a failing test,
+The RTL of 1.0 was frozen at commit 9f81eed, the last change to rtl/ before
+that release, which put the partition's input register at its pins after flat
+timing. Release 2.0 folds ECO 1 of release 1.1 into rtl/ (commit 35bd94a) and
+changes nothing else: its trial at 7.143 ns (runs/015-both-g140-trial.rst)
+found no path that the flow could not close at the fixed latency. Both levels of
+1.0 were rebuilt on the frozen RTL and closed again with the final budgets
+(doc/budgets.rst), and so were those of 2.0 at 7.143 ns. A later RTL change needs a reason from a report, a review or a failing test,
 named in its commit. The outline is fixed from here on: the partition is
 1,453.44 by 740.88 um and the top 3,086.88 by 2,058 um (6.35 mm2), as derived
 in the floorplan section above.

@@ -1,6 +1,53 @@
 Release notes
 =============
 
+Release 2.0
+-----------
+
+Release 2.0 of Chiemsee-PDC is the 140 MHz grade of the block: ``clk`` at
+7.143 ns and ``axi_clk`` at 14.286 ns, signed off at both levels with one
+constraint set (configurations ``pdc_chan_g140`` and ``pdc_top_g140``, which
+add the grade's periods to the specification's limits). The function is that
+of 1.1: ECO 1's change is folded into rtl/, so the high-pass sum saturates and
+ID reads ``0x50444302``. Ports, pins, register map, outline, placements,
+memories and the latency in cycles (28 through the top, 15 through the
+partition) are unchanged.
+
+No RTL path changed. The trial of the 1.1 RTL at 7.143 ns
+(runs/015-both-g140-trial.rst) left no failing endpoint after the clock tree
+at either level, because the flow's repair closed the paths that 7.692 ns had
+not pressed. The flow changed in three places: each memory's clock now leads
+its read registers by at least 0.7 ns, the top's pins are placed where 1.0
+had them, and the GDS carries no dates.
+
+===================================  ==========================  ==========================
+Figure                               2.0 (run 016)               1.1 (runs 008 and 013)
+===================================  ==========================  ==========================
+Sign-off                             SIGNOFF PASS, both levels   SIGNOFF PASS, both levels
+Core clock                           7.143 ns (140 MHz)          7.692 ns (130 MHz)
+Setup slack, slow corner             +0.141 ns / +0.248 ns       +0.381 ns / +0.207 ns
+Hold slack, fast corner              +0.101 ns / +0.081 ns       +0.099 ns / +0.084 ns
+Flat timing, setup / hold            +0.141 / +0.081 ns          +0.207 / +0.084 ns
+Logic cells (sign-off size)          23,149 / 27,904             22,903 / 27,499
+Power on the workload (typical)      59.2 mW / 338.6 mW          55.7 mW / 315.8 mW
+Static IR drop                       0.062 % / 0.073 %           0.058 % / 0.055 %
+Latency                              28 cycles                   28 cycles
+===================================  ==========================  ==========================
+
+Pairs of figures are partition / top. Both levels' figures of 1.1 are those
+of its release (the partition of 1.0 and the ECO top).
+
+Chip integration receives new views of both levels (doc/integration.rst).
+The top's pins keep their places, layers and shapes, so a chip floorplan made
+for 1.0 takes 2.0, but the timing views, netlists, SPEF, resolved
+constraints, GDS and the abstract's antenna figures are new. The mean clock
+arrival at the port registers is 2.16 ns at the slow corner (2.25 ns in
+1.1). The release run from a clean clone is runs/017-release-2.0.rst.
+
+Releases 1.0 and 1.1 are signed off again from their release commits by
+``make release-1.0`` (commit ec66954) and ``make release-1.1`` (commit
+d9302b2), each in a worktree under build/releases.
+
 Release 1.1
 -----------
 

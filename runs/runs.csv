@@ -40,3 +40,13 @@ eco1_trial_signoff,2026-12-26 05:25,ecd2073,pdc_top_eco1,signoff,,,,,,,stopped: 
 013,2026-12-26 05:38,1a59151+42a5417,pdc_top_eco1,signoff,0.207,0.000,0.084,20 tracks (incremental),0,523449,SIGNOFF PASS pdc_top-eco1 31 checks with extra DRC rules; recorded; flat +0.207/+0.084; 396 added 12 removed 0 moved
 014,2026-12-26 07:48,d9302b2,all,signoff,0.381/0.269/0.207,0.000,0.099/0.084/0.084,,0,,release 1.1 from a clean clone: SIGNOFF PASS pdc_chan (30) pdc_top (31) pdc_top-eco1 (32) with lock and record; own checks pass; make handoff and read-back; DEFs identical to runs 008 and 013
 release_2f5a9e2,2026-12-26 06:17,2f5a9e2,all,signoff,0.381/0.269/,0.000,0.099/0.084/,,,,FAIL: pdc_chan and pdc_top PASS; the ECO sub-make rebuilt the flow and the partition GDS changed, so the ECO's LVS found no passing report for it
+015_placed,2026-12-26 09:44,35bd94a,pdc_chan,placed,-0.363,-28.710,,,,,trial of the 1.1 RTL at 7.143 ns; fails only on memory reads (96) and u_product (26) before the tree
+015_placed,2026-12-26 09:45,35bd94a,pdc_top,placed,-0.360,-42.010,,,,,trial at 7.143 ns; fails only on memory reads (128) before the tree
+015_route,2026-12-26 09:46,35bd94a,pdc_chan,route,0.051,0.000,0.100,,0,,trial; grt +0.22; phasor-memory lead 0.658 ns under the 0.7 ns bound
+015_route,2026-12-26 09:47,35bd94a,pdc_top,route,0.093,0.000,0.083,,0,,trial; grt +0.23; phasor inputs +0.538 (flow)
+015_signoff,2026-12-26 09:52,35bd94a,pdc_chan,signoff slack,0.145,0.000,0.097,,,,PARTIAL slack electrical pass; sign-off 0.09 better than the flow
+015_signoff,2026-12-26 09:52,35bd94a,pdc_top,signoff slack,0.168,0.000,0.082,,,,PARTIAL slack electrical pass; phasor +0.578 AXI handshakes +0.699
+g140_first,2026-12-26 10:20,7573907,pdc_chan,signoff,0.141,0.000,0.101,,0,363760,SIGNOFF PASS pdc_chan_g140 29 checks; recorded; superseded after the GDS lost its dates
+g140_first,2026-12-26 10:42,7573907,pdc_top,signoff,0.266,0.000,0.087,,0,526365,SIGNOFF PASS pdc_top_g140 30 checks; recorded; 455 top pins had moved from 1.0's places
+016,2026-12-26 11:04,68845c9,pdc_chan,signoff,0.141,0.000,0.101,5 (incremental),0,363760,SIGNOFF PASS pdc_chan_g140 29 checks with extra DRC rules; recorded; same DEF as g140_first
+016,2026-12-26 11:25,68845c9,pdc_top,signoff,0.248,0.000,0.081,20 (incremental),0,523412,SIGNOFF PASS pdc_top_g140 30 checks with extra DRC rules; recorded; flat +0.141/+0.081; top pins at 1.0's places
