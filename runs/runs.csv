@@ -50,3 +50,6 @@ g140_first,2026-12-26 10:20,7573907,pdc_chan,signoff,0.141,0.000,0.101,,0,363760
 g140_first,2026-12-26 10:42,7573907,pdc_top,signoff,0.266,0.000,0.087,,0,526365,SIGNOFF PASS pdc_top_g140 30 checks; recorded; 455 top pins had moved from 1.0's places
 016,2026-12-26 11:04,68845c9,pdc_chan,signoff,0.141,0.000,0.101,5 (incremental),0,363760,SIGNOFF PASS pdc_chan_g140 29 checks with extra DRC rules; recorded; same DEF as g140_first
 016,2026-12-26 11:25,68845c9,pdc_top,signoff,0.248,0.000,0.081,20 (incremental),0,523412,SIGNOFF PASS pdc_top_g140 30 checks with extra DRC rules; recorded; flat +0.141/+0.081; top pins at 1.0's places
+017,2026-12-26 11:36,c8ff5b0,all,signoff,0.141/0.248,0.000,0.101/0.081,,0,,release 2.0 from a clean clone: SIGNOFF PASS pdc_chan_g140 (30) pdc_top_g140 (31) with lock and record; second make call did nothing; own checks pass; make handoff and read-back; DEFs and GDS identical to run 016
+release_1.1,2026-12-26 10:36,c8ff5b0 (d9302b2),all,signoff,0.381/0.269/0.207,0.000,0.099/0.084/0.084,,0,,make release-1.1: SIGNOFF PASS pdc_chan (29) pdc_top (30) pdc_top-eco1 (31) with the lock not applicable; DEFs equal to 1.1's
+ci_c8ff5b0,2026-12-26 11:55,c8ff5b0,all,ci,,,,,,,landing check on a clean clone with an empty HOME: 15 passed 0 failed in 12 min 49 s

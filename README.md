@@ -78,7 +78,7 @@ bit) survives the mutation check; a proof shows that no input reaches it
 
 `make release-1.0` and `make release-1.1` check the release commit out into a
 worktree under build/releases and run its own `make signoff` there (about 70
-minutes for 1.1). They are not part of CI.
+minutes for 1.1, run 017). They are not part of CI.
 
 ## Documents
 
@@ -128,7 +128,7 @@ simulation and equivalence programs named in tools/README.rst. The
 | `make handoff` | the hand-off views of both levels into build/handoff, with a manifest |
 | `make handoff-readback` | static timing of the handed-over views at the slow, fast and typical corners |
 | `make release-1.0`, `make release-1.1` | sign-off of an earlier release from its commit, in a worktree under build/releases |
-| `make ci` | the landing checks (the test command) |
+| `make ci` | the landing checks (the test command): proofs, benches, coverage and mutants, the flow through routing, early and routed sign-off subsets, floorplan check and equivalence, 13 minutes on a clean clone here (run 017) |
 
 The scripts of the ECO stage (flow/eco.tcl, scripts/eco_patch.py,
 scripts/eco_apply.sh) were last run for release 1.1 and stay for the next
