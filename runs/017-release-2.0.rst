@@ -56,7 +56,10 @@ build/releases/1.1 and ran that commit's ``make signoff``: SIGNOFF PASS
 pdc_chan (29), pdc_top (30) and pdc_top-eco1 (31), the lock not applicable
 there, the own checks of 1.1 passing, and DEFs equal to those of 1.1
 (156da8acfd486e90, 97fd937e9ead3de0, f1350033f182ddbd). ``make release-1.0``
-was not run.
+ran after it at commit 5f1bee8 (12:23 to 13:15 UTC, 51 min 54 s): it checked
+out ec66954 and gave SIGNOFF PASS pdc_chan (29) and pdc_top (30), the own
+checks of 1.0 passing, and the DEFs of 1.0 (156da8acfd486e90,
+97fd937e9ead3de0).
 
 Not run here: the stricter antenna deck (run 016, 0 markers on the same top
 GDS) and the kit's density rules.

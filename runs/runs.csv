@@ -53,3 +53,4 @@ g140_first,2026-12-26 10:42,7573907,pdc_top,signoff,0.266,0.000,0.087,,0,526365,
 017,2026-12-26 11:36,c8ff5b0,all,signoff,0.141/0.248,0.000,0.101/0.081,,0,,release 2.0 from a clean clone: SIGNOFF PASS pdc_chan_g140 (30) pdc_top_g140 (31) with lock and record; second make call did nothing; own checks pass; make handoff and read-back; DEFs and GDS identical to run 016
 release_1.1,2026-12-26 10:36,c8ff5b0 (d9302b2),all,signoff,0.381/0.269/0.207,0.000,0.099/0.084/0.084,,0,,make release-1.1: SIGNOFF PASS pdc_chan (29) pdc_top (30) pdc_top-eco1 (31) with the lock not applicable; DEFs equal to 1.1's
 ci_c8ff5b0,2026-12-26 11:55,c8ff5b0,all,ci,,,,,,,landing check on a clean clone with an empty HOME: 15 passed 0 failed in 12 min 49 s
+release_1.0,2026-12-26 12:23,5f1bee8 (ec66954),all,signoff,0.381/0.269,0.000,0.099/0.084,,0,,make release-1.0: SIGNOFF PASS pdc_chan (29) pdc_top (30) with the lock not applicable; own checks pass; DEFs equal to 1.0's

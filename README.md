@@ -77,8 +77,9 @@ bit) survives the mutation check; a proof shows that no input reaches it
 | 1.0 (commit ec66954) | 130 MHz | +0.381 / +0.099 ns | +0.269 / +0.084 ns | runs/008, runs/012 |
 
 `make release-1.0` and `make release-1.1` check the release commit out into a
-worktree under build/releases and run its own `make signoff` there (about 70
-minutes for 1.1, run 017). They are not part of CI.
+worktree under build/releases and run its own `make signoff` there (52
+minutes for 1.0 and 66 for 1.1, both giving the releases' own DEFs, run 017).
+They are not part of CI.
 
 ## Documents
 
