@@ -39,7 +39,7 @@ place: $(chan)/placed.def $(top)/placed.def
 route: $(chan)/final.def $(top)/final.def
 gds: $(chan)/final.gds $(top)/final.gds
 views: $(foreach corner,$(CORNERS),$(chan)/pdc_chan_$(corner).lib) $(chan)/pdc_chan.lef
-images: doc/img/pdc_chan.png doc/img/pdc_top.png
+images: $(foreach level,pdc_chan pdc_top,doc/img/$(level).png doc/img/$(level)_spares_decap.png)
 
 # Synthesis
 $(chan)/synth.v: $(call stamps,$(CHAN_FILES) $(call sources,$(CHAN_FILES)) tools/synth.tcl constraints/pdc_chan.sdc constraints/pdc_chan_func.sdc)
@@ -66,7 +66,10 @@ build/%/global.odb: build/%/pdn.odb $(call stamps,flow/place.tcl) $(layout_input
 build/%/stitched.odb: build/%/global.odb $(call stamps,flow/scan_stitch.tcl) $(layout_inputs)
 	LEVEL=$* $(PNR) flow/scan_stitch.tcl > build/$*/stitched.log 2>&1
 
-build/%/placed.odb build/%/placed.def: build/%/stitched.odb $(call stamps,flow/place.tcl) $(layout_inputs)
+build/%/spares.odb: build/%/stitched.odb $(call stamps,flow/spares.tcl) $(layout_inputs)
+	LEVEL=$* $(PNR) flow/spares.tcl > build/$*/spares.log 2>&1
+
+build/%/placed.odb build/%/placed.def: build/%/spares.odb $(call stamps,flow/place.tcl) $(layout_inputs)
 	LEVEL=$* PLACE_STEP=detail $(PNR) flow/place.tcl > build/$*/placed.log 2>&1
 
 build/%/cts.odb: build/%/placed.odb $(call stamps,flow/cts.tcl) $(layout_inputs)
@@ -75,7 +78,7 @@ build/%/cts.odb: build/%/placed.odb $(call stamps,flow/cts.tcl) $(layout_inputs)
 build/%/grt.odb: build/%/cts.odb $(call stamps,flow/global_route.tcl) $(layout_inputs)
 	LEVEL=$* $(PNR) flow/global_route.tcl > build/$*/grt.log 2>&1
 
-build/%/final.odb build/%/final.def build/%/final.v &: build/%/grt.odb $(call stamps,flow/detail_route.tcl) $(layout_inputs)
+build/%/final.odb build/%/final.def build/%/final.v &: build/%/grt.odb $(call stamps,flow/detail_route.tcl flow/decap.tcl) $(layout_inputs)
 	LEVEL=$* $(PNR) flow/detail_route.tcl > build/$*/route.log 2>&1
 
 # GDS with the layouts of the cells, the memories and, at the top, the partition
@@ -105,6 +108,12 @@ doc/img/%.png: build/%/final.def $(call stamps,flow/image.tcl) $(layout_inputs)
 	@mkdir -p $(@D)
 	LEVEL=$* $(VIEWER) flow/image.tcl > build/$*/image.log 2>&1
 
+# The same with the spare groups and the decap marked
+picture_lefs = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+	$(foreach sram,RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_512x16_c2_bm_bist,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(sram).lef)
+doc/img/%_spares_decap.png: build/%/final.def $(call stamps,scripts/mark_picture.py)
+	python3 scripts/mark_picture.py $< $@ $(picture_lefs) $(if $(filter pdc_top,$*),$(chan)/pdc_chan.lef)
+
 # Early sign-off on the placed levels
 early: $(chan)/placed.def $(top)/placed.def
 	$(SIGNOFF) run signoff/pdc_chan_g140.toml --early $(chan)/placed.def --out build/signoff_chan_early
@@ -121,9 +130,9 @@ function:
 	$(SIGNOFF) run signoff/pdc_chan_g140.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff_chan_function
 	$(SIGNOFF) run signoff/pdc_top_g140.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff_top_function
 
-floorplan-check: $(chan)/placed.def $(top)/placed.def
-	FP_LEVEL=pdc_chan openroad -exit -no_init scripts/check_floorplan.tcl
-	FP_LEVEL=pdc_top openroad -exit -no_init scripts/check_floorplan.tcl
+floorplan-check: $(chan)/placed.def $(top)/placed.def $(chan)/final.def $(top)/final.def
+	FP_LEVEL=pdc_chan FP_FINAL_DEF=$(chan)/final.def openroad -exit -no_init scripts/check_floorplan.tcl
+	FP_LEVEL=pdc_top FP_FINAL_DEF=$(top)/final.def openroad -exit -no_init scripts/check_floorplan.tcl
 	openroad -exit -no_init scripts/lane_utilization.tcl
 
 scan-sim: $(chan)/final.def $(top)/final.def $(chan)/pdc_chan.lef
@@ -157,6 +166,7 @@ check-faults: $(chan)/final.def $(top)/final.def $(chan)/pdc_chan.lef
 	bash tests/faults/xcheck_faults.sh
 	$(GDS_PYTHON) tests/faults/tm2_spacing_fault.py
 	$(GDS_PYTHON) tests/faults/strict_antenna_fault.py
+	PNR="$(PNR)" bash tests/faults/eco_keeps_decap.sh
 
 # Whole sign-off of both levels, partition first, then the project's own checks
 # Every layout is built before the first sign-off run, and a second make call must find nothing to do,
@@ -191,8 +201,9 @@ handoff_sources = $(addprefix $(handoff_dir)/,$(notdir $(wildcard constraints/*.
 handoff_resolved = $(foreach mode,$(MODES),$(call level_files,$(CORNERS:%=_$(mode)_%.sdc)))
 handoff_records = $(addprefix $(handoff_dir)/,budgets.rst signoff-pdc_chan_g140.rst signoff-pdc_top_g140.rst \
 	signoff.csv)
+handoff_spares = $(call level_files,_spares.csv)
 handoff_files = $(handoff_layouts) $(handoff_views) $(handoff_netlists) $(handoff_sources) $(handoff_resolved) \
-	$(handoff_records)
+	$(handoff_records) $(handoff_spares)
 
 # Copies, each with the file it was taken from, for the manifest's check that none changed meanwhile
 handoff_copies = $(foreach level,$(LEVELS),$(foreach kind,odb def gds,$(handoff_dir)/$(level).$(kind)=build/$(level)/final.$(kind))) \
@@ -210,6 +221,13 @@ handoff: $(handoff_files)
 		echo "removing $$file, which the hand-off no longer holds"; rm -f "$$file"; \
 	done
 	python3 scripts/handoff_manifest.py --out $(handoff_dir)/MANIFEST $(handoff_copies) $(handoff_made)
+
+# Spare cells of each level, listed from its handed-over DEF
+$(handoff_dir)/%_spares.csv: $(handoff_dir)/%.def $(call stamps,scripts/spare_list.tcl scripts/handoff_common.tcl)
+	@mkdir -p $(handoff_work)
+	LEVEL=$* $(HANDOFF_SESSION) scripts/spare_list.tcl > $(handoff_work)/spares_$*.log 2>&1
+
+$(handoff_dir)/pdc_top_spares.csv: $(handoff_dir)/pdc_chan.lef
 
 # Copies of the layouts, the partition's views and the committed files
 $(handoff_dir)/%.odb: build/%/final.odb
@@ -286,9 +304,9 @@ ci:
 	scripts/ci.sh
 
 # Earlier releases, each signed off again from its release commit in a worktree under build/releases
-# (make release-1.0 or make release-1.1). The lock of that time is not part of the repository, so the
-# lock check has nothing to compare there.
-RELEASES = 1.0:ec66954 1.1:d9302b2
+# (make release-1.0, release-1.1 or release-2.0). The lock of that time is not part of the repository,
+# so the lock check has nothing to compare there.
+RELEASES = 1.0:ec66954 1.1:d9302b2 2.0:c8ff5b0
 release-%:
 	@test -n "$(filter $*:%,$(RELEASES))" || (echo "no release $*; known: $(RELEASES)"; false)
 	rm -rf build/releases/$*

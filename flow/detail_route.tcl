@@ -15,23 +15,38 @@ detailed_route -output_drc $build/route_drc.rpt -droute_end_iter 64 -verbose 1
 # on the extracted ones, and the nets that this changes are routed again. Port budgets count from the
 # mean clock arrival, so the constraints are read again on the extracted tree. This extraction reads
 # short nets up to a tenth above sign-off's and long ones alike, and a margin of 0.05 ns covers what
-# the rerouted nets and the two extractions still differ by on the optimistic side.
+# the rerouted nets and the two extractions still differ by on the optimistic side. At the top the aim
+# is 0.15 ns: the long nets along the logic band carry up to twice the capacitance that the global
+# routes gave them (net2016 of run 018, 805 um: 0.099 pF estimated, 0.231 pF extracted), so this is
+# the first repair that sees them, and it must leave them the top's margin, not just zero.
 extract_for_timing routed
 read_constraints
 set_propagated_clock [all_clocks]
 report_timing routed_before_repair
 global_route -start_incremental
-repair_timing -setup -setup_margin 0.05
+repair_timing -setup -setup_margin [expr {$level eq "pdc_top" ? 0.15 : 0.05}]
 repair_timing -hold -hold_margin 0.05
 detailed_placement
+
+# Decap, the last placement change
+source flow/decap.tcl
+set block [ord::get_db_block]
+set decap_placed [place_decap $block]
+set rerouted [nets_over_decap $block]
+foreach net $rerouted {
+    odb::dbWire_destroy [$net getWire]
+}
+puts "decap: wiring of [llength $rerouted] signal nets over new decap removed"
 global_route -end_incremental
 detailed_route -output_drc $build/route_drc.rpt -droute_end_iter 64 -verbose 1
+puts "decap: $decap_placed placed, [count_decap $block] after routing"
 save_stage routed
 
-# Fill without decap cells, which break Metal1 spacing in this kit
+# Plain fill in the sites left
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement
+puts "decap: [count_decap $block] after fill"
 detailed_route -check_only -output_drc $build/final_drc.rpt
 check_antennas -report_file $build/final_antenna.rpt
 

@@ -14,13 +14,24 @@ routing_layers
 set db [ord::get_db]
 set block [ord::get_db_block]
 
-# Start cells and their placement status
+# Start cells with their placement status and hold, and the held nets
 set start_status [dict create]
+set start_held [dict create]
 foreach inst [$block getInsts] {
     dict set start_status [$inst getName] [$inst getPlacementStatus]
+    dict set start_held [$inst getName] [$inst isDoNotTouch]
+}
+set held_nets {}
+foreach net [$block getNets] {
+    if {[$net isDoNotTouch]} {
+        lappend held_nets [$net getName]
+    }
 }
 
-remove_fillers
+# Plain fill goes, the LOCKED decap and the fixed spare cells stay
+source flow/decap.tcl
+set decap_start [count_decap $block]
+puts "fill removed: [remove_plain_fill $block], decap kept: $decap_start"
 global_route -start_incremental
 
 # Supply connections of new cells and fill, as the power grid stage makes them
@@ -322,21 +333,24 @@ global_route -end_incremental
 detailed_route -output_drc $build/route_drc.rpt -droute_end_iter 64 -verbose 1
 save_stage routed
 
-# Start cells go back to their own status, and nothing stays held
+# Start cells go back to their own status and hold
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $start_status $name]} {
         $inst setPlacementStatus [dict get $start_status $name]
-        $inst setDoNotTouch 0
+        $inst setDoNotTouch [dict get $start_held $name]
     }
 }
 foreach net [$block getNets] {
-    $net setDoNotTouch 0
+    $net setDoNotTouch [expr {[$net getName] in $held_nets}]
 }
 
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement
+if {[count_decap $block] != $decap_start} {
+    error "decap: [count_decap $block] after the change, $decap_start at its start"
+}
 detailed_route -check_only -output_drc $build/final_drc.rpt
 check_antennas -report_file $build/final_antenna.rpt
 

@@ -50,7 +50,7 @@ if {$step eq "global"} {
     global_placement -timing_driven -routability_driven -routability_target_rc_metric 0.9 -density 0.65
     save_stage global
 } else {
-    load_stage stitched
+    load_stage spares
     read_constraints
     set_routing_layers -signal Metal2-Metal5
 

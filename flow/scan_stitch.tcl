@@ -51,10 +51,20 @@ proc driver_of {net} {
 }
 
 # Scan flops of each domain, in whatever size the placer's repair gave them
+# Spare cells are found by name and left alone, since their flops are tied and belong to no clock.
+set spares 0
+set spare_flops 0
 foreach inst [$block getInsts] {
-    if {![regexp {^sg13g2_sdfrbpq?_\d+$} [[$inst getMaster] getName]]} continue
+    set scan_flop [regexp {^sg13g2_sdfrbpq?_\d+$} [[$inst getMaster] getName]]
+    if {[string match spare_* [$inst getName]]} {
+        incr spares
+        incr spare_flops $scan_flop
+        continue
+    }
+    if {!$scan_flop} continue
     lappend flops([clock_port [$inst findITerm CLK]]) $inst
 }
+puts "spare cells left off the chains: [expr {$spares ? "$spares, $spare_flops of them scan flops" : "none"}]"
 foreach domain [array names flops] {
     if {![dict exists $chains $domain]} {
         error "[llength $flops($domain)] scan flops on clock '$domain', which has no chain"
@@ -124,7 +134,7 @@ dict for {domain ports} $chains {
 
 # Ties left without a load
 foreach inst [$block getInsts] {
-    if {![string match sg13g2_tie* [[$inst getMaster] getName]]} continue
+    if {![string match sg13g2_tie* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
     set loads 0
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]

@@ -1,7 +1,8 @@
 # Floorplan and scan targets of one placed level
 
 # Usage: FP_LEVEL=pdc_chan|pdc_top openroad -exit -no_init scripts/check_floorplan.tcl
-# Optional: FP_DEF (placed DEF), FP_LEFS (LEF files, technology first), FP_SETTINGS (flow settings files),
+# Optional: FP_DEF (placed DEF), FP_FINAL_DEF (routed DEF, for the spares kept to the end),
+# FP_LEFS (LEF files, technology first), FP_SETTINGS (flow settings files),
 # FP_PENDING (list of known misses, default signoff/pending).
 
 proc env_or {name default} {
@@ -15,6 +16,7 @@ set root [file normalize [file join [file dirname [info script]] ..]]
 set level [env_or FP_LEVEL ""]
 set skipped [env_or FP_SKIP ""]
 set def_file [env_or FP_DEF [file join $root build $level placed.def]]
+set final_def_file [env_or FP_FINAL_DEF ""]
 # The platform's technology LEF has the via rules that the power grid in the DEF uses.
 set kit_ref [file join [env_or PDK_ROOT /opt/pdk] ihp-sg13g2 libs.ref]
 set platform_lef [file join [env_or FLOW_HOME /opt/orfs/flow] platforms ihp-sg13g2 lef]
@@ -78,6 +80,23 @@ array set exempt_patterns {
 # reset delay and hold, the AXI reset alignment) and the slave's core-up synchronizer 2, and the
 # bound leaves room for a few more.
 array set exempt_max {pdc_chan 0 pdc_top 26}
+
+# Spare cell groups, spare_gNN_<cell>_<k>, and the 24 cells of each. The plan's 14 and 20 groups
+# leave corners of the partition's west band and of the top's logic band over 150 um from a group,
+# so each level has the fewest that reach every point within 150 um (doc/plan.rst).
+array set spare_groups_planned {pdc_chan 16 pdc_top 22}
+array set spare_mix {
+  pdc_chan {sg13g2_tielo 3 sg13g2_tiehi 3 sg13g2_sdfrbp_1 2 sg13g2_inv_1 3 sg13g2_nand2_1 3
+            sg13g2_nor2_1 3 sg13g2_a21oi_1 2 sg13g2_xor2_1 2 sg13g2_mux2_2 2 sg13g2_buf_2 1}
+  pdc_top  {sg13g2_tielo 3 sg13g2_tiehi 3 sg13g2_sdfrbp_1 2 sg13g2_inv_1 3 sg13g2_nand2_1 3
+            sg13g2_nor2_1 3 sg13g2_a21oi_1 2 sg13g2_xor2_1 2 sg13g2_mux2_1 2 sg13g2_buf_2 1}
+}
+# inputs of these cells are tied high, those of every other spare low
+set spare_tied_high {sg13g2_nand2_1 sg13g2_a21oi_1 sg13g2_mux2_1 sg13g2_mux2_2}
+set tie_loads_max 8
+# every point of the placeable area within this Manhattan distance of a spare cell
+set spare_reach_max_um 150.0
+set spare_sample_um 5.0
 
 # highest signal routing layer
 set signal_layer_max Metal5
@@ -207,12 +226,16 @@ set mem16 {}
 set partitions {}
 set macros {}
 set unplaced {}
+set spares {}
 set master_has_signal [dict create]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set master_name [$master getName]
   if {![$inst isPlaced]} {
     lappend unplaced [$inst getName]
+  }
+  if {[string match spare_* [$inst getName]]} {
+    lappend spares $inst
   }
   if {[$master isBlock]} {
     lappend macros $inst
@@ -342,7 +365,8 @@ check outline {
 
 # Core cut at every edge of the blocked rectangles, and of the placement blockages so that
 # a strip ends where the flow drew it. Free grid cells in a run no wider than the plain
-# strip limit, along either axis, are plain channels unless a cell sits in them.
+# strip limit, along either axis, are plain channels unless a cell sits in them. The areas
+# come back with the grid's edges and its open cells, keyed i,j.
 proc placeable_area {core blocked cuts cells} {
   lassign $core cx0 cy0 cx1 cy1
   set xs [list $cx0 $cx1]
@@ -426,6 +450,7 @@ proc placeable_area {core blocked cuts cells} {
   }
   set blocked_area 0.0
   set plain_area 0.0
+  set open {}
   for {set i 0} {$i < $nx} {incr i} {
     for {set j 0} {$j < $ny} {incr j} {
       set area [expr {double([lindex $xs [expr {$i + 1}]] - [lindex $xs $i]) * ([lindex $ys [expr {$j + 1}]] - [lindex $ys $j])}]
@@ -433,40 +458,74 @@ proc placeable_area {core blocked cuts cells} {
         set blocked_area [expr {$blocked_area + $area}]
       } elseif {$plain($i,$j)} {
         set plain_area [expr {$plain_area + $area}]
+      } else {
+        dict set open $i,$j 1
       }
     }
   }
-  return [list [rect_area $core] $blocked_area $plain_area]
+  return [dict create core [rect_area $core] blocked $blocked_area plain $plain_area xs $xs ys $ys open $open]
 }
 
-check utilization {
-  if {[llength $macros] == 0} {
-    error "no memory or partition in the DEF"
-  }
-  set cell_area 0.0
-  set logic_rects {}
-  foreach inst $std_cells {
-    set r [rect_of [$inst getBBox]]
-    set cell_area [expr {$cell_area + [rect_area $r]}]
-    if {[dict get $master_has_signal [[$inst getMaster] getName]]} {
-      lappend logic_rects $r
+# Placeable area of the layout, worked out once for the utilization and spare items
+set placeable_cache {}
+proc layout_placeable {} {
+  if {$::placeable_cache eq ""} {
+    if {[llength $::macros] == 0} {
+      error "no memory or partition in the DEF"
     }
+    set logic_rects {}
+    foreach inst $::std_cells {
+      if {[dict get $::master_has_signal [[$inst getMaster] getName]]} {
+        lappend logic_rects [rect_of [$inst getBBox]]
+      }
+    }
+    set blocked [lmap inst $::macros {halo_rect $inst}]
+    set cuts [lmap blockage [$::block getBlockages] {rect_of [$blockage getBBox]}]
+    set area [placeable_area $::core $blocked $cuts $logic_rects]
+    dict set area placeable [expr {[dict get $area core] - [dict get $area blocked] - [dict get $area plain]}]
+    if {[dict get $area placeable] <= 0} {
+      error "no placeable area"
+    }
+    set ::placeable_cache $area
   }
-  set blocked [lmap inst $macros {halo_rect $inst}]
-  set cuts [lmap blockage [$block getBlockages] {rect_of [$blockage getBBox]}]
-  lassign [placeable_area $core $blocked $cuts $logic_rects] core_area blocked_area plain_area
-  set placeable [expr {$core_area - $blocked_area - $plain_area}]
-  if {$placeable <= 0} {
-    error "no placeable area"
+  return $::placeable_cache
+}
+
+set logic_area 0.0
+set spare_area 0.0
+foreach inst $std_cells {
+  set area [rect_area [rect_of [$inst getBBox]]]
+  if {[string match spare_* [$inst getName]]} {
+    set spare_area [expr {$spare_area + $area}]
+  } else {
+    set logic_area [expr {$logic_area + $area}]
   }
-  set value [expr {100.0 * $cell_area / $placeable}]
-  set start $utilization_start($level)
-  set low [expr {$start - $utilization_band}]
-  set high [expr {$start + $utilization_band}]
-  report [expr {$value >= $low && $value <= $high}] utilization \
-    [format "%.1f%%, cells %.3f mm2 over %.3f mm2 (core %.3f, footprints and halos %.3f, plain strips %.3f)" \
-      $value [mm2 $cell_area] [mm2 $placeable] [mm2 $core_area] [mm2 $blocked_area] [mm2 $plain_area]] \
-    [format "start %.0f%%, band %.0f%% to %.0f%%" $start $low $high]
+}
+set utilization_low [expr {$utilization_start($level) - $utilization_band}]
+set utilization_high [expr {$utilization_start($level) + $utilization_band}]
+set utilization_target [format "start %.0f%%, band %.0f%% to %.0f%%" $utilization_start($level) $utilization_low $utilization_high]
+
+# Spare cells are left out here, so that the figure stays that of the logic the outline was sized for.
+check utilization {
+  set area [layout_placeable]
+  set placeable [dict get $area placeable]
+  set value [expr {100.0 * $logic_area / $placeable}]
+  report [expr {$value >= $utilization_low && $value <= $utilization_high}] utilization \
+    [format "%.1f%%, logic cells %.3f mm2 over %.3f mm2 (core %.3f, footprints and halos %.3f, plain strips %.3f)" \
+      $value [mm2 $logic_area] [mm2 $placeable] [mm2 [dict get $area core]] [mm2 [dict get $area blocked]] [mm2 [dict get $area plain]]] \
+    $utilization_target
+}
+
+check utilization_spares {
+  if {[llength $spares] == 0} {
+    error "no spare cells"
+  }
+  set placeable [dict get [layout_placeable] placeable]
+  set value [expr {100.0 * ($logic_area + $spare_area) / $placeable}]
+  report [expr {$value >= $utilization_low && $value <= $utilization_high}] utilization_spares \
+    [format "%.1f%%, logic %.3f mm2 and %d spare cells %.4f mm2 over %.3f mm2 (logic alone %.1f%%)" \
+      $value [mm2 $logic_area] [llength $spares] [mm2 $spare_area] [mm2 $placeable] [expr {100.0 * $logic_area / $placeable}]] \
+    $utilization_target
 }
 
 # Memories
@@ -657,6 +716,366 @@ check keepouts {
   report [expr {[llength $problems] == 0}] keepouts \
     "[llength $macros] macros, halos (W/S/E/N um) $halo_text, [llength $std_cells] cells[expr {[llength $problems] ? "; [join $problems {; }]" : ""}]" \
     "no cell in a halo, no macro overlap, memories over $macro_spacing_um um apart, every instance placed"
+}
+
+# Spare cells
+
+set spare_groups [dict create]
+set spare_strays {}
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $spares] {
+  if {[regexp {^(spare_g\d+)_} [$inst getName] -> prefix]} {
+    dict lappend spare_groups $prefix $inst
+  } else {
+    lappend spare_strays [$inst getName]
+  }
+}
+
+proc short_name {master_name} {
+  return [string map {sg13g2_ ""} $master_name]
+}
+
+proc spare_group_of {name} {
+  if {[regexp {^(spare_g\d+)_} $name -> prefix]} {
+    return $prefix
+  }
+  return ""
+}
+
+check spare_count {
+  set names [dict keys $spare_groups]
+  set count [llength $names]
+  report [expr {$count == $spare_groups_planned($level)}] spare_count \
+    "$count groups[expr {$count ? " ([lindex $names 0] to [lindex $names end])" : ""}], [llength $spares] spare cells" \
+    "$spare_groups_planned($level) groups"
+}
+
+check spare_mix {
+  if {[dict size $spare_groups] == 0} {
+    error "no spare groups"
+  }
+  set expected $spare_mix($level)
+  set problems {}
+  dict for {prefix members} $spare_groups {
+    set found [dict create]
+    foreach inst $members {
+      dict incr found [[$inst getMaster] getName]
+    }
+    set wrong {}
+    foreach master_name [lsort -unique [concat [dict keys $expected] [dict keys $found]]] {
+      set want [expr {[dict exists $expected $master_name] ? [dict get $expected $master_name] : 0}]
+      set have [expr {[dict exists $found $master_name] ? [dict get $found $master_name] : 0}]
+      if {$have != $want} {
+        lappend wrong "[short_name $master_name] $have of $want"
+      }
+    }
+    if {[llength $wrong]} {
+      lappend problems "$prefix [join $wrong {, }]"
+    }
+  }
+  if {[llength $spare_strays]} {
+    lappend problems "[llength $spare_strays] spare_* cell(s) in no group, first [lindex $spare_strays 0]"
+  }
+  set total [tcl::mathop::+ {*}[dict values $expected]]
+  set mix [join [lmap {master_name count} $expected {format "%d %s" $count [short_name $master_name]}] ", "]
+  report [expr {[llength $problems] == 0}] spare_mix \
+    "[dict size $spare_groups] groups[expr {[llength $problems] ? ", [llength $problems] wrong: [join [lrange $problems 0 3] {; }]" : " of $total cells each"}]" \
+    "$total cells a group: $mix"
+}
+
+# Each input must hang on a tie of its own group and kind, and each tie net must reach that group
+# alone, so that a metal change in one group cannot disturb another.
+check spare_ties {
+  if {[dict size $spare_groups] == 0} {
+    error "no spare groups"
+  }
+  set problems {}
+  set inputs 0
+  set tie_nets 0
+  set most_loads 0
+  dict for {prefix members} $spare_groups {
+    foreach inst $members {
+      set name [$inst getName]
+      set master_name [[$inst getMaster] getName]
+      set is_tie [regexp {^sg13g2_tie(lo|hi)$} $master_name]
+      set tie_needed [expr {$master_name in $spare_tied_high ? "sg13g2_tiehi" : "sg13g2_tielo"}]
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND}} {
+          continue
+        }
+        set pin "$name/[[$iterm getMTerm] getName]"
+        set net [$iterm getNet]
+        if {[$iterm isOutputSignal]} {
+          if {$net eq "NULL"} {
+            continue
+          }
+          set loads [lmap other [$net getITerms] {expr {[$other getInst] ne $inst ? $other : [continue]}}]
+          set ports [llength [$net getBTerms]]
+          if {!$is_tie} {
+            if {[llength $loads] || $ports} {
+              lappend problems "$pin drives [expr {[llength $loads] + $ports}] pin(s) on [$net getName]"
+            }
+            continue
+          }
+          incr tie_nets
+          set most_loads [expr {max($most_loads, [llength $loads])}]
+          if {[llength $loads] > $tie_loads_max} {
+            lappend problems "$name holds [llength $loads] loads"
+          }
+          if {$ports} {
+            lappend problems "$name reaches a port"
+          }
+          foreach other $loads {
+            set load_name [[$other getInst] getName]
+            if {[$other isOutputSignal]} {
+              lappend problems "$name fights $load_name"
+            } elseif {[spare_group_of $load_name] ne $prefix} {
+              lappend problems "$name reaches $load_name"
+            }
+          }
+          continue
+        }
+        incr inputs
+        if {$net eq "NULL"} {
+          lappend problems "$pin unconnected"
+          continue
+        }
+        set drivers [lmap other [$net getITerms] {expr {[$other isOutputSignal] ? $other : [continue]}}]
+        if {[llength $drivers] != 1 || [llength [$net getBTerms]]} {
+          lappend problems "$pin on [$net getName] with [llength $drivers] driver(s) and [llength [$net getBTerms]] port(s)"
+          continue
+        }
+        set driver [[lindex $drivers 0] getInst]
+        set driver_master [[$driver getMaster] getName]
+        if {$driver_master ne $tie_needed || [spare_group_of [$driver getName]] ne $prefix} {
+          lappend problems "$pin on [$net getName] from [short_name $driver_master] [$driver getName]"
+        }
+      }
+    }
+  }
+  report [expr {[llength $problems] == 0}] spare_ties \
+    "$inputs spare inputs on $tie_nets tie nets, at most $most_loads loads a tie[expr {[llength $problems] ? ", [llength $problems] wrong, first [join [lrange $problems 0 3] {; }]" : ", outputs open"}]" \
+    "every input on a tie of its own group (high for [join [lmap master_name $spare_tied_high {short_name $master_name}] {, }], else low), at most $tie_loads_max loads a tie, outputs open"
+}
+
+check spare_status {
+  if {[llength $spares] == 0} {
+    error "no spare cells"
+  }
+  set loose [lmap inst $spares {expr {[$inst getPlacementStatus] eq "FIRM" ? [continue] : "[$inst getName] [$inst getPlacementStatus]"}}]
+  report [expr {[llength $loose] == 0}] spare_status \
+    "[llength $spares] spare cells, [llength $loose] not FIXED[expr {[llength $loose] ? ", first [lindex $loose 0]" : ""}]" \
+    "every spare cell FIXED"
+}
+
+# Manhattan distance from each sample of the placeable area, on rows and outside the blockages, to the
+# nearest spare cell. A group's outline is a lower bound for its cells, so most groups are passed over.
+check spare_spread {
+  if {[dict size $spare_groups] == 0} {
+    error "no spare groups"
+  }
+  set area [layout_placeable]
+  set xs [dict get $area xs]
+  set ys [dict get $area ys]
+  set open [dict get $area open]
+  set row_rects [lmap row [$block getRows] {rect_of [$row getBBox]}]
+  set blockage_rects [lmap blockage [$block getBlockages] {rect_of [$blockage getBBox]}]
+  set outlines {}
+  dict for {prefix members} $spare_groups {
+    set boxes [lmap inst $members {rect_of [$inst getBBox]}]
+    lassign [lindex $boxes 0] gx0 gy0 gx1 gy1
+    foreach r $boxes {
+      lassign $r x0 y0 x1 y1
+      set gx0 [expr {min($gx0, $x0)}]
+      set gy0 [expr {min($gy0, $y0)}]
+      set gx1 [expr {max($gx1, $x1)}]
+      set gy1 [expr {max($gy1, $y1)}]
+    }
+    lappend outlines [list $gx0 $gy0 $gx1 $gy1] $members $boxes
+  }
+  set step [dbu_of $spare_sample_um]
+  lassign $core cx0 cy0 cx1 cy1
+  set samples 0
+  set worst -1
+  for {set y [expr {$cy0 + $step / 2}]} {$y < $cy1} {incr y $step} {
+    set j [lsearch -sorted -integer -bisect $ys $y]
+    set spans {}
+    foreach r $row_rects {
+      lassign $r x0 y0 x1 y1
+      if {$y >= $y0 && $y < $y1} {
+        lappend spans $x0 $x1
+      }
+    }
+    set walls {}
+    foreach r $blockage_rects {
+      lassign $r x0 y0 x1 y1
+      if {$y >= $y0 && $y < $y1} {
+        lappend walls $x0 $x1
+      }
+    }
+    for {set x [expr {$cx0 + $step / 2}]} {$x < $cx1} {incr x $step} {
+      set i [lsearch -sorted -integer -bisect $xs $x]
+      if {![dict exists $open $i,$j]} {
+        continue
+      }
+      set on_row 0
+      foreach {x0 x1} $spans {
+        if {$x >= $x0 && $x < $x1} {
+          set on_row 1
+          break
+        }
+      }
+      set walled 0
+      foreach {x0 x1} $walls {
+        if {$x >= $x0 && $x < $x1} {
+          set walled 1
+          break
+        }
+      }
+      if {!$on_row || $walled} {
+        continue
+      }
+      incr samples
+      set bounds {}
+      foreach {outline members boxes} $outlines {
+        lassign $outline x0 y0 x1 y1
+        lappend bounds [list [expr {max(0, $x0 - $x, $x - $x1) + max(0, $y0 - $y, $y - $y1)}] $members $boxes]
+      }
+      set best inf
+      foreach bound [lsort -integer -index 0 $bounds] {
+        lassign $bound lower members boxes
+        if {$lower >= $best} {
+          break
+        }
+        foreach inst $members r $boxes {
+          lassign $r x0 y0 x1 y1
+          set distance [expr {max(0, $x0 - $x, $x - $x1) + max(0, $y0 - $y, $y - $y1)}]
+          if {$distance < $best} {
+            set best $distance
+            set nearest $inst
+          }
+        }
+      }
+      if {$best > $worst} {
+        set worst $best
+        set worst_point [list $x $y]
+        set worst_nearest [$nearest getName]
+      }
+    }
+  }
+  if {$samples == 0} {
+    error "no sample of the placeable area on a row"
+  }
+  set reach [um $worst]
+  report [expr {$reach <= $spare_reach_max_um}] spare_spread \
+    [format "farthest point (%.1f, %.1f) um, %.1f um from %s; %d points every %.0f um" \
+      [um [lindex $worst_point 0]] [um [lindex $worst_point 1]] $reach $worst_nearest $samples $spare_sample_um] \
+    "every point of the placeable area within $spare_reach_max_um um (Manhattan) of a spare cell"
+}
+
+# Cells on a north row may be flipped about the y axis only, and so on for a flipped row.
+array set row_orients {R0 {R0 MY} MX {MX R180}}
+
+check spare_placement {
+  if {[llength $spares] == 0} {
+    error "no spare cells"
+  }
+  set rows_at [dict create]
+  foreach row [$block getRows] {
+    lassign [rect_of [$row getBBox]] x0 y0 x1 y1
+    dict lappend rows_at $y0 [list $x0 $x1 $y1 [$row getOrient] [[$row getSite] getWidth]]
+  }
+  set halos [lmap inst $macros {halo_rect $inst}]
+  set blockage_rects [lmap blockage [$block getBlockages] {rect_of [$blockage getBBox]}]
+  set problems {}
+  foreach inst $spares {
+    set name [$inst getName]
+    set r [rect_of [$inst getBBox]]
+    lassign $r x0 y0 x1 y1
+    set reasons {}
+    foreach halo $halos macro $macros {
+      if {[overlaps $r $halo]} {
+        lappend reasons "in the halo of [$macro getName]"
+        break
+      }
+    }
+    foreach blockage $blockage_rects {
+      if {[overlaps $r $blockage]} {
+        lappend reasons "in the blockage [rect_um $blockage]"
+        break
+      }
+    }
+    set on_row 0
+    if {[dict exists $rows_at $y0]} {
+      foreach row [dict get $rows_at $y0] {
+        lassign $row row_x0 row_x1 row_y1 orient site_width
+        if {$x0 >= $row_x0 && $x1 <= $row_x1 && $y1 == $row_y1 && ($x0 - $row_x0) % $site_width == 0
+            && [$inst getOrient] in $row_orients($orient)} {
+          set on_row 1
+        }
+      }
+    }
+    if {!$on_row} {
+      lappend reasons "[$inst getOrient] [rect_um $r] off the rows"
+    }
+    if {[llength $reasons]} {
+      lappend problems "$name [join $reasons {, }]"
+    }
+  }
+  report [expr {[llength $problems] == 0}] spare_placement \
+    "[llength $spares] spare cells, [llength $problems] misplaced[expr {[llength $problems] ? ", first [join [lrange $problems 0 2] {; }]" : ""}]" \
+    "on the rows' sites, clear of macros, halos and placement blockages"
+}
+
+proc placement_of {inst} {
+  lassign [$inst getLocation] x y
+  return [format "%s at (%.3f %.3f) %s %s" \
+    [short_name [[$inst getMaster] getName]] [um $x] [um $y] [$inst getOrient] [$inst getPlacementStatus]]
+}
+
+# The routed DEF is read into a database of its own, beside the placed one.
+if {$final_def_file eq "" && "spare_kept" ni $skipped} {
+  puts [format "SKIP %-20s (no FP_FINAL_DEF)" spare_kept]
+} else {
+  check spare_kept {
+    if {[llength $spares] == 0} {
+      error "no spare cells in the placed DEF"
+    }
+    if {![file readable $final_def_file]} {
+      error "cannot read $final_def_file"
+    }
+    set final_db [odb::dbDatabase_create]
+    foreach file $lef_files {
+      odb::read_lef $final_db $file
+    }
+    set final_chip [odb::read_def [$final_db getTech] $final_def_file]
+    if {$final_chip eq "NULL"} {
+      error "reading $final_def_file failed"
+    }
+    set final_block [$final_chip getBlock]
+    set problems {}
+    foreach inst $spares {
+      set name [$inst getName]
+      set kept [$final_block findInst $name]
+      if {$kept eq "NULL"} {
+        lappend problems "$name missing"
+        continue
+      }
+      set placed_as [placement_of $inst]
+      set final_as [placement_of $kept]
+      if {$final_as ne $placed_as || [$kept getPlacementStatus] ne "FIRM"} {
+        lappend problems "$name $final_as, placed $placed_as"
+      }
+    }
+    foreach inst [$final_block getInsts] {
+      if {[string match spare_* [$inst getName]] && [$block findInst [$inst getName]] eq "NULL"} {
+        lappend problems "[$inst getName] added"
+      }
+    }
+    odb::dbDatabase_destroy $final_db
+    report [expr {[llength $problems] == 0}] spare_kept \
+      "[llength $spares] spare cells checked in [file tail $final_def_file][expr {[llength $problems] ? ", [llength $problems] wrong, first [join [lrange $problems 0 2] {; }]" : ", all as placed"}]" \
+      "every spare in the routed DEF with its cell, origin, orientation and FIXED status, and no other"
+  }
 }
 
 # Pins
@@ -906,17 +1325,23 @@ if {$level eq "pdc_chan"} {
 
 # Scan
 
+# Spare flops are tied off and stay off the chains, so every scan item passes over them by name.
 set flops {}
 set scan_flops {}
 set exempt {}
 set plain_flops {}
+set spare_flops {}
 foreach inst $std_cells {
   set master_name [[$inst getMaster] getName]
   if {![regexp $flop_pattern $master_name]} {
     continue
   }
-  lappend flops $inst
   set name [$inst getName]
+  if {[string match spare_* $name]} {
+    lappend spare_flops $inst
+    continue
+  }
+  lappend flops $inst
   set is_exempt 0
   foreach pattern $exempt_patterns($level) {
     if {[string match $pattern $name]} {
@@ -931,6 +1356,12 @@ foreach inst $std_cells {
     lappend plain_flops $inst
   }
 }
+
+set listed [lrange [lmap inst $spare_flops {$inst getName}] 0 3]
+if {[llength $spare_flops] > [llength $listed]} {
+  lappend listed ...
+}
+puts "spare flops off the chains: [llength $spare_flops] ([join $listed {, }])"
 
 check scan_flops {
   if {[llength $flops] == 0} {
@@ -1079,7 +1510,7 @@ check scan_chains {
   set problems {}
   set lengths {}
   set unstitched {}
-  set total_flops [llength $flops]
+  set total_flops [expr {[llength $flops] + [llength $spare_flops]}]
   foreach index $chain_ports {
     set net [[$block findBTerm "scan_in\[$index\]"] getNet]
     set count 0
@@ -1136,13 +1567,14 @@ check scan_chains {
     }
   }
   set missing [lmap inst $scan_flops {expr {[dict exists $on_chain $inst] ? [continue] : $inst}}]
-  set stray [lmap inst $exempt {expr {[dict exists $on_chain $inst] ? $inst : [continue]}}]
+  set stray [lmap inst [concat $exempt $spare_flops] {expr {[dict exists $on_chain $inst] ? $inst : [continue]}}]
   if {[llength $missing]} {
     set missing_masters [lsort -unique [lmap inst $missing {[$inst getMaster] getName}]]
     lappend problems "[llength $missing] scan flops on no chain ([join $missing_masters {, }]), first [[lindex $missing 0] getName]"
   }
   if {[llength $stray]} {
-    lappend problems "reset flop [[lindex $stray 0] getName] on a chain"
+    set first [lindex $stray 0]
+    lappend problems "[expr {$first in $spare_flops ? "spare" : "reset"}] flop [$first getName] on a chain"
   }
   if {[llength $unstitched] == [llength $chain_ports] && [llength $scan_flops] > 0} {
     report 0 scan_chains "not stitched, no scan_in port reaches a scan input" \

@@ -45,8 +45,8 @@ step chan_early signoff run signoff/pdc_chan_g140.toml --early build/pdc_chan/pl
 step top_early signoff run signoff/pdc_top_g140.toml --early build/pdc_top/placed.def --out build/ci/signoff_top_early
 
 # floorplan and scan targets, and the check itself on broken copies
-step chan_floorplan env FP_LEVEL=pdc_chan openroad -exit -no_init scripts/check_floorplan.tcl
-step top_floorplan env FP_LEVEL=pdc_top openroad -exit -no_init scripts/check_floorplan.tcl
+step chan_floorplan env FP_LEVEL=pdc_chan FP_FINAL_DEF=build/pdc_chan/final.def openroad -exit -no_init scripts/check_floorplan.tcl
+step top_floorplan env FP_LEVEL=pdc_top FP_FINAL_DEF=build/pdc_top/final.def openroad -exit -no_init scripts/check_floorplan.tcl
 step floorplan_faults tclsh tests/check_floorplan/run_faults.tcl
 
 # routed levels: macros, supplies, routing and slack against the pending list

@@ -17,6 +17,7 @@ PLAIN_FLOP = re.compile(r"^sg13g2_dfrbpq?_\d+$")
 BUFFER = re.compile(r"^sg13g2_(buf_\d+|dlygate\w+)$")
 INVERTER = re.compile(r"^sg13g2_inv_\d+$")
 PARTITION = "pdc_chan"
+SPARE = "spare_"
 
 
 class CheckError(Exception):
@@ -279,6 +280,11 @@ def scan_bits(module, port):
     return list(range(min(bounds), max(bounds) + 1))
 
 
+def spares_off(flops, on_chains):
+    """Scan flops off every chain that are spares by name. A spare put to use joins a chain and counts there."""
+    return {flop for flop in flops - set(on_chains) if flop.startswith(SPARE)}
+
+
 def trace_level(module, graph, partition_trace=None):
     """Trace every chain and check that each scan flop lies on exactly one."""
     results = {}
@@ -509,18 +515,28 @@ def main():
             print(f"partitions: {', '.join(partitions)}")
 
         # Structure
+        # Spare flops are tied and stay off the chains. They are skipped by name only, so any other flop
+        # off every chain fails.
         plain = sum(1 for master, _, _ in module.instances if PLAIN_FLOP.match(master))
-        off_chain = len(flops - set(on_chains))
+        spares = spares_off(flops, on_chains)
+        off_chain = len(flops - set(on_chains) - spares)
         repeated = len(on_chains) - len(set(on_chains))
         print(f"{module.name}: {len(flops)} scan flops, {len(set(on_chains))} on chains, "
               f"{plain} plain flops left off")
+        print(f"{module.name}: spare flops off the chains: {len(spares)} (spare_*, skipped by name)")
+        structure = []
+        if off_chain or repeated:
+            structure.append(f"FAIL scan flops of {module.name}: {off_chain} off every chain, {repeated} on two chains")
         if args.level == "pdc_top":
+            chan_spares = spares_off(chan_flops, chan_on)
+            chan_off = len(chan_flops - set(chan_on) - chan_spares)
             print(f"pdc_chan: {len(chan_flops)} scan flops, {len(set(chan_on))} on its chains")
-        structure_ok = off_chain == 0 and repeated == 0
-        if args.level == "pdc_top" and len(set(chan_on)) != len(chan_flops):
-            structure_ok = False
-        if not structure_ok:
-            print(f"FAIL scan flops: {off_chain} off every chain, {repeated} on two chains")
+            print(f"pdc_chan: spare flops off the chains: {len(chan_spares)} (spare_*, skipped by name)")
+            if chan_off or len(chan_on) != len(set(chan_on)):
+                structure.append(f"FAIL scan flops of pdc_chan: {chan_off} off every chain, "
+                                 f"{len(chan_on) - len(set(chan_on))} on two chains")
+        for line in structure:
+            print(line)
 
         # Simulation of the traced chains
         traced = {bit: value for bit, value in results.items() if value[2] is None}
@@ -561,10 +577,11 @@ def main():
             print(line)
         if sim_status not in (0, None) and all(line.startswith("PASS") for line in lines):
             lines.append(f"FAIL simulation: exit {sim_status} with every chain passing")
+        lines += structure
         passed = sum(1 for line in lines if line.startswith("PASS"))
         failed = len(lines) - passed
         print(f"{passed} passed, {failed} failed ({time.time() - start:.0f} s)")
-        return 0 if failed == 0 and structure_ok and sim_status == 0 else 1
+        return 0 if failed == 0 and sim_status == 0 else 1
 
     except (CheckError, OSError, KeyError, IndexError, ValueError) as error:
         print(f"FAIL {args.level}: {error}")

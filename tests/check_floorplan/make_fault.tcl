@@ -59,6 +59,15 @@ proc turn {inst orient} {
   move $inst [$box xMin] [$box yMin] $orient
 }
 
+# Spare cells whose names match, in name order
+proc spare_cells {pattern} {
+  set found [lmap inst [$::block getInsts] {expr {[string match $pattern [$inst getName]] ? $inst : [continue]}}]
+  if {[llength $found] == 0} {
+    error "no instance named $pattern"
+  }
+  return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
+}
+
 proc first_signal_pin {pattern} {
   foreach bterm [$::block getBTerms] {
     if {[$bterm getSigType] ni {POWER GROUND} && [string match $pattern [$bterm getName]]} {
@@ -176,6 +185,54 @@ switch $::env(FAULT) {
         break
       }
     }
+  }
+  spare_group_removed {
+    foreach inst [spare_cells spare_g00_*] {
+      odb::dbInst_destroy $inst
+    }
+  }
+  half_the_groups_removed {
+    foreach inst [spare_cells spare_g*] {
+      if {[regexp {^spare_g\d*[13579]_} [$inst getName]]} {
+        odb::dbInst_destroy $inst
+      }
+    }
+  }
+  spare_cell_removed {
+    odb::dbInst_destroy [lindex [spare_cells spare_g00_xor2_*] 0]
+  }
+  spare_unfixed {
+    [lindex [spare_cells spare_g00_*] 0] setPlacementStatus PLACED
+  }
+  spare_input_untied {
+    [[lindex [spare_cells spare_g00_nand2_*] 0] findITerm A] disconnect
+  }
+  spare_tied_across_groups {
+    # a NAND2 input of group 0 on a high tie of group 1
+    set net [[[lindex [spare_cells spare_g01_tiehi_*] 0] findITerm L_HI] getNet]
+    set iterm [[lindex [spare_cells spare_g00_nand2_*] 0] findITerm B]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  spare_in_halo {
+    set memory [[first_inst RM_IHPSG13_2P_*] getBBox]
+    move [lindex [spare_cells spare_g00_*] 0] [expr {[$memory xMax] + 2 * $dbu}] [expr {[$memory yMin] + 10 * $dbu}]
+  }
+  spare_off_row {
+    # half a row up
+    set inst [lindex [spare_cells spare_g00_*] 0]
+    set box [$inst getBBox]
+    move $inst [$box xMin] [expr {[$box yMin] + [$box getDY] / 2}]
+  }
+  spare_flop_renamed {
+    # a spare flop under a name that the scan items do not pass over
+    [lindex [spare_cells spare_g00_sdfrbp_*] 0] rename fault_scan_flop
+  }
+  spare_moved {
+    # two sites east in the routed copy
+    set inst [lindex [spare_cells spare_g00_*] 0]
+    set box [$inst getBBox]
+    move $inst [expr {[$box xMin] + 2 * [[lindex [$block getRows] 0] getSpacing]}] [$box yMin]
   }
   default {
     error "unknown fault $::env(FAULT)"

@@ -3,7 +3,7 @@
 set root [file normalize [file join [file dirname [info script]] .. ..]]
 set check [file join $root scripts check_floorplan.tcl]
 set mutate [file join $root tests check_floorplan make_fault.tcl]
-set work [file join $root build check_fp faults]
+set work [expr {[info exists ::env(FP_FAULT_DIR)] ? $::env(FP_FAULT_DIR) : [file join $root build check_fp faults]}]
 file mkdir $work
 set openroad [expr {[info exists ::env(OPENROAD_EXE)] ? $::env(OPENROAD_EXE) : "openroad"}]
 
@@ -11,6 +11,7 @@ set openroad [expr {[info exists ::env(OPENROAD_EXE)] ? $::env(OPENROAD_EXE) : "
 set faults {
   pdc_chan {
     half_the_cells_removed utilization
+    half_the_cells_removed utilization_spares
     routing_above_metal5   routing_settings
     amplitude_memory_in_r0 memories_south
     pin_on_north_edge      pin_sides
@@ -19,9 +20,21 @@ set faults {
     memories_abut          keepouts
     extra_plain_flop       scan_flops
     chain_broken           scan_chains
+    spare_group_removed      spare_count
+    spare_cell_removed       spare_mix
+    spare_input_untied       spare_ties
+    spare_tied_across_groups spare_ties
+    spare_unfixed            spare_status
+    half_the_groups_removed  spare_spread
+    spare_in_halo            spare_placement
+    spare_off_row            spare_placement
+    spare_moved              spare_kept
+    spare_flop_renamed       scan_chains
+    spare_flop_renamed       scan_enable
   }
   pdc_top {
     half_the_cells_removed  utilization
+    half_the_cells_removed  utilization_spares
     partition_in_r0         placement_u_chan1
     top_memory_in_mx        memory_row
     phasor_pin_on_east_edge pins_west
@@ -29,14 +42,28 @@ set faults {
     channel_widened         channels
     cell_in_halo            keepouts
     extra_plain_flop        scan_flops
+    spare_group_removed      spare_count
+    spare_cell_removed       spare_mix
+    spare_input_untied       spare_ties
+    spare_tied_across_groups spare_ties
+    spare_unfixed            spare_status
+    half_the_groups_removed  spare_spread
+    spare_in_halo            spare_placement
+    spare_off_row            spare_placement
+    spare_moved              spare_kept
+    spare_flop_renamed       scan_chains
+    spare_flop_renamed       scan_enable
   }
 }
+# faults made in the routed DEF rather than the placed one
+set final_faults {spare_moved}
 
 # Runs the check and returns its exit code and its output. With pending 0 the list of known misses
 # is left out, so that a listed check must fail the exit code.
-proc run_check {level def {pending 1}} {
+proc run_check {level def final_def {pending 1}} {
   set ::env(FP_LEVEL) $level
   set ::env(FP_DEF) $def
+  set ::env(FP_FINAL_DEF) $final_def
   if {$pending} {
     unset -nocomplain ::env(FP_PENDING)
   } else {
@@ -96,21 +123,30 @@ set passed 0
 set failed 0
 foreach {level cases} $faults {
   set def [expr {[info exists ::env(FP_DEF_$level)] ? $::env(FP_DEF_$level) : [file join $root build $level placed.def]}]
-  # Work on a copy, so that a rebuild in the meantime cannot mix two layouts.
+  set final_def [expr {[info exists ::env(FP_FINAL_DEF_$level)] ? $::env(FP_FINAL_DEF_$level) : [file join $root build $level final.def]}]
+  # Work on copies, so that a rebuild in the meantime cannot mix two layouts.
   if {[catch {
     set snapshot [file join $work $level.placed.def]
     file copy -force $def $snapshot
     set def $snapshot
+    set snapshot [file join $work $level.final.def]
+    file copy -force $final_def $snapshot
+    set final_def $snapshot
     set ::env(FP_LEFS) [lefs_for $level]
   } message]} {
     foreach {fault name} $cases {
-      puts "FAIL $level $fault: cannot take the placed DEF ($message)"
+      puts "FAIL $level $fault: cannot take the placed and routed DEFs ($message)"
       incr failed
     }
     continue
   }
-  lassign [run_check $level $def] code baseline
+  lassign [run_check $level $def $final_def] code baseline
+  set made {}
   foreach {fault name} $cases {
+    if {[info exists ::env(FP_FAULTS)] && $fault ni $::env(FP_FAULTS)} {
+      puts "SKIP $level $fault: not in FP_FAULTS"
+      continue
+    }
     set before [lindex [verdict_of $baseline $name] 0]
     # A check listed as pending already fails on the placed DEF, so the broken copy is judged without
     # the list.
@@ -129,20 +165,29 @@ foreach {level cases} $faults {
         lappend settings $copy
       }
       set ::env(FP_SETTINGS) $settings
-      lassign [run_check $level $def $pending] code output
+      lassign [run_check $level $def $final_def $pending] code output
       set ::env(FP_SETTINGS) $settings_files
     } else {
+      set in_final [expr {$fault in $final_faults}]
       set out [file join $work $level.$fault.def]
-      file delete $out
-      set ::env(FAULT) $fault
-      set ::env(FAULT_IN) $def
-      set ::env(FAULT_OUT) $out
-      if {[catch {exec $openroad -exit -no_init $mutate 2>@1} message] || ![file exists $out]} {
-        puts "FAIL $level $fault: broken copy not written ([lindex [split [string trim $message] \n] end])"
-        incr failed
-        continue
+      # A fault that serves two checks is made once.
+      if {$fault ni $made} {
+        file delete $out
+        set ::env(FAULT) $fault
+        set ::env(FAULT_IN) [expr {$in_final ? $final_def : $def}]
+        set ::env(FAULT_OUT) $out
+        if {[catch {exec $openroad -exit -no_init $mutate 2>@1} message] || ![file exists $out]} {
+          puts "FAIL $level $fault: broken copy not written ([lindex [split [string trim $message] \n] end])"
+          incr failed
+          continue
+        }
+        lappend made $fault
       }
-      lassign [run_check $level $out $pending] code output
+      if {$in_final} {
+        lassign [run_check $level $def $out $pending] code output
+      } else {
+        lassign [run_check $level $out $final_def $pending] code output
+      }
     }
     lassign [verdict_of $output $name] after line
     if {$before in {PASS PENDING} && $after eq "FAIL" && $code != 0} {
