@@ -336,6 +336,68 @@ Release review of 1.1
      - A bare ``.SECONDARY:`` made make 4.4 take the content stamps as intermediate files and look through them to their ``FORCE`` prerequisite, so a call that reached a finished synthesis through a target not yet built remade it. The Makefile now declares ``.NOTINTERMEDIATE:`` instead.
      - A copy of a finished build folder: make route gds views found nothing to do, and a removed top was rebuilt without touching the partition. The release run's second make call (run 017).
 
+Release 2.1: spare cells and decoupling capacitance
+---------------------------------------------------
+
+Rows RR-7 and RR-8 come from the release review of 2.0, rows SP-1 to SP-5
+from a review of the plan of release 2.1 by reading, before its first run.
+Rows R21-1 and R21-2 were found while building 2.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 30
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - RR-7
+     - minor
+     - ``flow/detail_route.tcl`` filled the rows without decap because decap cells "break Metal1 spacing in this kit", a claim with no run behind it, so the block carried no decoupling capacitance.
+     - The comment is gone. Decap is placed after the routed repair as the last placement change (flow/decap.tcl), and the nets with Metal1 or Via1 over a new decap are routed again.
+     - DRC with the kit's extra rules on both 2.1 layouts, M1.b included: 0 markers in runs 018 and 019 (runs/019-both-2.1-signoff.rst).
+   * - RR-8
+     - gap
+     - Neither level held spare cells, so every later change needed new base layers (1.1's ECO added 396 cells).
+     - Spare groups of 24 cells in both levels (doc/plan.rst, Spare cells and decoupling capacitance), fixed and held.
+     - The floorplan check's spare items and SIGNOFF PASS of both levels with the spares in (run 019).
+   * - SP-1
+     - serious
+     - Decap placed before detailed routing would fill the whitespace that the routed repair needs, and detailed placement would push CORE SPACER decap under finished wires, which breaks M1.b.
+     - Decap goes in after the routed repair and its detailed placement, LOCKED, in the whitespace left; the signal nets over it are routed again with no further placement, and plain fill follows routing.
+     - run 019: the routing log shows the repair's detailed placement and check_placement after fill without a failure, the router ends with 0 violations, and DRC with the extra rules is clean at both levels.
+   * - SP-2
+     - serious
+     - The ECO stage began with ``remove_fillers``, which takes every unlocked decap, so a metal-only change on 2.1 would fail its base-layer comparison at each decap and ship without decap.
+     - Decap is LOCKED. The ECO stage removes only ``sg13g2_fill_*`` (``remove_plain_fill`` in flow/decap.tcl) and stops if its decap count changes; it restores the start cells' placement status and dont_touch. The metal-only stage of the next release is to neither remove nor place fill (tools/README.rst).
+     - tests/faults/eco_keeps_decap.sh (in make check-faults): the fill removal keeps every decap of both routed levels, and the check fails when the decap is left unlocked under ``remove_fillers``. The decap count after placement, after routing and after fill is equal at both levels (run 019). The whole ECO stage was not run for 2.1.
+   * - SP-3
+     - serious
+     - Spare flops made at global placement stop scan stitching on flops of clock ''; made after stitching, they fail the scan shift simulation and the floorplan check's chain and scan-enable items; plain ``dfrbp`` spares lose full scan once used.
+     - Spares are ``sg13g2_sdfrbp_1``, created after stitching and named ``spare_*``, which stitching, the floorplan check's scan items and the scan shift simulation skip by name and report on a line of their own.
+     - Fault tests: a spare flop renamed off the ``spare_`` name fails the floorplan check's scan_chains and scan_enable items (spare_flop_renamed) and the scan shift simulation (spare_renamed in tests/faults/scan_faults.py); both pass with the name kept.
+   * - SP-4
+     - serious as written
+     - "Every row within 150 um of a group" cannot pass at the top, whose 30.24 um strips beside the partitions keep rows under hard blockages.
+     - The spread is measured over the floorplan check's placeable area (outside halos, hard blockages and plain strips), every 5 um, to the nearest spare cell.
+     - spare_spread: 148.1 um (partition) and 149.5 um (top) in run 019; it fails on half the groups removed (fault half_the_groups_removed).
+   * - SP-5
+     - minor
+     - The plan's figures: the spare gate costs about 0.2 ns at slow, not 40 ps; the partition's 0.553 mm2 holds about 14 tiles of 200 um; the channels are hard blockages with their rows removed; the top's own switched charge is about 0.61 nC per cycle (its own 102 mW).
+     - doc/plan.rst (Spare cells and decoupling capacitance) gives 0.2 ns, the hard blockages, and 0.606 nC and 0.352 nC per cycle from the run 016 powers.
+     - None beyond the record of 2.1.
+   * - R21-1
+     - minor
+     - Tiles of about 200 um (the plan's 14 and 20 groups) leave points 200 um from their group, and the partition's west band is 260 um high. With 15 and 20 groups of 100 um the check read 156.4 and 161.8 um (run 018).
+     - 16 groups in the partition and 22 at the top, the fewest that reach 150 um in the flow's search, placed where the search chose them; the check holds those counts.
+     - spare_count and spare_spread in run 019; utilization with the spares 65.7 % and 62.9 %, inside the bands.
+   * - R21-2
+     - serious
+     - Run 018 read the top's setup slack at +0.123 ns, 0.125 ns under 2.0: ``prime_q[8]`` reaches the lane 0 integrator through an ``sg13g2_buf_1`` on 805 um along the logic band. The global routes gave that net 0.099 pF and the extraction 0.231 pF (1.45 ns slew), so the routed repair was the first to see it and stopped at its 0.05 ns aim.
+     - The top's routed repair aims at 0.15 ns (flow/detail_route.tcl), so the long nets of the band get the top's margin; the partition keeps 0.05 ns.
+     - Run 019: the top's setup slack in sign-off, beside 2.0's and run 018's (runs/019-both-2.1-signoff.rst).
+
 Mutant survivors
 ----------------
 

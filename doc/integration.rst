@@ -6,26 +6,35 @@ copies of the hardened partition ``pdc_chan``. This page says what chip
 integration receives and what it must provide. Ports, registers and
 handshakes are in the interface description (doc/interface.rst).
 
-Release 2.0 is the 140 MHz grade of the block: ``clk`` at 7.143 ns and
-``axi_clk`` at 14.286 ns (70 MHz), with the function of 1.1 and the same
-latency in cycles (28 from ``phasor_*`` to ``phase_*``). Ports, pin sides,
-the pins' places and layers, the outline and the supply straps are those of
-1.0 and 1.1: the floorplan places all 486 signal pins where the abstract of
-1.0 has them, and the new abstract's pin shapes equal the old ones. The
-abstract file itself differs in its antenna figures and obstructions, and
-every other view is new, so all must replace those of 1.1. Both levels were
-laid out again, so the clock tree, the insertion delay and the power differ
-(below).
+Release 2.1 is release 2.0 with spare cells and decoupling capacitance in
+both levels: ``clk`` at 7.143 ns and ``axi_clk`` at 14.286 ns (70 MHz), the
+function of 1.1 and the latency of 28 cycles from ``phasor_*`` to
+``phase_*``. Ports, pin sides, the pins' places, layers and shapes, the
+outline and the supply straps are those of 1.0, 1.1 and 2.0: the floorplan
+places all 486 signal pins where the abstract of 1.0 has them. What changes
+for chip integration is inside the block. Each level holds fixed groups of
+spare cells (16 in each partition, 22 at the top), listed with their places
+in the hand-off, and LOCKED decap in the whitespace; both levels were laid
+out again, so every view is new and the clock tree, the insertion delay and
+the power differ (below).
 
 =======================================  ==================  ==================
-Figure at the slow corner                1.1                 2.0
+Figure at the slow corner                2.0                 2.1
 =======================================  ==================  ==================
-Core clock, AXI clock                    7.692, 15.384 ns    7.143, 14.286 ns
-Mean clock arrival at the port registers 2.25 ns             2.16 ns
-Power on the workload (typical)          315.8 mW            338.6 mW
-Static IR drop, top and partition        0.055 %, 0.058 %    0.073 %, 0.062 %
+Core clock, AXI clock                    7.143, 14.286 ns    7.143, 14.286 ns
+Mean clock arrival at the port registers 2.16 ns             2.40 ns
+Power on the workload (typical)          338.6 mW            339.0 mW
+Static IR drop, top and partition        0.073 %, 0.062 %    0.068 %, 0.085 %
+Decap, top and each partition            none                443 pF, 354 pF
 Latency                                  28 cycles           28 cycles
 =======================================  ==================  ==================
+
+The spare flops (44 at the top, 32 in each partition) have their clock,
+reset and scan pins tied, so a timing tool's setup check reports them as
+unclocked register pins; they are on no chain and no clock tree, and their
+outputs are open. A later metal-only change connects them. The decap cells
+and the spares must stay where they are in any later change of the block:
+they are part of the base layers.
 
 Views
 -----
@@ -48,6 +57,7 @@ pdc_chan\.\*                              the same for the partition, whose abst
 pdc_LEVEL_MODE.sdc, pdc_LEVEL.sdc         the constraint set as signed off, per level and mode (func, shift)
 pdc_LEVEL_MODE_CORNER.sdc                 the same constraints with the port budgets' clock reference resolved
 budgets.rst, signoff-\*.rst, signoff.csv  the budget table and the sign-off records of both levels
+pdc_LEVEL_spares.csv                      each spare cell: group, instance, cell, lower-left corner, orientation
 ========================================  =============================================================================
 
 The source constraints (``pdc_top_func.sdc`` and ``pdc_top_shift.sdc``, both
@@ -58,8 +68,9 @@ files (``pdc_top_func_slow.sdc`` and so on) hold that figure as a number per
 corner, written by scripts/resolve_sdc.tcl from the routed layout, and read
 without that installation. Read back in static timing with the handed-over
 netlist and SPEF, they give the sign-off slack of the top exactly, at the
-slow, fast and typical corners (runs/016-both-g140-signoff.rst for 2.0,
-runs/011-handoff-readback.rst for 1.0).
+slow, fast and typical corners (runs/019-both-2.1-signoff.rst for 2.1,
+runs/016-both-g140-signoff.rst for 2.0, runs/011-handoff-readback.rst for
+1.0).
 
 Placement and supply
 --------------------
@@ -93,7 +104,7 @@ pin shapes), joined to a ring of TopMetal1 and TopMetal2 (10 um wide) in the
 40 um offset round the core. TopMetal2 is the kit's top layer, so the chip
 grid cannot cross the block above it: it must join the straps' ends at the
 ring, from the west and east edges, on TopMetal2. The sign-off drop of the
-top (0.073 % at most in run 016) and of the partition (0.062 %) assumes supplies
+top (0.068 % at most in run 019) and of the partition (0.085 %) assumes supplies
 ideal at every strap, so chip integration must repeat the drop analysis with
 its own feed points. The requirement's 3 % a rail is shared out as 1.0 % to
 the partition and 2.0 % to the top, which leaves the chip its own share.
@@ -103,18 +114,19 @@ Timing at the boundary
 
 The phasor bus must arrive within 5.0 ns of the ``clk`` edge, as in 1.1, which
 leaves the block 1.91 ns of the 7.143 ns period; each input has one buffer
-in front of its west register, and the group keeps +0.42 ns in sign-off.
+in front of its west register, and the group keeps +0.25 ns in sign-off
+(run 019; a hold delay cell sits in front of ``u_west.west_valid``).
 ``phase_*`` leaves 3.5 ns for the packetizer. The AXI4-Lite ports have 6.2 ns
 of their 14.286 ns period on each side, so the handshakes that pass through
 the slave combinationally (``s_axi_awvalid``, ``s_axi_wvalid`` and
 ``s_axi_bready`` to ``s_axi_awready`` and ``s_axi_wready``, ``s_axi_rready``
-to ``s_axi_arready``) have 1.66 ns inside the block and keep +0.74 ns. These
+to ``s_axi_arready``) have 1.66 ns inside the block and keep +0.735 ns. These
 delays are counted from the mean clock arrival at the port registers,
-2.16 ns after ``clk`` at the pin at the slow corner (sign-off, run 016).
+2.40 ns after ``clk`` at the pin at the slow corner (sign-off, run 019).
 ``axi_clk`` must be divided from the source of ``clk`` and rise with it at
 the block's pins; at the registers the block keeps the port registers of each
-clock within 0.127 ns (``clk``) and 0.037 ns (``axi_clk``) of their mean at
-the slow corner (sign-off clocks, run 016). Both resets are
+clock within 0.152 ns (``clk``) and 0.011 ns (``axi_clk``) of their mean at
+the slow corner (sign-off clocks, run 019). Both resets are
 asynchronous; their minimum lengths are 16 ``clk`` cycles for ``rst_n`` and
 8 ``axi_clk`` cycles for ``axi_rst_n``, with both clocks running.
 
@@ -133,9 +145,9 @@ run through the partitions (chain ``4f + c`` through partition ``f``'s chain
 (467 or 468 flops) and chain 23 through its ``axi_clk`` registers (73 flops),
 so a load takes 473 shift cycles. ``scan_en`` reaches every scan flop through
 a buffer tree. The 22 flops of the reset synchronizers and reset copies are
-not on a chain. A shift simulation of the final netlists of run 016 passes every chain
-(``make scan-sim``), and the release run repeats it
-(runs/017-release-2.0.rst).
+not on a chain, nor are the spare flops. A shift simulation of the final
+netlists of run 019 passes every chain (``make scan-sim``), and the release
+run repeats it (runs/020-release-2.1.rst).
 
 What chip integration must still do
 -----------------------------------
@@ -151,4 +163,7 @@ What chip integration must still do
   the reset lengths, and the input and output delays of the budgets.
 - Antennas on the nets into the block's pins, which the chip's router must
   judge with the block's abstract. Inside the block the stricter antenna deck
-  found no marker on the top's GDS of 2.0 (run 016).
+  found no marker on the top's GDS of 2.1 (run 019).
+- Any dynamic drop analysis: the decap is sized against one cycle's charge
+  (doc/plan.rst, Spare cells and decoupling capacitance), and sign-off
+  measured the static drop only.

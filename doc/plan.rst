@@ -491,3 +491,102 @@ found no path that the flow could not close at the fixed latency. Both levels of
 named in its commit. The outline is fixed from here on: the partition is
 1,453.44 by 740.88 um and the top 3,086.88 by 2,058 um (6.35 mm2), as derived
 in the floorplan section above.
+
+Spare cells and decoupling capacitance
+--------------------------------------
+
+Release 2.1 adds both to each level without moving anything that
+integration sees. Spare cells let a later change be made in metal alone, and
+decap holds the rails up at the clock edge.
+
+Spare groups. The gates are those the synthesized netlists use most, each at
+its commonest drive (counts of each level's synthesized netlist in run 019):
+
+==================  ===================  ===================
+Function            ``pdc_chan``         ``pdc_top``
+==================  ===================  ===================
+Inverter            inv_1 (1,496)        inv_1 (2,583)
+NAND2               nand2_1 (2,430)      nand2_1 (2,682)
+NOR2                nor2_1 (1,994)       nor2_1 (2,704)
+AOI21               a21oi_1 (1,701)      a21oi_1 (2,416)
+XOR2                xor2_1 (1,260)       xor2_1 (733)
+MUX2                mux2_2 (62)          mux2_1 (12)
+Buffer              buf_2 (130)          buf_2 (184)
+==================  ===================  ===================
+
+A group has 24 cells: two ``sg13g2_sdfrbp_1``, three inverters, three NAND2,
+three NOR2, two AOI21, two XOR2, two MUX2, one buffer, and three low and three
+high tie cells, each holding the eight inputs that follow it in the row. The
+flops, inverters, NOR2, XOR2 and the buffer are tied low (a flop is held in
+reset with its clock low), and NAND2, AOI21 and MUX2 high, so both levels are
+at hand in every group. Outputs stay open. A spare flop put to use joins a
+chain in metal: its scan input between two chain flops, its scan enable on
+``scan_en``. The cells stand one site apart in a single row of about 100 um,
+which reaches twice as far along the row as a compact block; where the area
+is narrower, such as the 52 um between the partition's north memories, the
+group folds into two or four rows.
+
+flow/spares.tcl creates the groups after scan stitching (so the stitcher,
+the floorplan check and the scan shift simulation skip ``spare_*`` by name),
+places them and fixes them with dont_touch, so that no later stage moves,
+sizes or removes them. Their centres are chosen by scripts/spare_centres.py
+over the placeable area sampled every 5 um (rows outside the hard blockages,
+that is outside the memories' keep-outs, the channels and the strips beside
+the partitions), among the points where a group fits: for each radius from
+170 um down, a greedy cover is improved by annealing, and the smallest
+radius covered stands; a group is added while the farthest point lies over
+150 um. Each group then stands on the box that the search measured to.
+
+The plan's tiles of about 200 um leave corners 200 um from their group, and
+the partition's west band is only 260 um high, so 14 groups cannot reach
+every point within 150 um: with 15 groups the search found nothing under
+158.1 um, and at the top 20 groups reached 158.4 um (runs 018 and 019). The
+search samples every 5 um and measures to the box of each group as placed;
+16 groups in the partition and 22 at the top reach 147.4 um and 149.5 um,
+and the floorplan check, which measures to the nearest spare cell, reads
+148.1 um and 149.5 um. That is 384 and 528 cells, 1.7 % and 1.9 % of the
+levels' 23,149 and 27,715 logic cells, and it moves utilization from 64.7 %
+to 65.7 % in the partition and from 62.0 % to 62.9 % at the top, inside both
+bands. 150 um of Metal3 adds only a few picoseconds, but a spare gate itself
+costs about 0.2 ns at the slow corner, so a change on a path with less slack
+than that needs the path restructured, not just a spare.
+
+Decap. flow/decap.tcl runs after the routed repair and its detailed
+placement, as the last placement change of the level. Every gap in the rows
+within 10 um of a clock tree buffer or inverter, a clock gate or a register of
+a conjugate product or CORDIC is filled with ``sg13g2_decap_8`` and
+``sg13g2_decap_4``; elsewhere every other slot of four sites takes a
+``sg13g2_decap_4``. The cells are LOCKED. A decap cell's supply shapes fill
+much of its own Metal1, so the signal nets with Metal1 or Via1 over a new
+decap lose their wiring and are routed again, with no further placement, and
+plain fill takes the sites left after routing. The flow logs the decap count
+after placement, after routing and after fill. The ECO stage removes only
+``sg13g2_fill_*`` and keeps the LOCKED decap and the fixed spares.
+
+The capacitance of one cell is measured by scripts/decap_capacitance.py in
+ngspice with the kit's typical models at 1.2 V and 25 C (AC analysis at
+1 MHz between VDD and VSS): 17.92 fF for ``sg13g2_decap_4`` and 35.47 fF for
+``sg13g2_decap_8`` (17.07 and 33.77 fF at the slow corner, 1.08 V, 125 C).
+The charge per cycle is the level's own power times the period over the
+supply, P x 7.143 ns / 1.2 V, with the powers of run 019:
+
+=====================================  ===================  ===================
+Figure                                 ``pdc_chan``         ``pdc_top``
+=====================================  ===================  ===================
+decap_8 / decap_4 cells                6,618 / 6,635        5,701 / 13,449
+Decap capacitance                      353.7 pF             443.3 pF
+Own power on the workload (typical)    59.4 mW              101.4 mW (339.0 mW
+                                                            less 4 x 59.4 mW)
+Charge switched per cycle              0.354 nC             0.604 nC
+Decap charge at 1.2 V (C x V)          0.424 nC (1.20 x)    0.532 nC (0.88 x)
+=====================================  ===================  ===================
+
+Holding the rail within 10 % while the decap alone delivered a whole cycle's
+charge would take about ten times that charge in decap (2.9 and 5.0 nF); the
+block holds about one cycle's worth. What it covers is the first part of the
+clock edge's current beside the trees and the busiest logic, where the grid
+answers slowest. The rest comes from the grid, the cells' own and the wells'
+capacitance and, outside the block, the package. Sign-off measures the
+static drop only (the average current over the grid: 0.085 % in the
+partition and 0.068 % at the top in run 019); no dynamic drop or supply
+noise is analysed, so these figures are a sizing, not a result.

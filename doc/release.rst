@@ -1,6 +1,55 @@
 Release notes
 =============
 
+Release 2.1
+-----------
+
+Release 2.1 of Chiemsee-PDC is release 2.0 with spare cells and decoupling
+capacitance designed into both levels, signed off again at 7.143 ns with the
+configurations ``pdc_chan_g140`` and ``pdc_top_g140``. The RTL, function,
+register map, ports, pins, outline, memories, placements and latency (28
+cycles through the top, 15 through the partition) are those of 2.0.
+
+Each level holds groups of 24 spare cells (two ``sg13g2_sdfrbp_1``, three
+inverters, three NAND2, three NOR2, two AOI21, two XOR2, two MUX2, a buffer
+and six tie cells that hold every input), 16 in the partition and 22 at the
+top, each a row of about 100 um, fixed, so that the next change can be made
+in metal alone anywhere within 150 um. The spare flops are on no chain and
+no clock tree. Decap cells fill the whitespace that the routed repair leaves
+beside the clock trees, the clock gates, the conjugate products and the
+CORDICs, and half of it elsewhere, LOCKED: 354 pF in the partition and
+443 pF at the top. The top's routed repair aims at 0.15 ns, because the first
+layout of 2.1 showed a long net that the global routes had estimated at less
+than half its extracted capacitance (runs/018-both-2.1-first-layout.rst).
+
+===================================  ==========================  ==========================
+Figure                               2.1 (run 019)               2.0 (run 016)
+===================================  ==========================  ==========================
+Sign-off                             SIGNOFF PASS, both levels   SIGNOFF PASS, both levels
+Core clock                           7.143 ns (140 MHz)          7.143 ns (140 MHz)
+Setup slack, slow corner             +0.160 ns / +0.246 ns       +0.141 ns / +0.248 ns
+Hold slack, fast corner              +0.100 ns / +0.089 ns       +0.101 ns / +0.081 ns
+Flat timing, setup / hold            +0.160 / +0.089 ns          +0.141 / +0.081 ns
+Logic cells (sign-off size)          23,149 / 27,715             23,149 / 27,904
+Spare groups (cells)                 16 (384) / 22 (528)         none
+Decap cells                          13,253 / 19,150             none
+Utilization, logic / with spares     64.7 / 65.7 %, 62.0 /       64.7 %, 62.1 %
+                                     62.9 %
+Power on the workload (typical)      59.4 mW / 339.0 mW          59.2 mW / 338.6 mW
+Static IR drop                       0.085 % / 0.068 %           0.062 % / 0.073 %
+Latency                              28 cycles                   28 cycles
+===================================  ==========================  ==========================
+
+Pairs of figures are partition / top.
+
+Chip integration receives new views of both levels and a list of each
+level's spare cells (instance, cell, place) in the hand-off. Pins, outline
+and supply straps are unchanged. The mean clock arrival at the top's port
+registers is 2.40 ns at the slow corner (2.16 ns in 2.0), and the 44 spare
+flops of the top (and 32 in each partition) show as unclocked register pins
+in a timing tool's setup check (doc/integration.rst). Release 2.0 is signed
+off again from its release commit c8ff5b0 by ``make release-2.0``.
+
 Release 2.0
 -----------
 

@@ -54,3 +54,7 @@ g140_first,2026-12-26 10:42,7573907,pdc_top,signoff,0.266,0.000,0.087,,0,526365,
 release_1.1,2026-12-26 10:36,c8ff5b0 (d9302b2),all,signoff,0.381/0.269/0.207,0.000,0.099/0.084/0.084,,0,,make release-1.1: SIGNOFF PASS pdc_chan (29) pdc_top (30) pdc_top-eco1 (31) with the lock not applicable; DEFs equal to 1.1's
 ci_c8ff5b0,2026-12-26 11:55,c8ff5b0,all,ci,,,,,,,landing check on a clean clone with an empty HOME: 15 passed 0 failed in 12 min 49 s
 release_1.0,2026-12-26 12:23,5f1bee8 (ec66954),all,signoff,0.381/0.269,0.000,0.099/0.084,,0,,make release-1.0: SIGNOFF PASS pdc_chan (29) pdc_top (30) with the lock not applicable; own checks pass; DEFs equal to 1.0's
+018,2026-12-26 14:41,56a6c87 (before),pdc_chan,signoff,0.149,0.000,0.101,,0,369340,SIGNOFF PASS pdc_chan_g140 30 checks; first 2.1 layout: 15 spare groups and 13358 decap; check's spread 156.4 um over 150
+018,2026-12-26 15:07,56a6c87 (before),pdc_top,signoff,0.123,0.000,0.077,,0,532970,SIGNOFF PASS pdc_top_g140 31 checks; 20 spare groups and 19744 decap; setup 0.125 under 2.0 on an 805 um net estimated at 0.099 pF and extracted at 0.231 pF; spread 161.8 um
+019,2026-12-26 15:25,56a6c87,pdc_chan,signoff,0.160,0.000,0.100,3 (grt),0,370773,SIGNOFF PASS pdc_chan_g140 29 checks with extra DRC rules; recorded; 16 spare groups 13253 decap; spread 148.1 um
+019,2026-12-26 15:52,56a6c87,pdc_top,signoff,0.246,0.000,0.089,7 (grt),0,539720,SIGNOFF PASS pdc_top_g140 30 checks with extra DRC rules; recorded; 22 spare groups 19150 decap; top routed repair aim 0.15 ns; flat +0.160/+0.089
