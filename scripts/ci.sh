@@ -47,7 +47,19 @@ step top_early signoff run signoff/pdc_top_g140.toml --early build/pdc_top/place
 # floorplan and scan targets, and the check itself on broken copies
 step chan_floorplan env FP_LEVEL=pdc_chan FP_FINAL_DEF=build/pdc_chan/final.def openroad -exit -no_init scripts/check_floorplan.tcl
 step top_floorplan env FP_LEVEL=pdc_top FP_FINAL_DEF=build/pdc_top/final.def openroad -exit -no_init scripts/check_floorplan.tcl
-step floorplan_faults tclsh tests/check_floorplan/run_faults.tcl
+# the faults of the two levels side by side, each in a folder of its own
+floorplan_faults() {
+    local status=0
+    FP_LEVELS=pdc_chan FP_FAULT_DIR=build/ci/faults_chan tclsh tests/check_floorplan/run_faults.tcl > build/ci/faults_chan.log 2>&1 &
+    local chan=$!
+    FP_LEVELS=pdc_top FP_FAULT_DIR=build/ci/faults_top tclsh tests/check_floorplan/run_faults.tcl > build/ci/faults_top.log 2>&1 &
+    local top=$!
+    wait $chan || status=1
+    wait $top || status=1
+    cat build/ci/faults_chan.log build/ci/faults_top.log
+    return $status
+}
+step floorplan_faults floorplan_faults
 
 # routed levels: macros, supplies, routing and slack against the pending list
 step chan_routed signoff run signoff/pdc_chan_g140.toml --only macros,grid,routing,slack --out build/ci/signoff_chan_routed

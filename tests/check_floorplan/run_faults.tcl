@@ -122,6 +122,10 @@ set ::env(FP_SETTINGS) $settings_files
 set passed 0
 set failed 0
 foreach {level cases} $faults {
+  if {[info exists ::env(FP_LEVELS)] && $level ni $::env(FP_LEVELS)} {
+    puts "SKIP $level: not in FP_LEVELS"
+    continue
+  }
   set def [expr {[info exists ::env(FP_DEF_$level)] ? $::env(FP_DEF_$level) : [file join $root build $level placed.def]}]
   set final_def [expr {[info exists ::env(FP_FINAL_DEF_$level)] ? $::env(FP_FINAL_DEF_$level) : [file join $root build $level final.def]}]
   # Work on copies, so that a rebuild in the meantime cannot mix two layouts.
