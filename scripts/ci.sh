@@ -26,6 +26,38 @@ step() {
     grep -E '^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)' "$log" || true
 }
 
+# Two steps side by side, each with its own log, reported as step reports them
+pair() {
+    local first=$1 second=$2
+    shift 2
+    local split
+    for ((split = 1; split <= $#; split++)); do
+        [ "${!split}" = "--" ] && break
+    done
+    local one=("${@:1:split-1}") two=("${@:split+1}")
+    local start=$SECONDS
+    echo "== $first: ${one[*]}"
+    echo "== $second: ${two[*]}"
+    "${one[@]}" > "build/ci/$first.log" 2>&1 &
+    local pid_one=$!
+    "${two[@]}" > "build/ci/$second.log" 2>&1 &
+    local pid_two=$!
+    local name pid
+    for name in "$first" "$second"; do
+        if [ "$name" = "$first" ]; then pid=$pid_one; else pid=$pid_two; fi
+        if wait "$pid"; then
+            passed=$((passed + 1))
+            echo "PASS $name ($((SECONDS - start)) s, beside $([ "$name" = "$first" ] && echo "$second" || echo "$first"))"
+        else
+            failed=$((failed + 1))
+            failures+=("$name")
+            echo "FAIL $name ($((SECONDS - start)) s), last lines of build/ci/$name.log:"
+            tail -n 25 "build/ci/$name.log"
+        fi
+        grep -E '^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)' "build/ci/$name.log" || true
+    done
+}
+
 # reference model, the proof of the normalizer's unreachable sign bit, and the high-pass saturation
 # proof with its fault
 step model python3 -m pytest -q model
@@ -34,8 +66,9 @@ step highpass_proof bash tests/proofs/run_highpass_limit.sh
 step highpass_proof_fault bash tests/proofs/run_highpass_limit.sh --broken
 
 # benches and mutants at both levels
-step chan_function signoff run signoff/pdc_chan_g140.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/signoff_chan_function
-step top_function signoff run signoff/pdc_top_g140.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/signoff_top_function
+pair chan_function top_function \
+    signoff run signoff/pdc_chan_g140.toml --only lock,design,bench,coverage,mutants -j 4 --out build/ci/signoff_chan_function -- \
+    signoff run signoff/pdc_top_g140.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/signoff_top_function
 
 # the flow at full size, both levels
 step flow make -j 2 route
@@ -62,8 +95,9 @@ floorplan_faults() {
 step floorplan_faults floorplan_faults
 
 # routed levels: macros, supplies, routing and slack against the pending list
-step chan_routed signoff run signoff/pdc_chan_g140.toml --only macros,grid,routing,slack --out build/ci/signoff_chan_routed
-step top_routed signoff run signoff/pdc_top_g140.toml --only macros,grid,routing,slack --out build/ci/signoff_top_routed
+pair chan_routed top_routed \
+    signoff run signoff/pdc_chan_g140.toml --only macros,grid,routing,slack --out build/ci/signoff_chan_routed -- \
+    signoff run signoff/pdc_top_g140.toml --only macros,grid,routing,slack --out build/ci/signoff_top_routed
 
 # the last netlist of the flow against the RTL
 step equivalence make equiv
