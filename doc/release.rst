@@ -47,8 +47,11 @@ level's spare cells (instance, cell, place) in the hand-off. Pins, outline
 and supply straps are unchanged. The mean clock arrival at the top's port
 registers is 2.40 ns at the slow corner (2.16 ns in 2.0), and the 44 spare
 flops of the top (and 32 in each partition) show as unclocked register pins
-in a timing tool's setup check (doc/integration.rst). Release 2.0 is signed
-off again from its release commit c8ff5b0 by ``make release-2.0``.
+in a timing tool's setup check (doc/integration.rst). The release run from a
+clean clone is runs/020-release-2.1.rst: SIGNOFF PASS at both levels with
+the lock and the record compared, and the DEFs and GDS files of run 019 byte
+for byte. Release 2.0 is signed off again from its release commit c8ff5b0 by
+``make release-2.0``, which gave 2.0's own DEFs (run 020).
 
 Release 2.0
 -----------

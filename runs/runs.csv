@@ -58,3 +58,6 @@ release_1.0,2026-12-26 12:23,5f1bee8 (ec66954),all,signoff,0.381/0.269,0.000,0.0
 018,2026-12-26 15:07,56a6c87 (before),pdc_top,signoff,0.123,0.000,0.077,,0,532970,SIGNOFF PASS pdc_top_g140 31 checks; 20 spare groups and 19744 decap; setup 0.125 under 2.0 on an 805 um net estimated at 0.099 pF and extracted at 0.231 pF; spread 161.8 um
 019,2026-12-26 15:25,56a6c87,pdc_chan,signoff,0.160,0.000,0.100,3 (grt),0,370773,SIGNOFF PASS pdc_chan_g140 29 checks with extra DRC rules; recorded; 16 spare groups 13253 decap; spread 148.1 um
 019,2026-12-26 15:52,56a6c87,pdc_top,signoff,0.246,0.000,0.089,7 (grt),0,539720,SIGNOFF PASS pdc_top_g140 30 checks with extra DRC rules; recorded; 22 spare groups 19150 decap; top routed repair aim 0.15 ns; flat +0.160/+0.089
+020,2026-12-26 17:00,6ace1b0,all,signoff,0.160/0.246,0.000,0.100/0.089,,0,,release run from a clean clone: SIGNOFF PASS pdc_chan_g140 (30) pdc_top_g140 (31) with lock and record compared; DEFs and GDS equal to run 019; own checks pass; handoff and read-back in 4.5 min
+release_2.0,2026-12-26 16:25,6ace1b0 (c8ff5b0),all,signoff,0.141/0.248,0.000,0.101/0.081,,0,,make release-2.0: SIGNOFF PASS pdc_chan_g140 (29) pdc_top_g140 (30) with the lock not applicable; own checks pass; DEFs and GDS equal to 2.0's
+ci_1889d9b,2026-12-26 18:00,1889d9b,all,ci,,,,,,,landing check on a clean clone with an empty HOME: 15 passed 0 failed in 22.5 min (26.1 min at 70a11c8 with the pairs run in turn; 30.9 min at 6ace1b0 on a loaded machine)

@@ -97,8 +97,9 @@ drop is analysed.
 
 `make release-1.0`, `make release-1.1` and `make release-2.0` check the
 release commit out into a worktree under build/releases and run its own
-`make signoff` there (52 minutes for 1.0 and 66 for 1.1, both giving the
-releases' own DEFs, run 017). They are not part of CI.
+`make signoff` there (52 minutes for 1.0 and 66 for 1.1 in run 017, 45 for
+2.0 in run 020, each giving the release's own DEFs). They are not part of
+CI.
 
 ## Documents
 
@@ -148,7 +149,7 @@ simulation and equivalence programs named in tools/README.rst. The
 | `make handoff` | the hand-off views of both levels into build/handoff, with the spare lists and a manifest |
 | `make handoff-readback` | static timing of the handed-over views at the slow, fast and typical corners |
 | `make release-1.0`, `make release-1.1`, `make release-2.0` | sign-off of an earlier release from its commit, in a worktree under build/releases |
-| `make ci` | the landing checks (the test command): proofs, benches, coverage and mutants, the flow through routing, early and routed sign-off subsets, floorplan check and equivalence, 13 minutes on a clean clone here (run 017) |
+| `make ci` | the landing checks (the test command): proofs, benches, coverage and mutants, the flow through routing, early and routed sign-off subsets, floorplan check with its faults, and equivalence, 22.5 minutes on a clean clone here (run 020) |
 
 The scripts of the ECO stage (flow/eco.tcl, scripts/eco_patch.py,
 scripts/eco_apply.sh) were last run for release 1.1; ECO 1's patches,
