@@ -6,8 +6,8 @@ out=build/$eco/src
 
 rm -rf "$out"
 mkdir -p "$out"
-cp -r rtl model tb tests "$out"/
-for part in rtl model bench; do
+cp -r rtl model tb tests doc "$out"/
+for part in rtl model bench doc; do
     if [ -f "eco/$eco/$part.patch" ]; then
         patch -p1 -s --no-backup-if-mismatch -d "$out" < "eco/$eco/$part.patch"
     fi
