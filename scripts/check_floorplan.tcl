@@ -2,6 +2,7 @@
 
 # Usage: FP_LEVEL=pdc_chan|pdc_top openroad -exit -no_init scripts/check_floorplan.tcl
 # Optional: FP_DEF (placed DEF), FP_FINAL_DEF (routed DEF, for the spares kept to the end),
+# FP_USED_SPARES (connection list of a metal-only change, for the spares it uses),
 # FP_LEFS (LEF files, technology first), FP_SETTINGS (flow settings files),
 # FP_PENDING (list of known misses, default signoff/pending).
 
@@ -784,6 +785,67 @@ check spare_mix {
 
 # Each input must hang on a tie of its own group and kind, and each tie net must reach that group
 # alone, so that a metal change in one group cannot disturb another.
+# Spares that a metal-only change has taken over, named in its connection list (FP_USED_SPARES): they
+# are reported on their own and left out of the tie item.
+set used_spares {}
+set used_list [env_or FP_USED_SPARES ""]
+if {$used_list ne ""} {
+  set channel [open $used_list]
+  foreach line [split [read $channel] \n] {
+    if {[lindex $line 0] eq "spare"} {
+      lappend used_spares [lindex $line 2]
+    }
+  }
+  close $channel
+  check spare_used {
+    set problems {}
+    set described {}
+    foreach name $used_spares {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        lappend problems "$name missing"
+        continue
+      }
+      set driven 0
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND} || [$iterm getNet] eq "NULL"} {
+          continue
+        }
+        set net [$iterm getNet]
+        if {[$iterm isOutputSignal]} {
+          set driven [llength [lmap other [$net getITerms] {expr {[$other getInst] ne $inst ? $other : [continue]}}]]
+        } else {
+          foreach other [$net getITerms] {
+            if {[$other isOutputSignal] && [regexp {^sg13g2_tie(lo|hi)$} [[[$other getInst] getMaster] getName]]} {
+              lappend problems "$name/[[$iterm getMTerm] getName] still tied"
+            }
+          }
+        }
+      }
+      if {!$driven} {
+        lappend problems "$name drives nothing"
+      }
+      lappend described "$name ([short_name [[$inst getMaster] getName]])"
+    }
+    foreach inst $spares {
+      set name [$inst getName]
+      if {$name in $used_spares || [regexp {^sg13g2_tie(lo|hi)$} [[$inst getMaster] getName]]} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"
+            && [llength [[$iterm getNet] getITerms]] > 1} {
+          lappend problems "$name drives [[$iterm getNet] getName] but is not in the list"
+        }
+      }
+    }
+    puts "used spares: [join $described {, }]"
+    report [expr {[llength $problems] == 0}] spare_used \
+      "[llength $used_spares] used of [llength $spares], [expr {[llength $spares] - [llength $used_spares]}] left[expr {[llength $problems] ? ", [llength $problems] wrong, first [join [lrange $problems 0 3] {; }]" : ""}]" \
+      "every listed spare driving its net with no input tied, every other spare unused"
+  }
+}
+
 check spare_ties {
   if {[dict size $spare_groups] == 0} {
     error "no spare groups"
@@ -795,6 +857,9 @@ check spare_ties {
   dict for {prefix members} $spare_groups {
     foreach inst $members {
       set name [$inst getName]
+      if {$name in $used_spares} {
+        continue
+      }
       set master_name [[$inst getMaster] getName]
       set is_tie [regexp {^sg13g2_tie(lo|hi)$} $master_name]
       set tie_needed [expr {$master_name in $spare_tied_high ? "sg13g2_tiehi" : "sg13g2_tielo"}]
@@ -828,6 +893,8 @@ check spare_ties {
             set load_name [[$other getInst] getName]
             if {[$other isOutputSignal]} {
               lappend problems "$name fights $load_name"
+            } elseif {$load_name in $used_spares} {
+              lappend problems "$name still holds $load_name, which the change uses"
             } elseif {[spare_group_of $load_name] ne $prefix} {
               lappend problems "$name reaches $load_name"
             }
