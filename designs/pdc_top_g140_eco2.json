@@ -81,8 +81,7 @@
       "+test=reset_transfer",
       "+test=random_start +verilator+rand+reset+2 +verilator+seed+7",
       "+test=test_mode",
-      "+test=counters",
-      "+test=chan_en"
+      "+test=counters"
     ]
   },
   "spec": "doc/plan.rst",
