@@ -65,6 +65,11 @@ step proof bash tests/proofs/run_normalize_sign.sh
 step highpass_proof bash tests/proofs/run_highpass_limit.sh
 step highpass_proof_fault bash tests/proofs/run_highpass_limit.sh --broken
 
+# release 2.2: the patched sources and the proof that they equal 2.1's outside the change
+step eco_sources make build/eco2/pdc_top.f
+step eco_proof bash tests/proofs/run_eco2_equal.sh
+step eco_proof_fault bash tests/proofs/run_eco2_equal.sh --broken
+
 # benches and mutants at both levels
 pair chan_function top_function \
     signoff run signoff/pdc_chan_g140.toml --only lock,design,bench,coverage,mutants -j 4 --out build/ci/signoff_chan_function -- \
@@ -101,6 +106,14 @@ pair chan_routed top_routed \
 
 # the last netlist of the flow against the RTL
 step equivalence make equiv
+
+# release 2.2: the ECO stage on the routed top through its routing, the masks and the equivalence of
+# its netlist with the patched RTL, beside the patched bench, coverage and mutants; then its checks on
+# broken inputs
+pair eco_stage eco_function \
+    make eco eco-masks eco-equiv -- \
+    signoff run signoff/pdc_top_g140_eco2.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/signoff_eco_function
+step eco_faults bash tests/faults/eco2_faults.sh
 
 echo "failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
