@@ -398,6 +398,59 @@ Rows R21-1 and R21-2 were found while building 2.1.
      - The top's routed repair aims at 0.15 ns (flow/detail_route.tcl), so the long nets of the band get the top's margin; the partition keeps 0.05 ns.
      - Run 019: the top's setup slack in sign-off, beside 2.0's and run 018's (runs/019-both-2.1-signoff.rst).
 
+Release 2.2: a metal-only ECO on the top
+----------------------------------------
+
+Rows RR-9 and RR-10 come from the release review of 2.1, rows E2-1 to E2-5
+from a review of the plan of release 2.2 by reading, before its first run.
+RR-9 and RR-10 need new base layers, so they stay open in 2.2, whose base
+layers are those of 2.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 30
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - RR-9
+     - minor, open
+     - The top's routed hold repair put an ``sg13g2_dlygate4sd3_1`` (0.68 ns at slow) before ``u_west.west_valid``. The phasor group's fast hold rose from +0.093 to +0.185 ns, well past the 0.05 ns aim, and its setup fell from +0.421 to +0.246 ns, the top's worst path.
+     - In the next base-layer release: the smallest delay that meets the hold aim, or the hold fixed on the side with setup to spare.
+     - Open. Release 2.2 keeps 2.1's cells, so the path and its slack are 2.1's (run 021).
+   * - RR-10
+     - minor, open
+     - The top's routed repair aims at 0.15 ns (R21-2) because the global routes' estimate of long nets was half the extracted capacitance; the margin stands in for the cause.
+     - In the next base-layer release: the estimate of long nets matched to extraction, or a wire length limit in the design repair, and the aim taken back.
+     - Open, for the same reason as RR-9.
+   * - E2-1
+     - serious
+     - Copying resynthesized cones, as the patch script of ECO 1 did, brings in the offset decode, the BINS and HPF range checks and the strobe and address checks, tens of cells of kinds the spare groups lack.
+     - The two new terms are computed in ``pdc_eco2_terms``, which synthesis keeps whole, inserted at 2.1's accepted legal write and at the D of ``s_axi_rdata[0]``, and mapped onto the spare kinds alone (doc/eco2.rst). ``scripts/eco2_connect.py`` fails above 20 gates.
+     - The connection list: 16 gates (eco/eco2/connections.txt). ``equiv`` of the ECO top in sign-off and the equivalence check of its routed netlist with the patched RTL (run 021). tests/faults/eco2_faults.sh: 21 gates fail the list.
+   * - E2-2
+     - serious
+     - A changed net routed again whole loses its Via3 and Metal4 wiring, and the gap between the northern partitions has no free Metal2 track for it.
+     - Every net keeps its shapes: only stubs go, the new branches are routed on Metal1 to Metal3 in a scratch region in which all other shapes are held as special wiring, from taps on Metal2 or Metal3, and spliced into the DEF. Two nets whose loads all moved hand their wiring to the new net in place; the tie nets that lose loads are wired again whole inside their groups (doc/eco2.rst, The wiring).
+     - ``frozen`` with Via3 and up held, and the GDS layer comparison: Metal1, Via1, Metal2, Via2 and Metal3 changed and nothing else (run 021). The splice fails on a branch taken to Metal4 (tests/faults/eco2_faults.sh).
+   * - E2-3
+     - minor
+     - The gate before ``s_axi_rdata[0]`` sits on clk to axi_clk paths of one core period, whose slack run 019 did not give.
+     - 2.1's slack there was read before the insertion: +4.57 ns from the core's registers and +3.53 ns from the read address, so the term goes at the D input.
+     - The slack of every endpoint that the changed nets reach, before and after, setup at slow and hold at fast (run 021, ``make eco-slack``).
+   * - E2-4
+     - minor
+     - Each spare tie holds 8 loads, the kit's fanout limit, and a metal-only change cannot add a buffer, so a new constant load or a ninth load on a tapped net fails the electrical check.
+     - The mapping script checks fanout and load on every tapped net and tie. The mapped terms have no constant input, every tie loses loads, and the most loaded tap (``net280``) reaches 7 of 8. A net at its limit is not re-tapped behind its buffer: the script fails instead.
+     - Sign-off's electrical check on the ECO top (run 021). tests/faults/eco2_faults.sh: four more loads on ``net280`` fail the list.
+   * - E2-5
+     - minor
+     - doc/interface.rst says that a transfer accepted before the slave stops completes with OKAY, which a refused CHAN_EN write of zero contradicts, and the bench had no refused write around a reset.
+     - The responses and the reset row of doc/interface.rst are reworded in eco/eco2/doc.patch; the patched bench writes zero on the first axi_clk edge after ``rst_n`` falls and in the first accepting cycle after the release.
+     - The patched bench in sign-off (run 021).
+
 Mutant survivors
 ----------------
 

@@ -6,6 +6,17 @@ copies of the hardened partition ``pdc_chan``. This page says what chip
 integration receives and what it must provide. Ports, registers and
 handshakes are in the interface description (doc/interface.rst).
 
+Release 2.2 is release 2.1 with one change of the AXI slave, made in metal
+on 2.1's routed top (doc/eco2.rst): a CHAN_EN write whose bits 3:0 are all
+zero is refused with SLVERR, and ID reads 0x50444303. For chip integration
+nothing changes at the pins or the outline: ports, pin sides, the pins'
+places, layers and shapes, the outline, the supply straps, the clock tree and
+every cell of 2.1 stay, and the partition and its views are 2.1's. Only the
+masks of Metal1, Via1, Metal2, Via2 and Metal3 differ from 2.1's, inside the
+top, around the slave. The timing, power and drop at the boundary are those
+of 2.1 (below). The register behaviour is described in doc/interface.rst as
+patched for 2.2 (eco/eco2/doc.patch).
+
 Release 2.1 is release 2.0 with spare cells and decoupling capacitance in
 both levels: ``clk`` at 7.143 ns and ``axi_clk`` at 14.286 ns (70 MHz), the
 function of 1.1 and the latency of 28 cycles from ``phasor_*`` to
@@ -18,29 +29,31 @@ in the hand-off, and LOCKED decap in the whitespace; both levels were laid
 out again, so every view is new and the clock tree, the insertion delay and
 the power differ (below).
 
-=======================================  ==================  ==================
-Figure at the slow corner                2.0                 2.1
-=======================================  ==================  ==================
-Core clock, AXI clock                    7.143, 14.286 ns    7.143, 14.286 ns
-Mean clock arrival at the port registers 2.16 ns             2.40 ns
-Power on the workload (typical)          338.6 mW            339.0 mW
-Static IR drop, top and partition        0.073 %, 0.062 %    0.068 %, 0.085 %
-Decap, top and each partition            none                443 pF, 354 pF
-Latency                                  28 cycles           28 cycles
-=======================================  ==================  ==================
+=======================================  ==================  ==================  ==================
+Figure at the slow corner                2.0                 2.1                 2.2
+=======================================  ==================  ==================  ==================
+Core clock, AXI clock                    7.143, 14.286 ns    7.143, 14.286 ns    7.143, 14.286 ns
+Mean clock arrival at the port registers 2.16 ns             2.40 ns             2.40 ns
+Power on the workload (typical)          338.6 mW            339.0 mW            339.0 mW
+Static IR drop, top and partition        0.073 %, 0.062 %    0.068 %, 0.085 %    0.068 %, 0.085 %
+Decap, top and each partition            none                443 pF, 354 pF      443 pF, 354 pF
+Latency                                  28 cycles           28 cycles           28 cycles
+=======================================  ==================  ==================  ==================
 
 The spare flops (44 at the top, 32 in each partition) have their clock,
 reset and scan pins tied, so a timing tool's setup check reports them as
 unclocked register pins; they are on no chain and no clock tree, and their
-outputs are open. A later metal-only change connects them. The decap cells
+outputs are open. ECO 2 uses 16 spare gates of the top and no spare flop;
+the hand-off's spare list of the top marks each used spare with its gate in
+the change. The decap cells
 and the spares must stay where they are in any later change of the block:
 they are part of the base layers.
 
 Views
 -----
 
-``make handoff`` builds the views of both levels into ``build/handoff/``
-from the final layouts, and ``MANIFEST``
+``make handoff`` builds the views of the ECO top and of 2.1's partition into
+``build/handoff/`` from the final layouts, and ``MANIFEST``
 there lists every file with its sha256 checksum and the commit it was built
 from.
 
@@ -56,8 +69,10 @@ pdc_top.odb, pdc_top.def                  final database and DEF
 pdc_chan\.\*                              the same for the partition, whose abstract and Liberty the top reads
 pdc_LEVEL_MODE.sdc, pdc_LEVEL.sdc         the constraint set as signed off, per level and mode (func, shift)
 pdc_LEVEL_MODE_CORNER.sdc                 the same constraints with the port budgets' clock reference resolved
-budgets.rst, signoff-\*.rst, signoff.csv  the budget table and the sign-off records of both levels
-pdc_LEVEL_spares.csv                      each spare cell: group, instance, cell, lower-left corner, orientation
+budgets.rst, signoff-\*.rst, signoff.csv  the budget table and the sign-off records of both levels and the ECO top
+pdc_LEVEL_spares.csv                      each spare cell: group, instance, cell, lower-left corner, orientation, use
+pdc_top_masks.csv                         the layers of the top's merged GDS against 2.1's, with shape counts
+pdc_top_eco2_connections.txt              ECO 2's connection list: spares used, cuts and makes
 ========================================  =============================================================================
 
 The source constraints (``pdc_top_func.sdc`` and ``pdc_top_shift.sdc``, both
@@ -68,7 +83,7 @@ files (``pdc_top_func_slow.sdc`` and so on) hold that figure as a number per
 corner, written by scripts/resolve_sdc.tcl from the routed layout, and read
 without that installation. Read back in static timing with the handed-over
 netlist and SPEF, they give the sign-off slack of the top exactly, at the
-slow, fast and typical corners (runs/019-both-2.1-signoff.rst for 2.1,
+slow, fast and typical corners (run 022 for 2.2, runs/019-both-2.1-signoff.rst for 2.1,
 runs/016-both-g140-signoff.rst for 2.0, runs/011-handoff-readback.rst for
 1.0).
 

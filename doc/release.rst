@@ -1,6 +1,52 @@
 Release notes
 =============
 
+Release 2.2
+-----------
+
+Release 2.2 of Chiemsee-PDC is release 2.1 with one change of the AXI slave,
+made in metal on 2.1's routed top (ECO 2, doc/eco2.rst). A write to
+``CHAN_EN`` whose bits 3:0 are all zero is refused with SLVERR, changes
+nothing and sends no toggle to the core, since it would leave every bin
+without a usable channel. Every other value is accepted as before, the bits
+above 3 are ignored as before, and ``ID`` reads ``0x50444303``. Ports, pins,
+outline, clocks, latency (28 cycles, 15 through the partition), the register
+map otherwise, the partition and its views are those of 2.1.
+
+The change takes 16 spare gates of the top (nine of ``spare_g07`` beside
+the slave, seven of ``spare_g00``) and no spare flop, so the clock tree and
+the scan chains stay. No cell was added, removed, resized or moved, and the
+merged GDS differs from 2.1's in Metal1, Via1, Metal2, Via2 and Metal3
+alone. It is signed off as ``pdc_top_g140-eco2``, whose ``frozen`` table holds
+2.1's base layers, clock tree, pins and outline and every layer from Via3 up.
+
+===================================  ==========================  ==========================
+Figure                               2.2 (run 021)               2.1 (run 019)
+===================================  ==========================  ==========================
+Sign-off                             SIGNOFF PASS, partition,    SIGNOFF PASS, both levels
+                                     top and ECO top
+Setup slack, slow corner             +0.160 ns / +0.246 ns       +0.160 ns / +0.246 ns
+Hold slack, fast corner              +0.100 ns / +0.089 ns       +0.100 ns / +0.089 ns
+Flat timing, setup / hold            +0.160 / +0.089 ns          +0.160 / +0.089 ns
+Cells added, removed, moved          0, 0, 0 (metal only)        -
+Spare gates used                     16 of 528 spares at the     none
+                                     top
+Changed masks                        Metal1, Via1, Metal2,       -
+                                     Via2, Metal3
+Power on the workload (typical)      59.4 mW / 339.0 mW          59.4 mW / 339.0 mW
+Static IR drop                       0.085 % / 0.068 %           0.085 % / 0.068 %
+Latency                              28 cycles                   28 cycles
+===================================  ==========================  ==========================
+
+Pairs of figures are partition / top; the partition is 2.1's.
+
+Software sees the new ID and the SLVERR on a CHAN_EN write of zero; nothing
+else changes for it. Chip integration receives the ECO top with 2.1's
+partition, the spare lists with the spares used and left, the changed layers
+and the connection list (doc/integration.rst). Only the five metal masks
+change against 2.1. Release 2.1 is signed off again from its release commit
+6ace1b0 by ``make release-2.1``.
+
 Release 2.1
 -----------
 

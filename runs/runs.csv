@@ -61,3 +61,4 @@ release_1.0,2026-12-26 12:23,5f1bee8 (ec66954),all,signoff,0.381/0.269,0.000,0.0
 020,2026-12-26 17:00,6ace1b0,all,signoff,0.160/0.246,0.000,0.100/0.089,,0,,release run from a clean clone: SIGNOFF PASS pdc_chan_g140 (30) pdc_top_g140 (31) with lock and record compared; DEFs and GDS equal to run 019; own checks pass; handoff and read-back in 4.5 min
 release_2.0,2026-12-26 16:25,6ace1b0 (c8ff5b0),all,signoff,0.141/0.248,0.000,0.101/0.081,,0,,make release-2.0: SIGNOFF PASS pdc_chan_g140 (29) pdc_top_g140 (30) with the lock not applicable; own checks pass; DEFs and GDS equal to 2.0's
 ci_1889d9b,2026-12-26 18:00,1889d9b,all,ci,,,,,,,landing check on a clean clone with an empty HOME: 15 passed 0 failed in 22.5 min (26.1 min at 70a11c8 with the pairs run in turn; 30.9 min at 6ace1b0 on a loaded machine)
+021,2026-12-26 20:39,72b5bf3,pdc_top_g140-eco2,signoff,0.246,0.000,0.089,,0,,ECO 2 in metal on the top of 2.1: SIGNOFF PASS pdc_top_g140-eco2 (31) with --record; frozen holds base layers and clock tree and Via3 up; 16 spare gates; GDS comparison finds Metal1 Via1 Metal2 Via2 Metal3 changed only; own checks and strict antenna pass

@@ -83,3 +83,19 @@ pdc_top_g140,setup_slack_ns,0.246414
 pdc_top_g140,synth_cells,27984
 pdc_top_g140,timed_endpoints,16137
 pdc_top_g140,wire_length_um,2.48176e+06
+pdc_top_g140-eco2,bench_bins_per_cycle,2
+pdc_top_g140-eco2,bench_cycles,3793
+pdc_top_g140-eco2,bench_latency_cycles,28
+pdc_top_g140-eco2,cell_area_um2,539720
+pdc_top_g140-eco2,core_area_um2,5.93179e+06
+pdc_top_g140-eco2,die_area_um2,6.3528e+06
+pdc_top_g140-eco2,excepted_endpoints,1554
+pdc_top_g140-eco2,exceptions,6
+pdc_top_g140-eco2,hold_slack_ns,0.089371
+pdc_top_g140-eco2,max_delays_ns,47.143
+pdc_top_g140-eco2,period_ns,7.143
+pdc_top_g140-eco2,power_mw,339.034
+pdc_top_g140-eco2,setup_slack_ns,0.246351
+pdc_top_g140-eco2,synth_cells,28109
+pdc_top_g140-eco2,timed_endpoints,16137
+pdc_top_g140-eco2,wire_length_um,2.48452e+06

@@ -790,13 +790,13 @@ check spare_mix {
 set used_spares {}
 set used_list [env_or FP_USED_SPARES ""]
 if {$used_list ne ""} {
-  set channel [open $used_list]
-  foreach line [split [read $channel] \n] {
+  set list_file [open $used_list]
+  foreach line [split [read $list_file] \n] {
     if {[lindex $line 0] eq "spare"} {
       lappend used_spares [lindex $line 2]
     }
   }
-  close $channel
+  close $list_file
   check spare_used {
     set problems {}
     set described {}
