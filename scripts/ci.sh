@@ -26,28 +26,43 @@ step() {
     grep -E '^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)' "$log" || true
 }
 
-# Two steps side by side, each with its own log, reported as step reports them
-pair() {
-    local first=$1 second=$2
-    shift 2
-    local split
-    for ((split = 1; split <= $#; split++)); do
-        [ "${!split}" = "--" ] && break
+# Steps side by side, each with its own log, reported as step reports them:
+# together NAME... -- COMMAND... -- COMMAND... (one command for each name, in order)
+together() {
+    local names=()
+    while [ "$1" != "--" ]; do
+        names+=("$1")
+        shift
     done
-    local one=("${@:1:split-1}") two=("${@:split+1}")
-    local start=$SECONDS
-    echo "== $first: ${one[*]}"
-    echo "== $second: ${two[*]}"
-    "${one[@]}" > "build/ci/$first.log" 2>&1 &
-    local pid_one=$!
-    "${two[@]}" > "build/ci/$second.log" 2>&1 &
-    local pid_two=$!
-    local name pid
-    for name in "$first" "$second"; do
-        if [ "$name" = "$first" ]; then pid=$pid_one; else pid=$pid_two; fi
-        if wait "$pid"; then
+    shift
+    local commands=() current=()
+    local word
+    for word in "$@"; do
+        if [ "$word" = "--" ]; then
+            commands+=("$(printf '%q ' "${current[@]}")")
+            current=()
+        else
+            current+=("$word")
+        fi
+    done
+    commands+=("$(printf '%q ' "${current[@]}")")
+    if [ "${#names[@]}" -ne "${#commands[@]}" ]; then
+        echo "together: ${#names[@]} names for ${#commands[@]} commands"
+        failed=$((failed + 1))
+        failures+=("together")
+        return
+    fi
+    local start=$SECONDS index pids=()
+    for index in "${!names[@]}"; do
+        echo "== ${names[$index]}: ${commands[$index]}"
+        eval "${commands[$index]}" > "build/ci/${names[$index]}.log" 2>&1 &
+        pids+=($!)
+    done
+    for index in "${!names[@]}"; do
+        local name=${names[$index]}
+        if wait "${pids[$index]}"; then
             passed=$((passed + 1))
-            echo "PASS $name ($((SECONDS - start)) s, beside $([ "$name" = "$first" ] && echo "$second" || echo "$first"))"
+            echo "PASS $name ($((SECONDS - start)) s, side by side with ${#names[@]} steps)"
         else
             failed=$((failed + 1))
             failures+=("$name")
@@ -70,10 +85,11 @@ step eco_sources make build/eco2/pdc_top.f
 step eco_proof bash tests/proofs/run_eco2_equal.sh
 step eco_proof_fault bash tests/proofs/run_eco2_equal.sh --broken
 
-# benches and mutants at both levels
-pair chan_function top_function \
-    signoff run signoff/pdc_chan_g140.toml --only lock,design,bench,coverage,mutants -j 4 --out build/ci/signoff_chan_function -- \
-    signoff run signoff/pdc_top_g140.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/signoff_top_function
+# benches and mutants at both levels and of the ECO top's patched sources
+together chan_function top_function eco_function -- \
+    signoff run signoff/pdc_chan_g140.toml --only lock,design,bench,coverage,mutants -j 3 --out build/ci/signoff_chan_function -- \
+    signoff run signoff/pdc_top_g140.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/signoff_top_function -- \
+    signoff run signoff/pdc_top_g140_eco2.toml --only lock,design,bench,coverage,mutants -j 4 --out build/ci/signoff_eco_function
 
 # the flow at full size, both levels
 step flow make -j 2 route
@@ -100,7 +116,7 @@ floorplan_faults() {
 step floorplan_faults floorplan_faults
 
 # routed levels: macros, supplies, routing and slack against the pending list
-pair chan_routed top_routed \
+together chan_routed top_routed -- \
     signoff run signoff/pdc_chan_g140.toml --only macros,grid,routing,slack --out build/ci/signoff_chan_routed -- \
     signoff run signoff/pdc_top_g140.toml --only macros,grid,routing,slack --out build/ci/signoff_top_routed
 
@@ -108,11 +124,8 @@ pair chan_routed top_routed \
 step equivalence make equiv
 
 # release 2.2: the ECO stage on the routed top through its routing, the masks and the equivalence of
-# its netlist with the patched RTL, beside the patched bench, coverage and mutants; then its checks on
-# broken inputs
-pair eco_stage eco_function \
-    make eco eco-masks eco-equiv -- \
-    signoff run signoff/pdc_top_g140_eco2.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/signoff_eco_function
+# its netlist with the patched RTL, then its checks on broken inputs
+step eco_stage make eco eco-masks eco-equiv
 step eco_faults bash tests/faults/eco2_faults.sh
 
 echo "failed steps: ${failures[*]:-none}"
