@@ -85,11 +85,12 @@ step eco_sources make build/eco2/pdc_top.f
 step eco_proof bash tests/proofs/run_eco2_equal.sh
 step eco_proof_fault bash tests/proofs/run_eco2_equal.sh --broken
 
-# benches and mutants at both levels and of the ECO top's patched sources
+# benches and mutants at both levels, and the ECO top's patched bench and coverage (its mutants run in
+# make signoff: 13.5 minutes here beside the others)
 together chan_function top_function eco_function -- \
     signoff run signoff/pdc_chan_g140.toml --only lock,design,bench,coverage,mutants -j 3 --out build/ci/signoff_chan_function -- \
     signoff run signoff/pdc_top_g140.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/signoff_top_function -- \
-    signoff run signoff/pdc_top_g140_eco2.toml --only lock,design,bench,coverage,mutants -j 4 --out build/ci/signoff_eco_function
+    signoff run signoff/pdc_top_g140_eco2.toml --only lock,design,bench,coverage -j 4 --out build/ci/signoff_eco_function
 
 # the flow at full size, both levels
 step flow make -j 2 route
