@@ -44,8 +44,11 @@ Software sees the new ID and the SLVERR on a CHAN_EN write of zero; nothing
 else changes for it. Chip integration receives the ECO top with 2.1's
 partition, the spare lists with the spares used and left, the changed layers
 and the connection list (doc/integration.rst). Only the five metal masks
-change against 2.1. Release 2.1 is signed off again from its release commit
-6ace1b0 by ``make release-2.1``.
+change against 2.1. The release run from a clean clone is
+runs/022-release-2.2.rst: SIGNOFF PASS for all three configurations with the
+lock and the record compared, and the DEFs and GDS files of runs 019 and 021
+byte for byte. Release 2.1 is signed off again from its release commit
+6ace1b0 by ``make release-2.1``, which gave 2.1's own DEFs (run 022).
 
 Release 2.1
 -----------

@@ -62,3 +62,8 @@ release_1.0,2026-12-26 12:23,5f1bee8 (ec66954),all,signoff,0.381/0.269,0.000,0.0
 release_2.0,2026-12-26 16:25,6ace1b0 (c8ff5b0),all,signoff,0.141/0.248,0.000,0.101/0.081,,0,,make release-2.0: SIGNOFF PASS pdc_chan_g140 (29) pdc_top_g140 (30) with the lock not applicable; own checks pass; DEFs and GDS equal to 2.0's
 ci_1889d9b,2026-12-26 18:00,1889d9b,all,ci,,,,,,,landing check on a clean clone with an empty HOME: 15 passed 0 failed in 22.5 min (26.1 min at 70a11c8 with the pairs run in turn; 30.9 min at 6ace1b0 on a loaded machine)
 021,2026-12-26 20:39,72b5bf3,pdc_top_g140-eco2,signoff,0.246,0.000,0.089,,0,,ECO 2 in metal on the top of 2.1: SIGNOFF PASS pdc_top_g140-eco2 (31) with --record; frozen holds base layers and clock tree and Via3 up; 16 spare gates; GDS comparison finds Metal1 Via1 Metal2 Via2 Metal3 changed only; own checks and strict antenna pass
+release_2.1,2026-12-26 20:50,6440fe2 (6ace1b0),all,signoff,0.160/0.246,0.000,0.100/0.089,,0,,make release-2.1: SIGNOFF PASS pdc_chan_g140 (29) pdc_top_g140 (30) with the lock not applicable; own checks pass; DEFs and GDS equal to 2.1's; 51 min beside run 021
+ci_6440fe2,2026-12-26 21:25,6440fe2,all,ci,,,,,,,landing check on a clean clone with an empty HOME: 21 passed 0 failed in 34.1 min beside the release run
+022,2026-12-26 22:37,6440fe2,all,signoff,0.160/0.246,0.000,0.100/0.089,,0,,release run from a clean clone: SIGNOFF PASS pdc_chan_g140 (30) pdc_top_g140 (31) pdc_top_g140-eco2 (32) with lock and record compared; DEFs and GDS equal to runs 019 and 021; own checks pass; make signoff 101 min; handoff and read-back in 5 min
+ci_59faacb,2026-12-26 23:07,59faacb,all,ci,,,,,,,landing check on a clean clone with an empty HOME: 21 passed 0 failed in 32.3 min (the three function runs side by side 13.5 min)
+ci_d58744e,2026-12-26 23:38,d58744e,all,ci,,,,,,,landing check on a clean clone with an empty HOME: 21 passed 0 failed in 26.8 min with the machine otherwise idle

@@ -33,8 +33,10 @@ the kit's density rules, which the block does not check
 The figures of the top come from the whole sign-off of the ECO top in run 021
 (runs/021-pdc_top-eco2.rst, layout of commit 72b5bf3 with the patches of
 be4274a), those of the partition from run 019 (runs/019-both-2.1-signoff.rst),
-since 2.2 keeps 2.1's partition; the release run from a clean clone is run
-022.
+since 2.2 keeps 2.1's partition. The release run from a clean clone at the
+release commit 6440fe2 (runs/022-release-2.2.rst) gave SIGNOFF PASS for all
+three configurations with the lock and the record compared, and the same
+DEFs and GDS files byte for byte.
 
 | Target (the block implementation specification, the 140 MHz grade and releases 2.1 and 2.2) | Measured | Where |
 |---|---|---|
@@ -163,12 +165,15 @@ simulation and equivalence programs named in tools/README.rst. The
 | `make handoff` | the hand-off views of the ECO top and the partition into build/handoff, with the spare lists (used and left), the changed layers, the connection list and a manifest |
 | `make handoff-readback` | static timing of the handed-over views at the slow, fast and typical corners |
 | `make release-1.0`, `make release-1.1`, `make release-2.0`, `make release-2.1` | sign-off of an earlier release from its commit, in a worktree under build/releases |
-| `make ci` | the landing checks (the test command): proofs, benches, coverage and mutants, the flow through routing, early and routed sign-off subsets, floorplan check with its faults, and equivalence, 22.5 minutes on a clean clone here (run 020) |
+| `make ci` | the landing checks (the test command): proofs, benches, coverage and mutants, the ECO top's patched bench and coverage, the flow through routing, early and routed sign-off subsets, floorplan check with its faults, equivalence, and the ECO 2 stage through its routing, masks and equivalence with its fault tests, 26.8 minutes on a clean clone here (run 022) |
 
 The scripts of the ECO stage of 1.1 (flow/eco.tcl, scripts/eco_patch.py)
 were last run for release 1.1. ECO 2 has a stage of its own that neither
 removes nor places fill or decap, and changes only wiring on Metal1 to
-Metal3 (doc/eco2.rst).
+Metal3 (doc/eco2.rst). The landing check runs that stage, its GDS layer
+comparison, the equivalence of its netlist and its fault tests, and the
+patched bench and coverage; the ECO top's mutants, gate simulation, DRC, LVS
+and the rest of its sign-off run in `make signoff`.
 
 Every stage leaves a database and a DEF under `build/LEVEL/`, and a stage is
 redone only when the content of its inputs changes. Layout runs use a fixed
