@@ -9,8 +9,6 @@ GDS_PYTHON ?= $(PYTHON_EXE)
 
 chan = build/pdc_chan
 top = build/pdc_top
-eco = build/pdc_top_g140_eco2
-eco_src = build/eco2/src
 sources = $(shell sed -e 's|//.*||' -e 's|\#.*||' -e '/^[-+]/d' $(1) 2>/dev/null)
 
 # A stage depends on the content of its inputs, not their dates: each input has a stamp that is
@@ -27,7 +25,7 @@ FORCE:
 layout_inputs = $(call stamps,flow/common.tcl $(wildcard constraints/*.sdc))
 
 .PHONY: all synth place route gds views equiv early images clean FORCE \
-	model-test function floorplan-check scan-sim xcheck tm2 flat proof antenna-strict check-faults signoff handoff \
+	model-test function cases-check floorplan-check scan-sim xcheck tm2 flat proof antenna-strict check-faults signoff handoff \
 	handoff-readback ci
 # Every step's output is kept and none is intermediate. With a bare .SECONDARY: make 4.4 takes the
 # stamps as intermediate as well, looks through them to FORCE, and remakes a finished synthesis when a
@@ -151,18 +149,31 @@ tm2: $(top)/final.gds $(chan)/final.gds
 flat: route
 	scripts/flat_timing.sh
 
-# Proofs: the normalizer's sign bit 21 is never set, and the high-pass saturates as specified
+# Proofs: the normalizer's sign bit 21 is never set, the high-pass saturates as specified, and the
+# configuration path equals release 2.2's at every output
 proof:
 	bash tests/proofs/run_normalize_sign.sh
 	bash tests/proofs/run_highpass_limit.sh
 	bash tests/proofs/run_highpass_limit.sh --broken
+	bash tests/proofs/run_config_equal.sh
+	bash tests/proofs/run_config_equal.sh --broken
+
+# The committed cases equal what their generators write
+cases-check:
+	rm -rf build/cases_check
+	mkdir -p build/cases_check
+	python3 tests/gen_top_cases.py build/cases_check > build/cases_check/top.log
+	@status=0; for file in build/cases_check/top_*.hex; do \
+		cmp -s $$file tests/cases/$$(basename $$file) || { echo "$$(basename $$file) differs from its generator's output"; status=1; }; \
+	done; exit $$status
+	@echo "top cases: $$(ls build/cases_check/top_*.hex | wc -l) files equal to tests/cases"
 
 # The stricter antenna deck on the top's GDS, outside sign-off (about 18 minutes on one core)
 antenna-strict: $(top)/final.gds
 	scripts/strict_antenna.sh $(top)/final.gds
 
 # Each own check must fail on a broken copy of its input
-check-faults: $(chan)/final.def $(top)/final.def $(chan)/pdc_chan.lef $(eco)/final.gds
+check-faults: $(chan)/final.def $(top)/final.def $(chan)/pdc_chan.lef $(top)/final.gds
 	tclsh tests/check_floorplan/run_faults.tcl
 	python3 tests/faults/scan_faults.py
 	bash tests/faults/xcheck_faults.sh
@@ -170,23 +181,21 @@ check-faults: $(chan)/final.def $(top)/final.def $(chan)/pdc_chan.lef $(eco)/fin
 	$(GDS_PYTHON) tests/faults/strict_antenna_fault.py
 	PNR="$(PNR)" bash tests/faults/eco_keeps_decap.sh
 	$(GDS_PYTHON) tests/faults/gds_layers_fault.py
-	bash tests/faults/eco2_faults.sh
 
 # Whole sign-off of both levels, partition first, then the project's own checks
 # Every layout is built before the first sign-off run, and a second make call must find nothing to do,
 # so that no sign-off reads a file that a later step rebuilds.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
-layouts = $(chan)/final.gds $(top)/final.gds $(eco)/final.gds
+layouts = $(chan)/final.gds $(top)/final.gds
 signoff:
-	$(MAKE) route gds views eco
+	$(MAKE) route gds views
 	@sha256sum $(layouts) > build/signoff_layouts.sha
-	$(MAKE) route gds views eco
+	$(MAKE) route gds views
 	sha256sum -c --quiet build/signoff_layouts.sha
 	$(SIGNOFF) run signoff/pdc_chan_g140.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/pdc_chan_g140
 	$(SIGNOFF) run signoff/pdc_top_g140.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/pdc_top_g140
 	$(MAKE) equiv floorplan-check scan-sim xcheck tm2 flat proof check-faults
-	$(MAKE) eco-signoff
 	sha256sum -c --quiet build/signoff_layouts.sha
 
 # Hand-off views of both levels
@@ -205,19 +214,13 @@ handoff_views = $(handoff_dir)/pdc_chan.lef $(handoff_dir)/pdc_top.lef $(call le
 handoff_netlists = $(call level_files,.v _pg.v $(CORNERS:%=_%.spef))
 handoff_sources = $(addprefix $(handoff_dir)/,$(notdir $(wildcard constraints/*.sdc)))
 handoff_resolved = $(foreach mode,$(MODES),$(call level_files,$(CORNERS:%=_$(mode)_%.sdc)))
-handoff_records = $(addprefix $(handoff_dir)/,budgets.rst signoff-pdc_chan_g140.rst signoff-pdc_top_g140.rst \
-	signoff-pdc_top_g140-eco2.rst \
-	signoff.csv)
+handoff_records = $(addprefix $(handoff_dir)/,budgets.rst signoff-pdc_chan_g140.rst signoff-pdc_top_g140.rst signoff.csv)
 handoff_spares = $(call level_files,_spares.csv)
-handoff_eco = $(handoff_dir)/pdc_top_masks.csv $(handoff_dir)/pdc_top_eco2_connections.txt
 handoff_files = $(handoff_layouts) $(handoff_views) $(handoff_netlists) $(handoff_sources) $(handoff_resolved) \
-	$(handoff_records) $(handoff_spares) $(handoff_eco)
+	$(handoff_records) $(handoff_spares)
 
 # Copies, each with the file it was taken from, for the manifest's check that none changed meanwhile
-# Release 2.2 hands over the top of ECO 2 beside the partition of 2.1.
-layout_of = $(if $(filter pdc_top,$(1)),$(eco),build/$(1))
-handoff_copies = $(foreach level,$(LEVELS),$(foreach kind,odb def gds,$(handoff_dir)/$(level).$(kind)=$(call layout_of,$(level))/final.$(kind))) \
-	$(handoff_dir)/pdc_top_masks.csv=$(eco)/masks.csv $(handoff_dir)/pdc_top_eco2_connections.txt=eco/eco2/connections.txt \
+handoff_copies = $(foreach level,$(LEVELS),$(foreach kind,odb def gds,$(handoff_dir)/$(level).$(kind)=build/$(level)/final.$(kind))) \
 	$(handoff_dir)/pdc_chan.lef=$(chan)/pdc_chan.lef \
 	$(foreach corner,$(CORNERS),$(handoff_dir)/pdc_chan_$(corner).lib=$(chan)/pdc_chan_$(corner).lib) \
 	$(foreach file,$(handoff_sources),$(file)=constraints/$(notdir $(file))) \
@@ -236,34 +239,11 @@ handoff: $(handoff_files)
 # Spare cells of each level, listed from its handed-over DEF
 $(handoff_dir)/%_spares.csv: $(handoff_dir)/%.def $(call stamps,scripts/spare_list.tcl scripts/handoff_common.tcl)
 	@mkdir -p $(handoff_work)
-	LEVEL=$* SPARE_CONNECTIONS=$(if $(filter pdc_top,$*),eco/eco2/connections.txt) $(HANDOFF_SESSION) scripts/spare_list.tcl \
-		> $(handoff_work)/spares_$*.log 2>&1
+	LEVEL=$* $(HANDOFF_SESSION) scripts/spare_list.tcl > $(handoff_work)/spares_$*.log 2>&1
 
-$(handoff_dir)/pdc_top_spares.csv: $(handoff_dir)/pdc_chan.lef $(call stamps,eco/eco2/connections.txt)
-
-# The layers that ECO 2 changed and its connection list
-$(handoff_dir)/pdc_top_masks.csv: $(eco)/final.gds $(top)/final.gds $(call stamps,scripts/compare_gds_layers.py)
-	$(MAKE) eco-masks
-	@mkdir -p $(@D)
-	cp $(eco)/masks.csv $@
-
-$(handoff_dir)/pdc_top_eco2_connections.txt: $(call stamps,eco/eco2/connections.txt)
-	@mkdir -p $(@D)
-	cp eco/eco2/connections.txt $@
+$(handoff_dir)/pdc_top_spares.csv: $(handoff_dir)/pdc_chan.lef
 
 # Copies of the layouts, the partition's views and the committed files
-$(handoff_dir)/pdc_top.odb: $(eco)/final.odb
-	@mkdir -p $(@D)
-	cp $< $@
-
-$(handoff_dir)/pdc_top.def: $(eco)/final.def
-	@mkdir -p $(@D)
-	cp $< $@
-
-$(handoff_dir)/pdc_top.gds: $(eco)/final.gds
-	@mkdir -p $(@D)
-	cp $< $@
-
 $(handoff_dir)/%.odb: build/%/final.odb
 	@mkdir -p $(@D)
 	cp $< $@
@@ -332,119 +312,15 @@ $(handoff_dir)/pdc_top_%.lib: $(top_view_inputs) $(handoff_dir)/pdc_chan_%.lib $
 
 # Static timing of the handed-over top at every corner, outside the sign-off installation
 handoff-readback: handoff
-	READBACK_LAYOUT=$(eco) READBACK_SIGNOFF=build/signoff/pdc_top_g140_eco2 python3 scripts/handoff_readback.py
+	READBACK_LAYOUT=$(top) READBACK_SIGNOFF=build/signoff/pdc_top_g140 python3 scripts/handoff_readback.py
 
 ci:
 	scripts/ci.sh
 
-# Release 2.2: ECO 2, a metal-only change on the routed top of 2.1
-# The locked sources are copied with the ECO's patches applied, the patched top is synthesized as 2.1 was
-# (the reference of the equivalence check), and the terms module alone onto the spare gate kinds. The
-# connection list is derived from those and the routed top of 2.1 and must equal the committed one. The
-# stage then cuts the stubs, routes the new branches in a scratch region with every other shape held,
-# and splices them into the DEF of 2.1.
-eco_sources = $(wildcard rtl/*/*.sv rtl/*/*.f model/*.py tb/*.sv tests/*.py doc/*.rst) $(wildcard eco/eco2/*.patch)
-eco_lefs = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
-	$(foreach sram,RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_512x16_c2_bm_bist,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(sram).lef) \
-	$(chan)/pdc_chan.lef
-eco_lib = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-
-$(eco_src)/rtl/top/pdc_top.f build/eco2/pdc_top.f &: $(call stamps,$(eco_sources) scripts/eco_apply.sh)
-	scripts/eco_apply.sh eco2
-
-$(eco)/synth.v: build/eco2/pdc_top.f $(chan)/pdc_chan_slow.lib $(call stamps,tools/synth.tcl constraints/pdc_top.sdc constraints/pdc_top_func.sdc)
-	@mkdir -p $(@D)
-	$(call synthesize,pdc_top,build/eco2/pdc_top.f,$(eco)) > $(@D)/synth.log 2>&1
-
-$(eco)/terms.v: build/eco2/pdc_top.f $(call stamps,tools/synth_terms.tcl)
-	@mkdir -p $(@D)
-	$(call synthesize_terms,$(eco_src)/rtl/top/pdc_eco2_terms.sv,$(eco)) > $(@D)/terms.log 2>&1
-
-$(eco)/connections.txt: $(eco)/terms.v $(top)/final.def $(top)/final.odb $(call stamps,scripts/eco2_connect.py scripts/eco2_design.py)
-	python3 scripts/eco2_connect.py --def $(top)/final.def --terms $(eco)/terms.v --lib $(eco_lib) \
-		--spef $(top)/final_slow.spef --out $@.new > $(eco)/connect.log 2>&1 || (cat $(eco)/connect.log; false)
-	mv $@.new $@
-	@cmp $@ eco/eco2/connections.txt || (echo "the derived connection list differs from eco/eco2/connections.txt"; \
-		diff $@ eco/eco2/connections.txt | head -20; false)
-
-$(eco)/final.odb $(eco)/final.def $(eco)/final.v &: $(eco)/connections.txt $(top)/final.def \
-		$(call stamps,scripts/eco2_layout.py scripts/eco2_design.py flow/eco2_route.tcl flow/eco2_final.tcl) $(layout_inputs)
-	@mkdir -p $(eco)/work
-	python3 scripts/eco2_layout.py cut --def $(top)/final.def --connections $(eco)/connections.txt --lef $(eco_lefs) \
-		--out-def $(eco)/work/cut.def --scratch-def $(eco)/work/scratch.def --info $(eco)/work/info.json > $(eco)/eco.log 2>&1
-	LEVEL=pdc_top ECO_WORK=$(eco)/work $(PNR) flow/eco2_route.tcl > $(eco)/route.log 2>&1
-	python3 scripts/eco2_layout.py check-route --info $(eco)/work/info.json --report $(eco)/work/scratch_drc.rpt >> $(eco)/eco.log 2>&1 \
-		|| (tail -20 $(eco)/eco.log; false)
-	python3 scripts/eco2_layout.py splice --cut-def $(eco)/work/cut.def --routed $(eco)/work/scratch_routed.def \
-		--info $(eco)/work/info.json --lef $(eco_lefs) --out-def $(eco)/work/final.def --report $(eco)/wires.csv --shapes $(eco)/new_shapes.tsv >> $(eco)/eco.log 2>&1
-	LEVEL=pdc_top ECO_WORK=$(eco)/work ECO_OUT=$(eco) $(PNR) flow/eco2_final.tcl > $(eco)/final.log 2>&1
-	@if [ -s $(eco)/final_drc.rpt ]; then echo "router check of the ECO top:"; head -20 $(eco)/final_drc.rpt; false; fi
-	@cat $(eco)/eco.log
-
-# The GDS is streamed by the script of 2.1, in a folder whose build/pdc_top is the ECO's
-$(eco)/final.gds: $(eco)/final.def $(chan)/final.gds $(chan)/pdc_chan.lef $(call stamps,flow/gds.py)
-	@mkdir -p build/eco2/layout/build
-	ln -sfn ../../../pdc_top_g140_eco2 build/eco2/layout/build/pdc_top
-	ln -sfn ../../../pdc_chan build/eco2/layout/build/pdc_chan
-	cd build/eco2/layout && $(GDS_PYTHON) $(CURDIR)/flow/gds.py pdc_top > $(CURDIR)/$(eco)/gds.log 2>&1
-
-.PHONY: eco eco-equiv eco-signoff eco-signoff-run eco-antenna eco-checks eco-masks eco-slack
-eco: $(eco)/final.gds $(eco)/synth.v
-
-# The new wiring over the slave's region
-doc/img/pdc_top_g140_eco2.png: $(eco)/final.def $(call stamps,scripts/eco2_picture.py scripts/mark_picture.py)
-	python3 scripts/eco2_picture.py $(eco)/final.def $(eco)/work/info.json $(eco)/new_shapes.tsv eco/eco2/connections.txt $@ \
-		$(picture_lefs) $(chan)/pdc_chan.lef
-
-# Equivalence of the ECO's routed netlist with the patched RTL
-eco-equiv: $(eco)/final.v build/eco2/pdc_top.f
-	$(EQUIV) pdc_top build/eco2/pdc_top.f $(eco)/final.v pdc_top_g140_eco2 > $(eco)/equiv.log 2>&1 || (tail -3 $(eco)/equiv.log; false)
-	@grep -h Verdict $(eco)/equiv.log | sed 's/.*Verdict: //' | cut -c1-60
-
-# Masks: only Metal1, Via1, Metal2, Via2 and Metal3 may differ from 2.1's top
-eco-masks: $(eco)/final.gds $(top)/final.gds
-	$(GDS_PYTHON) scripts/compare_gds_layers.py $(top)/final.gds $(eco)/final.gds --cell pdc_top --report $(eco)/masks.csv
-
-# Slack of every endpoint that the changed nets reach, at the top of 2.1 and of 2.2, from sign-off's parasitics
-eco_slack = $(eco)/slack
-eco-slack:
-	@mkdir -p $(eco_slack)
-	awk '$$1 == "cut" || $$1 == "make" {print $$4}' eco/eco2/connections.txt | sort -u > $(eco_slack)/nets.txt
-	for corner in slow fast; do \
-		SLACK_SIGNOFF=build/signoff/pdc_top_g140 SLACK_CORNER=$$corner SLACK_NETS=$(eco_slack)/nets.txt \
-			SLACK_OUT=$(eco_slack)/start_$$corner.tsv openroad -exit -no_init -threads 4 scripts/eco2_slack.tcl > $(eco_slack)/start_$$corner.log 2>&1 || exit 1; \
-		SLACK_SIGNOFF=build/signoff/pdc_top_g140_eco2 SLACK_CORNER=$$corner SLACK_NETS=$(eco_slack)/nets.txt \
-			SLACK_OUT=$(eco_slack)/eco_$$corner.tsv openroad -exit -no_init -threads 4 scripts/eco2_slack.tcl > $(eco_slack)/eco_$$corner.log 2>&1 || exit 1; \
-	done
-	python3 scripts/eco2_slack_table.py $(eco_slack)/endpoints.tsv $(eco_slack)/start_slow.tsv $(eco_slack)/start_fast.tsv \
-		$(eco_slack)/eco_slow.tsv $(eco_slack)/eco_fast.tsv
-
-# Own checks of the ECO top, after its sign-off run
-eco-checks: $(eco)/final.gds
-	FP_LEVEL=pdc_top FP_DEF=$(eco)/final.def FP_FINAL_DEF=$(eco)/final.def FP_SKIP="utilization utilization_spares" FP_USED_SPARES=eco/eco2/connections.txt openroad -exit -no_init scripts/check_floorplan.tcl
-	python3 scripts/scan_shift_sim.py pdc_top --def $(eco)/final.def --work build/scan_sim/pdc_top_g140_eco2
-	scripts/xcheck_reset.sh --rtl $(eco_src) pdc_top
-	$(GDS_PYTHON) scripts/check_tm2_spacing.py $(eco)/final.gds --cell pdc_top
-	FLAT_OUT=build/flat_eco2 FLAT_TOP_SIGNOFF=build/signoff/pdc_top_g140_eco2 FLAT_TOP_DEF=$(eco)/final.def \
-		scripts/flat_timing.sh
-	bash tests/proofs/run_eco2_equal.sh
-	bash tests/proofs/run_eco2_equal.sh --broken
-
-# The stricter antenna deck on the ECO top's GDS (about 18 minutes on one core)
-eco-antenna: $(eco)/final.gds
-	ANTENNA_OUT=build/antenna_strict_eco2 scripts/strict_antenna.sh $(eco)/final.gds
-
-eco-signoff: $(eco)/final.gds $(eco)/synth.v
-	$(MAKE) -j 2 eco-signoff-run eco-antenna
-	$(MAKE) eco-equiv eco-masks eco-slack eco-checks
-
-eco-signoff-run: $(eco)/final.gds $(eco)/synth.v
-	$(SIGNOFF) run signoff/pdc_top_g140_eco2.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/pdc_top_g140_eco2
-
 # Earlier releases, each signed off again from its release commit in a worktree under build/releases
-# (make release-1.0, release-1.1, release-2.0 or release-2.1). The lock of that time is not part of the repository,
+# (make release-1.0, release-1.1, release-2.0, release-2.1 or release-2.2). The lock of that time is not part of the repository,
 # so the lock check has nothing to compare there.
-RELEASES = 1.0:ec66954 1.1:d9302b2 2.0:c8ff5b0 2.1:6ace1b0
+RELEASES = 1.0:ec66954 1.1:d9302b2 2.0:c8ff5b0 2.1:6ace1b0 2.2:6440fe2
 release-%:
 	@test -n "$(filter $*:%,$(RELEASES))" || (echo "no release $*; known: $(RELEASES)"; false)
 	rm -rf build/releases/$*

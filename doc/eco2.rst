@@ -8,6 +8,13 @@ write toggle reaches the core. Every other value is accepted as before, and
 the bits above 3 are ignored as before. ``ID`` reads ``0x50444303``. The
 partition ``pdc_chan``, its layout and its views are those of 2.1.
 
+From release 2.3 on the change is part of the RTL (``value_ok`` of offset 5 in
+``pdc_axi_slave`` and ``ID_VALUE`` in ``pdc_regs``), and
+``tests/proofs/run_config_equal.sh`` proves that RTL equal to 2.2's patched
+one at every output. This document stays as the record of 2.2: the patches in
+eco/eco2/, the stage and the scripts named below are at 2.2's release commit
+6440fe2, from which ``make release-2.2`` rebuilds and signs off the ECO top.
+
 The change is made in metal on the routed top of 2.1. Every cell of 2.1 stays
 where it is, fill and decap included, and the gates of the change are spare
 cells of 2.1. Only Metal1, Via1, Metal2, Via2 and Metal3 differ from 2.1.

@@ -21,7 +21,7 @@ REG_FADED = (0x024, 0x028, 0x02C, 0x030)
 REG_NOCHAN = 0x034
 REG_FRAME_ERR = 0x038
 
-ID_VALUE = 0x50444302
+ID_VALUE = 0x50444303
 OKAY = 0
 SLVERR = 2
 
@@ -370,6 +370,9 @@ class TopModel:
                 return SLVERR
             value = data
         elif offset == REG_CHAN_EN:
+            # every channel off would leave no bin a usable channel
+            if data & 0xF == 0:
+                return SLVERR
             value = data & 0xF
         else:
             return SLVERR

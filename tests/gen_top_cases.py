@@ -150,10 +150,10 @@ class Case:
         axi_edge = self.next_axi_edge(axi) + 2 * (AXI_ACCEPTS - 1)
         return max(core_edge, axi_edge)
 
-    def write_held(self, offset, data, strb=0xF):
+    def write_held(self, offset, data, strb=0xF, resp=None):
         """A write held from the cycle after the last release, accepted on the first accepting edge."""
         edge = self.accept_edge()
-        self.ops.append((OP_WRITE_HELD, edge, offset, data, 0, None, strb))
+        self.ops.append((OP_WRITE_HELD, edge, offset, data, 0, resp, strb))
         return edge
 
     def read_held(self, offset):
@@ -423,7 +423,9 @@ def case_combiner():
     shots = 12
     for shot in range(shots):
         if shot == 9:
-            case.write(REG_CHAN_EN, 0, case.edge - 6)
+            # every channel off is refused, so channel 3 alone stands in, which is silent in kinds 3 and 6
+            case.write(REG_CHAN_EN, 0, case.edge - 8, resp=SLVERR)
+            case.write(REG_CHAN_EN, 0x8, case.edge - 6)
         if shot == 10:
             case.write(REG_CHAN_EN, 0xF, case.edge - 6)
         for index in range(pairs):
@@ -721,8 +723,138 @@ def case_settings():
     for _ in range(3):
         run_shot(shot, 130)
         shot += 1
+    channel_enables(case)
     case.read_all()
+
+    # no read of CHAN_EN sees a refused zero
+    case.run()
+    reads = [op for op in case.resolved if op[0] in (OP_READ, OP_READ_HELD) and op[2] == REG_CHAN_EN]
+    assert all(op[4] for op in reads), reads
     return case
+
+
+def channel_enables(case):
+    """Every value of CHAN_EN bits 3:0 on a streaming core, refused zeros between and inside shots and
+    next to legal writes, and zeros written around a core reset and after an AXI reset."""
+    rng = random.Random(13)
+    pairs = 64
+    scene = Scene(pairs, rng)
+
+    # every channel has a level and a step of its own, so that each set of enabled channels gives
+    # a mean of its own
+    levels = (1500, 4000, 9000, 20000)
+    steps = (-9000, -3000, 4000, 11000)
+    for index in range(pairs):
+        for f in range(4):
+            for lane in range(2):
+                scene.amplitude[index][f][lane] = levels[f] * rng.uniform(0.8, 1.25)
+
+    def frame():
+        lookup = scene.values()
+        return [lookup(index) for index in range(pairs)]
+
+    def separates(old, new):
+        for index in range(pairs):
+            for lane in range(2):
+                parts = [pm.chan_bin(*new[index][f][lane], *old[index][f][lane], 0) for f in range(4)]
+                incr, mant, exp = ([part[k] for part in parts] for k in range(3))
+                means = {pm.combine(incr, mant, exp, [0] * 4, [(mask >> f) & 1 for f in range(4)])[0]
+                         for mask in range(1, 16)}
+                if len(means) != 15:
+                    return False
+        return True
+
+    def shot(count=None):
+        before = frame()
+        case.shot(128, scene.values(), pairs=count)
+        scene.advance(lambda index, f, lane: steps[f] + rng.randint(-500, 500))
+        return before
+
+    def enables(data, edge):
+        return case.write(REG_CHAN_EN, data, edge, resp=OKAY if data & 0xF else SLVERR)
+
+    # no fading and no high-pass, so that the phase shows the mean
+    case.idle(8)
+    for number, (offset, value) in enumerate(((REG_BINS, 128), (REG_FADE, 0), (REG_HPF, 0))):
+        case.write(offset, value, case.edge - 6 + 2 * number)
+
+    # the sixteen values, each on the edge before a first, so that a legal one applies to that shot;
+    # half the legal values and every zero carry upper bits
+    case.align(1)
+    shot()
+    shot()
+    legal = list(range(1, 16))
+    rng.shuffle(legal)
+    zeros = [0x0, 0xFFFF_FFF0, 0x10, 0x8000_0000]
+    sequence = legal[:4] + zeros[:1] + legal[4:8] + zeros[1:2] + legal[8:12] + zeros[2:3] + legal[12:] + zeros[3:]
+    for number, value in enumerate(sequence):
+        data = value
+        if value and number % 2:
+            data |= rng.getrandbits(28) << 4
+        edge = enables(data, case.edge - 1)
+        case.read(REG_CHAN_EN, edge + 2)
+        case.read(REG_CHAN_EN, edge + 40)
+        before = shot()
+        assert separates(before, frame()), number
+
+    # zeros inside a shot, with reads on the same edge and the next one, and a legal write between
+    enables(0x6, case.edge - 1)
+    start = case.edge
+    for offset in (9, 33):
+        edge = enables(0, start + offset)
+        case.read(REG_CHAN_EN, edge)
+        case.read(REG_CHAN_EN, edge + 2)
+    enables(0xB, start + 45)
+    enables(0, start + 47)
+    case.read(REG_CHAN_EN, start + 49)
+    enables(0xFFFF_FFF0, start + 61)
+    shot()
+    shot()
+
+    # zero and legal writes on consecutive axi_clk edges just before a first: the zero after a legal
+    # write loads the held data two core edges after its toggle
+    for first_value, second_value in ((0x9, 0), (0, 0xA), (0x5, 0x10)):
+        enables(first_value, case.edge - 3)
+        enables(second_value, case.edge - 1)
+        case.read(REG_CHAN_EN, case.edge + 1)
+        shot()
+    # ... and around the first: the zero on the edge before it, the legal value on the edge after
+    enables(0, case.edge - 1)
+    enables(0x3, case.edge + 1)
+    shot()
+    shot()
+
+    # core reset in mid-shot with a zero accepted on the first axi_clk edge after rst_n falls, then a
+    # zero held from the release: both refused, and CHAN_EN is back at 0xF
+    enables(0x2, case.edge - 1)
+    shot(30)
+    reset_edge = case.core_reset(20)
+    enables(0, reset_edge + 1)
+    case.rest(scene.values(), 30, 34)
+    for _ in range(30):
+        case.pair(0, rng.getrandbits(256))
+    case.write_held(REG_CHAN_EN, 0, resp=SLVERR)
+    case.read_held(REG_CHAN_EN)
+    case.idle(60)
+    case.write(REG_BINS, 128, wait=True)
+    case.idle(60)
+    case.read(REG_CHAN_EN)
+    case.idle(2)
+    case.align(1)
+    shot()
+    shot()
+
+    # AXI reset in mid-shot, then a zero held from its release: CHAN_EN keeps its setting
+    enables(0xC, case.edge - 1)
+    shot()
+    shot(20)
+    case.axi_reset(16)
+    case.rest(scene.values(), 20, 44)
+    scene.advance(lambda index, f, lane: steps[f])
+    case.write_held(REG_CHAN_EN, 0xFFFF_FFF0, resp=SLVERR)
+    case.read_held(REG_CHAN_EN)
+    shot()
+    shot()
 
 
 def case_reset_traffic():
@@ -921,7 +1053,7 @@ CASES = [case_workload, case_combiner, case_highpass, case_framing, case_amplitu
 
 
 def main():
-    folder = os.path.join(HERE, "cases")
+    folder = sys.argv[1] if len(sys.argv) > 1 else os.path.join(HERE, "cases")
     os.makedirs(folder, exist_ok=True)
     for build in CASES:
         case = build()

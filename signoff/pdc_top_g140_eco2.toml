@@ -1,116 +1,0 @@
-# Release 2.2: the metal-only change of the top of release 2.1, at the 140 MHz grade
-include = "signoff/pdc_top_g140.limits.toml"
-name = "pdc_top_g140-eco2"
-design = "designs/pdc_top_g140_eco2.json"
-
-# axi_clk is divided outside the block from the source of clk and rises with it at the pins, so every
-# transfer between the two is a timed path of one core period. That includes the core-up status into
-# the AXI slave's two axi_clk flops, which are there for the core reset's asynchronous assertion.
-related_clocks = [["axi_clk", "clk"]]
-
-[[macro]]
-name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_2P_512x16_c2_bm_bist"
-
-[[macro]]
-name = "pdc_chan"
-lef = "build/pdc_chan/pdc_chan.lef"
-gds = "build/pdc_chan/final.gds"
-lib = { slow = "build/pdc_chan/pdc_chan_slow.lib", typical = "build/pdc_chan/pdc_chan_typ.lib", fast = "build/pdc_chan/pdc_chan_fast.lib" }
-report = "build/signoff/pdc_chan_g140/report.json"
-
-[files]
-synth = "build/pdc_top_g140_eco2/synth.v"
-def = "build/pdc_top_g140_eco2/final.def"
-gds = "build/pdc_top_g140_eco2/final.gds"
-
-# Constraints by mode; each file reads the shared constraints of its level
-[[mode]]
-name = "func"
-sdc = ["constraints/pdc_top_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/pdc_top_shift.sdc"]
-
-# Port budgets beyond the specification's: scan ports, shift mode, drivers and loads
-[[timing.port]]
-name = "scan_*"
-input_pct = [0.0, 25.0]
-output_pct = [0.0, 25.0]
-
-[[timing.port]]
-name = "phasor_*"
-modes = ["shift"]
-input_ns = [0.0, 5.0]
-
-[[timing.port]]
-name = "phase_*"
-modes = ["shift"]
-output_ns = [0.0, 3.5]
-
-[[timing.port]]
-name = "s_axi_*"
-modes = ["shift"]
-input_ns = [0.0, 6.2]
-output_ns = [0.0, 6.2]
-
-[[timing.port]]
-name = "*"
-driver = "sg13g2_buf_4"
-load_ff = 10
-
-# The partitions' chains are joined in the RTL and the top's own are stitched after global
-# placement, so function is compared with shift and the test bypasses off.
-[[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in after the floorplan and the top's chains stitched after global placement"
-
-
-# Resets and status synchronizers
-[[crossing]]
-scheme = "synchroniser"
-from = ["axi_rst_n"]
-to = ["u_reset.u_axi_up_sync.stage1"]
-modes = ["func"]
-reason = "axi_rst_n is also sampled as data by two axi_clk flops, so that axi_up, which the core reads, changes only on an axi_clk edge"
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_n"]
-modes = ["func"]
-reason = "the core reset asserts asynchronously and is released through u_reset.u_core_sync, and the partition and west reset copies clear from the pin and load the synchronized reset"
-
-[[crossing]]
-scheme = "reset"
-from = ["axi_rst_n"]
-modes = ["func"]
-reason = "the AXI reset asserts asynchronously and is released through u_reset.u_axi_sync"
-
-# The change against the routed top of release 2.1: every cell stays, only the wiring on Metal1 to
-# Metal3 and their vias changes
-[frozen]
-start = "build/pdc_top/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
-layers = ["Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-reason = "a metal-only change on spare cells, wired on Metal1 to Metal3"
-
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
