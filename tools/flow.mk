@@ -8,8 +8,5 @@ SIGNOFF = signoff
 # Synthesis of one level: $(call synthesize,LEVEL,FILELIST[,OUTDIR])
 synthesize = $(SYNTH) tools/synth.tcl $(1) $(2) $(if $(3),$(3),build/$(1))
 
-# The ECO 2 terms module on the spare gate kinds: $(call synthesize_terms,SOURCE,OUTDIR)
-synthesize_terms = $(SYNTH) tools/synth_terms.tcl $(1) $(2)
-
 # Equivalence of a level's routed netlist with its RTL: $(EQUIV) LEVEL FILELIST
 EQUIV = tools/equiv.sh
