@@ -25,7 +25,7 @@ FORCE:
 layout_inputs = $(call stamps,flow/common.tcl $(wildcard constraints/*.sdc))
 
 .PHONY: all synth place route gds views equiv early images clean FORCE \
-	model-test function cases-check floorplan-check scan-sim xcheck tm2 flat proof antenna-strict check-faults signoff handoff \
+	model-test function cases-check stage-power floorplan-check scan-sim xcheck tm2 flat proof antenna-strict check-faults signoff handoff \
 	handoff-readback ci
 # Every step's output is kept and none is intermediate. With a bare .SECONDARY: make 4.4 takes the
 # stamps as intermediate as well, looks through them to FORCE, and remakes a finished synthesis when a
@@ -158,6 +158,16 @@ proof:
 	bash tests/proofs/run_config_equal.sh
 	bash tests/proofs/run_config_equal.sh --broken
 
+# Power of a saved stage at the typical corner, with the activity of a sign-off run's workload:
+# make stage-power LEVEL=pdc_chan STAGE=grt [ACTIVITY=FILE] [POWER_DB=FILE]
+ACTIVITY ?= build/signoff/$(LEVEL)_g140/activity/activity.tcl
+stage-power:
+	@mkdir -p build/power
+	LEVEL=$(LEVEL) STAGE=$(STAGE) POWER_ACTIVITY=$(ACTIVITY) $(if $(POWER_DB),POWER_DB=$(POWER_DB)) \
+		POWER_OUT=build/power/$(LEVEL)_$(STAGE).txt $(PNR) scripts/stage_power.tcl > build/power/$(LEVEL)_$(STAGE).log 2>&1
+	@grep "activity set" build/power/$(LEVEL)_$(STAGE).log
+	@cat build/power/$(LEVEL)_$(STAGE).txt
+
 # The committed cases equal what their generators write
 cases-check:
 	rm -rf build/cases_check
@@ -167,6 +177,7 @@ cases-check:
 		cmp -s $$file tests/cases/$$(basename $$file) || { echo "$$(basename $$file) differs from its generator's output"; status=1; }; \
 	done; exit $$status
 	@echo "top cases: $$(ls build/cases_check/top_*.hex | wc -l) files equal to tests/cases"
+	python3 tests/gen_chan_workload.py --check
 
 # The stricter antenna deck on the top's GDS, outside sign-off (about 18 minutes on one core)
 antenna-strict: $(top)/final.gds

@@ -26,7 +26,7 @@
     "data": ["tests/cases"],
     "seconds": 20,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=shots", "+test=gaps", "+test=fade", "+test=weights",
+    "plusargs": ["+test=workload", "+test=shots", "+test=gaps", "+test=fade", "+test=weights",
                  "+test=settings", "+test=extremes", "+test=probe", "+test=reset",
                  "+test=restart"]
   },

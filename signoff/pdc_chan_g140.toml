@@ -2,6 +2,15 @@
 include = "signoff/pdc_chan_g140.limits.toml"
 design = "designs/pdc_chan.json"
 
+# The layout folder, and the bench run whose activity gives the power; an earlier release's layout
+# or another run is measured with -D
+[vars]
+layout = "build/pdc_chan"
+power_run = "test=workload"
+
+[power]
+workload = "$power_run"
+
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
@@ -9,9 +18,9 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 name = "RM_IHPSG13_2P_512x16_c2_bm_bist"
 
 [files]
-synth = "build/pdc_chan/synth.v"
-def = "build/pdc_chan/final.def"
-gds = "build/pdc_chan/final.gds"
+synth = "$layout/synth.v"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
 
 # Constraints by mode; each file reads the shared constraints of its level
 [[mode]]

@@ -2,6 +2,13 @@
 include = "signoff/pdc_top_g140.limits.toml"
 design = "designs/pdc_top.json"
 
+# The layout folders of the top and the partition, and the partition's sign-off report; an earlier
+# release is measured with -D
+[vars]
+layout = "build/pdc_top"
+chan = "build/pdc_chan"
+chan_report = "build/signoff/pdc_chan_g140/report.json"
+
 # axi_clk is divided outside the block from the source of clk and rises with it at the pins, so every
 # transfer between the two is a timed path of one core period. That includes the core-up status into
 # the AXI slave's two axi_clk flops, which are there for the core reset's asynchronous assertion.
@@ -15,15 +22,15 @@ name = "RM_IHPSG13_2P_512x16_c2_bm_bist"
 
 [[macro]]
 name = "pdc_chan"
-lef = "build/pdc_chan/pdc_chan.lef"
-gds = "build/pdc_chan/final.gds"
-lib = { slow = "build/pdc_chan/pdc_chan_slow.lib", typical = "build/pdc_chan/pdc_chan_typ.lib", fast = "build/pdc_chan/pdc_chan_fast.lib" }
-report = "build/signoff/pdc_chan_g140/report.json"
+lef = "$chan/pdc_chan.lef"
+gds = "$chan/final.gds"
+lib = { slow = "$chan/pdc_chan_slow.lib", typical = "$chan/pdc_chan_typ.lib", fast = "$chan/pdc_chan_fast.lib" }
+report = "$chan_report"
 
 [files]
-synth = "build/pdc_top/synth.v"
-def = "build/pdc_top/final.def"
-gds = "build/pdc_top/final.gds"
+synth = "$layout/synth.v"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
 
 # Constraints by mode; each file reads the shared constraints of its level
 [[mode]]

@@ -1,0 +1,70 @@
+# Power of a saved layout stage at the typical corner, to judge a measure before routing
+# make stage-power LEVEL=pdc_chan STAGE=grt [ACTIVITY=...] [POWER_DB=...]; POWER_DB reads another
+# database of that stage.
+#
+# The activity of sign-off's workload run is set on every port and pin whose name the stage shares
+# with that run's netlist, and the timer carries it through the rest (buffers added since, and gates
+# that a new synthesis named otherwise). The log counts both.
+
+source flow/common.tcl
+set stage $::env(STAGE)
+set corner typ
+if {[info exists ::env(POWER_DB)]} {
+    read_db $::env(POWER_DB)
+    read_timing_views
+} else {
+    load_stage $stage
+}
+set ::clock_tree_built [expr {$stage ni {placed global spares stitched}}]
+read_constraints
+if {$::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+if {$stage in {grt final}} {
+    estimate_parasitics -global_routing
+} else {
+    estimate_parasitics -placement
+}
+
+# activity of the sources
+# Sign-off gives transitions per second, and the timer's time unit is the nanosecond.
+set channel [open $::env(POWER_ACTIVITY)]
+set text [read $channel]
+close $channel
+namespace eval ::so {}
+set sourced 0
+foreach line [split $text \n] {
+    if {[string match {set "::so::activity(*} $line]} {
+        eval $line
+        incr sourced
+    }
+}
+if {!$sourced} {
+    error "no activity lines in $::env(POWER_ACTIVITY)"
+}
+
+set annotated 0
+set missed 0
+foreach port [get_ports *] {
+    set name [string map {\\ {}} [get_full_name $port]]
+    if {[info exists ::so::activity($name)]} {
+        lassign $::so::activity($name) density duty
+        set_power_activity -input_ports $port -density [expr {$density * 1e-9}] -duty $duty
+        incr annotated
+    }
+}
+foreach pin [get_pins -hierarchical *] {
+    set name [string map {\\ {} / .} [get_full_name $pin]]
+    if {[info exists ::so::activity($name)]} {
+        lassign $::so::activity($name) density duty
+        set_power_activity -pins $pin -density [expr {$density * 1e-9}] -duty $duty
+        incr annotated
+    } else {
+        incr missed
+    }
+}
+puts "activity set on $annotated ports and pins, $missed pins left to the timer"
+
+set out $::env(POWER_OUT)
+report_power > $out
+puts [exec cat $out]
