@@ -2,9 +2,9 @@
 # make stage-power LEVEL=pdc_chan STAGE=grt [ACTIVITY=...] [POWER_DB=...]; POWER_DB reads another
 # database of that stage.
 #
-# The activity of sign-off's workload run is set on every port and pin whose name the stage shares
-# with that run's netlist, and the timer carries it through the rest (buffers added since, and gates
-# that a new synthesis named otherwise). The log counts both.
+# The activity of sign-off's workload run is set on every port and on every pin of a synthesized cell
+# whose name the stage shares with that run's netlist, and the timer carries it through the rest
+# (the flow's buffers, and gates that a new synthesis named otherwise). The log counts both.
 
 source flow/common.tcl
 set stage $::env(STAGE)
@@ -53,8 +53,20 @@ foreach port [get_ports *] {
         incr annotated
     }
 }
+# With POWER_SOURCES=1 only registers, clock gates and macros take it, for a stage synthesized anew.
+set sources_only [expr {[info exists ::env(POWER_SOURCES)] && $::env(POWER_SOURCES)}]
+
+# Cells that the flow added are numbered afresh in every run, so a name of the run's netlist may
+# stand for another cell here; their pins are left to the timer.
+set added {^(clkbuf_|clkload|cts|hold|input|output|rebuffer|split|fanout|load_slew|max_cap|max_length|wire|repeater|remap|antenna|ANTENNA|spare_)|_branch|_clock|_balance}
 foreach pin [get_pins -hierarchical *] {
     set name [string map {\\ {} / .} [get_full_name $pin]]
+    set inst [get_property $pin instance]
+    if {[regexp $added [get_full_name $inst]] || ($sources_only && !([get_property $inst is_sequential] \
+            || [get_property $inst is_clock_gate] || [get_property $inst is_macro]))} {
+        incr missed
+        continue
+    }
     if {[info exists ::so::activity($name)]} {
         lassign $::so::activity($name) density duty
         set_power_activity -pins $pin -density [expr {$density * 1e-9}] -duty $duty
@@ -66,5 +78,18 @@ foreach pin [get_pins -hierarchical *] {
 puts "activity set on $annotated ports and pins, $missed pins left to the timer"
 
 set out $::env(POWER_OUT)
-report_power > $out
+report_power -digits 4 > $out
 puts [exec cat $out]
+
+# logic power, the total less the macros
+set macro 0.0
+set total 0.0
+foreach line [split [exec cat $out] \n] {
+    if {[regexp {^Macro\s+\S+\s+\S+\s+\S+\s+(\S+)} $line -> value]} { set macro $value }
+    if {[regexp {^Total\s+\S+\s+\S+\s+\S+\s+(\S+)} $line -> value]} { set total $value }
+}
+set logic [format "logic power %.4f mW (total %.4f, macros %.4f)" [expr {($total - $macro) * 1e3}] [expr {$total * 1e3}] [expr {$macro * 1e3}]]
+puts $logic
+set channel [open $out a]
+puts $channel $logic
+close $channel
