@@ -177,14 +177,15 @@ if {$level eq "pdc_top"} {
 
 # Timing repair on the built tree
 # Port budgets count from the mean clock arrival, so the constraints are read again now that there is
-# a tree. Hold is repaired at the fast corner with a small margin.
+# a tree. Hold is repaired at the fast corner. Every hold repair of the flow aims at 0.10 ns, since
+# layouts aimed at 0.05 ns gave the top 0.077 to 0.089 ns of hold at sign-off.
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin 0.05
+repair_timing -hold -hold_margin 0.10
 detailed_placement
 check_placement
 save_stage cts

@@ -25,7 +25,7 @@ set_propagated_clock [all_clocks]
 report_timing routed_before_repair
 global_route -start_incremental
 repair_timing -setup -setup_margin [expr {$level eq "pdc_top" ? 0.15 : 0.05}]
-repair_timing -hold -hold_margin 0.05
+repair_timing -hold -hold_margin 0.10
 detailed_placement
 
 # Decap, the last placement change

@@ -327,7 +327,7 @@ set_propagated_clock [all_clocks]
 report_timing routed_before_repair
 global_route -start_incremental
 repair_timing -setup -setup_margin 0.05
-repair_timing -hold -hold_margin 0.05
+repair_timing -hold -hold_margin 0.10
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $build/route_drc.rpt -droute_end_iter 64 -verbose 1

@@ -57,7 +57,7 @@ report_timing grt_before_repair
 # Repair on global routes, with the changed nets routed again
 global_route -start_incremental
 repair_timing -setup
-repair_timing -hold -hold_margin 0.05
+repair_timing -hold -hold_margin 0.10
 detailed_placement
 global_route -end_incremental
 
