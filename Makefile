@@ -22,10 +22,10 @@ build/stamp/%.sha: FORCE
 FORCE:
 
 # Every layout stage reads the common settings and the constraints of its level
-layout_inputs = $(call stamps,flow/common.tcl $(wildcard constraints/*.sdc))
+layout_inputs = $(call stamps,flow/common.tcl $(wildcard flow/layer_rc_*.tcl) $(wildcard constraints/*.sdc))
 
 .PHONY: all synth place route gds views equiv early images clean FORCE \
-	model-test function cases-check stage-power floorplan-check scan-sim xcheck tm2 flat proof antenna-strict check-faults signoff handoff \
+	model-test function cases-check stage-power layer-rc floorplan-check scan-sim xcheck tm2 flat proof antenna-strict check-faults signoff handoff \
 	handoff-readback ci
 # Every step's output is kept and none is intermediate. With a bare .SECONDARY: make 4.4 takes the
 # stamps as intermediate as well, looks through them to FORCE, and remakes a finished synthesis when a
@@ -167,6 +167,18 @@ stage-power:
 		POWER_OUT=build/power/$(LEVEL)_$(STAGE).txt $(PNR) scripts/stage_power.tcl > build/power/$(LEVEL)_$(STAGE).log 2>&1
 	@grep "activity set" build/power/$(LEVEL)_$(STAGE).log
 	@cat build/power/$(LEVEL)_$(STAGE).txt
+
+# Wire values of the estimates before routing, fitted to extraction over the long nets of release 2.1's
+# routed levels (make release-2.1 builds them); the fitted files are committed as flow/layer_rc_LEVEL.tcl
+RC_RELEASE = build/releases/2.1
+layer-rc:
+	for level in pdc_chan pdc_top; do \
+		(cd $(RC_RELEASE)/main && LEVEL=$$level LONG_NET_STEP=routed LONG_NET_OUT=$(CURDIR)/build/layer_rc/$$level \
+			$(PNR) $(CURDIR)/scripts/long_net_rc.tcl && \
+		LEVEL=$$level LONG_NET_OUT=$(CURDIR)/build/layer_rc/$$level LONG_NET_LABEL="release 2.1 (6ace1b0)" \
+			$(PNR) $(CURDIR)/scripts/long_net_rc.tcl) > build/layer_rc_$$level.log 2>&1 || exit 1; \
+		cp build/layer_rc/$$level/fitted_rc.tcl flow/layer_rc_$$level.tcl; \
+	done
 
 # The committed cases equal what their generators write
 cases-check:

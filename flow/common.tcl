@@ -55,9 +55,14 @@ proc save_stage {name} {
 }
 
 # Constraints and wire parasitics for timing in a stage
+# The platform's wire values gave the long nets of release 2.1 about 0.8 of their extracted
+# capacitance before routing (Metal5 about half), so the first repair that saw them was the routed
+# one. Each level's values are fitted to its extraction over the nets of 300 um and more
+# (flow/layer_rc_LEVEL.tcl, written by make layer-rc).
 proc read_constraints {{mode func}} {
     read_sdc constraints/${::level}_$mode.sdc
     source $::platform/setRC.tcl
+    source flow/layer_rc_$::level.tcl
 }
 
 # Signal layers and global routing capacity
