@@ -15,16 +15,16 @@ detailed_route -output_drc $build/route_drc.rpt -droute_end_iter 64 -verbose 1
 # on the extracted ones, and the nets that this changes are routed again. Port budgets count from the
 # mean clock arrival, so the constraints are read again on the extracted tree. This extraction reads
 # short nets up to a tenth above sign-off's and long ones alike, and a margin of 0.05 ns covers what
-# the rerouted nets and the two extractions still differ by on the optimistic side. At the top the aim
-# is 0.15 ns: the long nets along the logic band carry up to twice the capacitance that the global
-# routes gave them (net2016 of run 018, 805 um: 0.099 pF estimated, 0.231 pF extracted), so this is
-# the first repair that sees them, and it must leave them the top's margin, not just zero.
+# the rerouted nets and the two extractions still differ by on the optimistic side. Until release
+# 2.2 the top aimed at 0.15 ns, because its long nets carried up to twice the capacitance that the
+# global routes gave them; with the wire values fitted to extraction (flow/layer_rc_pdc_top.tcl) the
+# estimate reads them as extraction does, and both levels aim at 0.05 ns. Hold aims at 0.10 ns.
 extract_for_timing routed
 read_constraints
 set_propagated_clock [all_clocks]
 report_timing routed_before_repair
 global_route -start_incremental
-repair_timing -setup -setup_margin [expr {$level eq "pdc_top" ? 0.15 : 0.05}]
+repair_timing -setup -setup_margin 0.05
 repair_timing -hold -hold_margin 0.10
 detailed_placement
 
