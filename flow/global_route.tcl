@@ -55,7 +55,23 @@ estimate_parasitics -global_routing
 report_timing grt_before_repair
 
 # Repair on global routes, with the changed nets routed again
+# The memories' address nets run to both lanes' macros and read over their 0.6 ns slew limit once
+# they have routes. The design repair buffers them first, and the buffers that now drive memory
+# inputs are kept, since the setup repair would take them out again.
 global_route -start_incremental
+repair_design
+set kept 0
+foreach pin [get_pins -of_objects [get_cells -filter "is_memory"] -filter "direction == input"] {
+    if {[get_property $pin is_clock]} continue
+    foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+        set inst [get_property $driver instance]
+        if {[get_property $inst is_buffer] || [get_property $inst is_inverter]} {
+            set_dont_touch $inst
+            incr kept
+        }
+    }
+}
+puts "memory inputs: $kept buffers kept"
 repair_timing -setup
 repair_timing -hold -hold_margin 0.10
 detailed_placement

@@ -102,9 +102,39 @@ if {$step eq "global"} {
     # Both modes hold scan_en and test_mode by case analysis, which hides their nets from the repair.
     # The analysis is lifted while the design is repaired, so that scan_en, with a load at every flop,
     # gets its buffer tree. Its slews are met with a margin here, because no later repair touches it.
+    # The margins are 10 % on slew and load, since the later repairs see every net again on routed
+    # wires. The memories' inputs have a slew limit of 0.6 ns that routing alone can break, so they
+    # keep the 30 % of earlier releases: the driver of a memory input whose slew is above 0.42 ns is
+    # taken one drive strength up until it is under.
     estimate_parasitics -placement
     unset_case_analysis [get_ports {scan_en test_mode}]
-    repair_design -slew_margin 30 -cap_margin 20
+    repair_design -slew_margin 10 -cap_margin 10
+    set memory_inputs [get_pins -of_objects [get_cells -filter "is_memory"] -filter "direction == input"]
+    set upsized 0
+    for {set round 0} {$round < 3} {incr round} {
+        set slow_inputs 0
+        foreach pin $memory_inputs {
+            if {[get_property $pin is_clock]} continue
+            set slew [get_property $pin slew_max]
+            if {$slew eq "" || $slew <= 0.42} continue
+            incr slow_inputs
+            foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+                set inst [get_property $driver instance]
+                if {[regexp {^(sg13g2_[a-z0-9]+)_([0-9]+)$} [get_property $inst ref_name] -> family drive]} {
+                    foreach larger {2 4 8 16} {
+                        if {$larger > $drive && [[ord::get_db] findMaster ${family}_$larger] ne "NULL"} {
+                            replace_cell $inst ${family}_$larger
+                            incr upsized
+                            break
+                        }
+                    }
+                }
+            }
+        }
+        if {!$slow_inputs} break
+        estimate_parasitics -placement
+    }
+    puts "memory inputs: $upsized drivers sized up, $slow_inputs inputs still over 0.42 ns"
     read_constraints
 
     # Under case analysis the later repairs see no use in these buffers and would take them out, so
