@@ -72,10 +72,10 @@ build/%/spares.odb: build/%/stitched.odb $(call stamps,flow/spares.tcl) $(layout
 build/%/placed.odb build/%/placed.def: build/%/spares.odb $(call stamps,flow/place.tcl) $(layout_inputs)
 	LEVEL=$* PLACE_STEP=detail $(PNR) flow/place.tcl > build/$*/placed.log 2>&1
 
-build/%/cts.odb: build/%/placed.odb $(call stamps,flow/cts.tcl) $(layout_inputs)
+build/%/cts.odb: build/%/placed.odb $(call stamps,flow/cts.tcl flow/downsize.tcl) $(layout_inputs)
 	LEVEL=$* $(PNR) flow/cts.tcl > build/$*/cts.log 2>&1
 
-build/%/grt.odb: build/%/cts.odb $(call stamps,flow/global_route.tcl) $(layout_inputs)
+build/%/grt.odb: build/%/cts.odb $(call stamps,flow/global_route.tcl flow/downsize.tcl) $(layout_inputs)
 	LEVEL=$* $(PNR) flow/global_route.tcl > build/$*/grt.log 2>&1
 
 build/%/final.odb build/%/final.def build/%/final.v &: build/%/grt.odb $(call stamps,flow/detail_route.tcl flow/decap.tcl) $(layout_inputs)

@@ -186,6 +186,13 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin 0.10
+
+# Cells with setup slack to spare are taken down a size, and slews and hold are repaired again
+# after them.
+source flow/downsize.tcl
+downsize_cells 0.3
+repair_design
+repair_timing -hold -hold_margin 0.10
 detailed_placement
 check_placement
 save_stage cts

@@ -57,7 +57,8 @@ report_timing grt_before_repair
 # Repair on global routes, with the changed nets routed again
 # The memories' address nets run to both lanes' macros and read over their 0.6 ns slew limit once
 # they have routes. The design repair buffers them first, and the buffers that now drive memory
-# inputs are kept, since the setup repair would take them out again.
+# inputs are kept, since the setup repair would take them out again. Cells with setup slack to spare
+# are then taken down a size, and the design repair runs once more behind them.
 global_route -start_incremental
 repair_design
 set kept 0
@@ -73,6 +74,10 @@ foreach pin [get_pins -of_objects [get_cells -filter "is_memory"] -filter "direc
 }
 puts "memory inputs: $kept buffers kept"
 repair_timing -setup
+repair_timing -hold -hold_margin 0.10
+source flow/downsize.tcl
+downsize_cells 0.3
+repair_design
 repair_timing -hold -hold_margin 0.10
 detailed_placement
 global_route -end_incremental
