@@ -8,9 +8,10 @@ set block [ord::get_db_block]
 
 # Trees
 # IHP's Liberty limits every output to a fanout of 8, clock nets included, so a leaf cluster takes no
-# more. The slew aim at the slow corner keeps the clock pins well under 150 ps at the typical one. At
-# the top the tree takes the partitions' insertion delay from their timing views.
-clock_tree_synthesis -sink_clustering_size 8 -max_slew 0.15
+# more. The slew aim at the slow corner keeps the clock pins under 150 ps at the typical one (0.15 ns
+# gave 89 ps in release 2.2, 0.20 ns about 120 ps in the partition and 136 ps at the top). At the top
+# the tree takes the partitions' insertion delay from their timing views.
+clock_tree_synthesis -sink_clustering_size 8 -max_slew 0.20
 estimate_parasitics -placement
 
 # Mean late arrival at a list of clock pins, at the slow corner
