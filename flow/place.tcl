@@ -46,8 +46,11 @@ if {$step eq "global"} {
         }
         puts "[$memory getName]: [llength [lsort -unique $readers]] read registers in front of its pins"
     }
+    # The partition's cells are packed at a density of 0.95, which shortens its wires and so the
+    # capacitance that they switch. The top's cells stay at 0.65 round its channels.
     set_routing_layers -signal Metal2-Metal5
-    global_placement -timing_driven -routability_driven -routability_target_rc_metric 0.9 -density 0.65
+    set density [expr {$level eq "pdc_chan" ? 0.95 : 0.65}]
+    global_placement -timing_driven -routability_driven -routability_target_rc_metric 0.9 -density $density
     save_stage global
 } else {
     load_stage spares
