@@ -72,3 +72,10 @@ reason = "scan flops are swapped in after the floorplan and the chains stitched 
 what = "unread_input"
 names = ["test_mode"]
 reason = "test_mode belongs to the partition's port group, and the top makes the reset bypass"
+
+# Release 2.3: the logic power on the workload, the memories left out, at least 5 % under release
+# 2.2's (its partition gave 68.547 mW with 27.157 mW of memories, so 41.390 mW of logic)
+[[goal]]
+figure = "logic_power_mw"
+value = "power_mw - macro_power_mw"
+max = 39.321

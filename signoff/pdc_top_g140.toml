@@ -96,3 +96,11 @@ scheme = "reset"
 from = ["axi_rst_n"]
 modes = ["func"]
 reason = "the AXI reset asserts asynchronously and is released through u_reset.u_axi_sync"
+
+# Release 2.3: the top's own logic power on the workload at least 5 % under release 2.2's. The
+# top's power_mw holds neither partition and its macro_power_mw the four memories alone, so the
+# difference is logic (2.2's ECO top gave 101.424 mW with 34.997 mW of memories, so 66.427 mW).
+[[goal]]
+figure = "logic_power_mw"
+value = "power_mw - macro_power_mw"
+max = 63.106
