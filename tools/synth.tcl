@@ -25,8 +25,8 @@ foreach sram $srams {
 }
 
 # Cells
-# Every register maps to sg13g2_dfrbp_1, which the scan step swaps for sg13g2_sdfrbp_1 in place. Clock
-# gates come only from the RTL's wrapper.
+# Every register maps to sg13g2_dfrbp_1, which the scan step swaps for sg13g2_sdfrbpq_1 in place (with
+# an inverter where Q_N is used). Clock gates come only from the RTL's wrapper.
 set_dont_use {sg13g2_dfrbp_2 sg13g2_dfrbpq_* sg13g2_sdf* sg13g2_dl* sg13g2_lgcp_1 sg13g2_sighold}
 
 # Registers stay as written, so that the sign-off register check can pair them with the RTL.
