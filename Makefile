@@ -25,7 +25,7 @@ FORCE:
 layout_inputs = $(call stamps,flow/common.tcl $(wildcard flow/layer_rc_*.tcl) $(wildcard constraints/*.sdc))
 
 .PHONY: all synth place route gds views equiv early images clean FORCE \
-	model-test function cases-check stage-power layer-rc floorplan-check scan-sim xcheck tm2 flat proof antenna-strict check-faults signoff handoff \
+	model-test function cases-check stage-power layer-rc layer-rc-check floorplan-check scan-sim xcheck tm2 flat proof antenna-strict check-faults signoff handoff \
 	handoff-readback ci
 # Every step's output is kept and none is intermediate. With a bare .SECONDARY: make 4.4 takes the
 # stamps as intermediate as well, looks through them to FORCE, and remakes a finished synthesis when a
@@ -179,6 +179,16 @@ layer-rc:
 			$(PNR) $(CURDIR)/scripts/long_net_rc.tcl) > build/layer_rc_$$level.log 2>&1 || exit 1; \
 		cp build/layer_rc/$$level/fitted_rc.tcl flow/layer_rc_$$level.tcl; \
 	done
+
+# The committed values against the extraction of the current layout of a level:
+# make layer-rc-check LEVEL=pdc_top
+layer-rc-check:
+	@mkdir -p build/layer_rc_check
+	LEVEL=$(LEVEL) LONG_NET_STEP=routed LONG_NET_OUT=build/layer_rc_check/$(LEVEL) $(PNR) scripts/long_net_rc.tcl \
+		> build/layer_rc_check/$(LEVEL).log 2>&1
+	LEVEL=$(LEVEL) LONG_NET_OUT=build/layer_rc_check/$(LEVEL) LONG_NET_RC=flow/layer_rc_$(LEVEL).tcl \
+		$(PNR) scripts/long_net_rc.tcl > build/layer_rc_check/$(LEVEL)_report.txt 2>&1
+	@grep -A24 "estimate over extraction" build/layer_rc_check/$(LEVEL)_report.txt
 
 # The committed cases equal what their generators write
 cases-check:

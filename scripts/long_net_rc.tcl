@@ -6,7 +6,8 @@
 # second reads grt.odb, estimates its parasitics from the global routes, fits each layer's values to
 # final.spef with scripts/long_net_rc.py and estimates again with the fitted values. LONG_NET_MIN
 # (um, default 300) sets the shortest net, LONG_NET_OUT the folder (default build/LEVEL/long_net_rc),
-# LONG_NET_SPEF the extraction (default build/LEVEL/final.spef, nominal), LONG_NET_THREADS the threads.
+# LONG_NET_SPEF the extraction (default build/LEVEL/final.spef, nominal), LONG_NET_THREADS the threads,
+# LONG_NET_RC a file of values to estimate with in place of the fit.
 
 source flow/common.tcl
 if {[info exists ::env(LONG_NET_THREADS)]} {
@@ -82,8 +83,14 @@ foreach unit [concat $layers vias] {
 }
 
 # Fit and estimate with the fitted values
+# With LONG_NET_RC the values of that file are taken as they are, to check committed values against a
+# new layout's extraction.
 set label [expr {[info exists ::env(LONG_NET_LABEL)] ? [list --label $::env(LONG_NET_LABEL)] : {}}]
-exec python3 $fitter fit --folder $out --extracted $spef --minimum $minimum {*}$label >@ stdout 2>@ stderr
+if {[info exists ::env(LONG_NET_RC)]} {
+    file copy -force $::env(LONG_NET_RC) $out/fitted_rc.tcl
+} else {
+    exec python3 $fitter fit --folder $out --extracted $spef --minimum $minimum {*}$label >@ stdout 2>@ stderr
+}
 source $platform/setRC.tcl
 source $out/fitted_rc.tcl
 estimate_parasitics -global_routing -spef_file $out/estimate_fitted.spef
