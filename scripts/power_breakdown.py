@@ -768,9 +768,19 @@ def build_tables(level, options, accesses):
     for row in rows:
         by_group[row["group"]].append(row)
     own = [row for row in rows if "partition" not in row]
-    checks = [(f"{group}_power_mw", milliwatts(by_group[group])["total"]) for group in GROUPS]
+    # A run of the power check alone (--only) leaves the partitions out of power_mw and
+    # macro_power_mw; they are then shown but not counted against the report.
+    own_total = milliwatts(own)["total"]
+    partitions_out = (len(own) < len(rows) and abs(own_total - whole) <= TOLERANCE_PCT / 100.0 * abs(whole)
+                      and abs(total["total"] - whole) > TOLERANCE_PCT / 100.0 * abs(whole))
+    counted = own if partitions_out else rows
+    if partitions_out:
+        level["notes"].append(f"{name}: power_mw and macro_power_mw of report.json leave the partitions out, as in a "
+                     f"run of the power check alone; the partitions are shown but not counted against them")
+    checks = [(f"{group}_power_mw", milliwatts([row for row in by_group[group] if row in counted])["total"])
+              for group in GROUPS]
     checks += [(f"{part}_power_mw", milliwatts(own)[part]) for part in ("internal", "switching", "leakage")]
-    checks.append(("power_mw", total["total"]))
+    checks.append(("power_mw", milliwatts(counted)["total"]))
     for figure, summed in checks:
         reported = figures[figure]
         difference = summed - reported
@@ -778,7 +788,7 @@ def build_tables(level, options, accesses):
         record("report", figure, reference_mw=reported, total_mw=summed, difference_mw=difference)
     tables.append(render(["figure", "report mW", "summed mW", "difference mW"], lines,
                          f"{name}: classes against report.json (internal, switching, leakage without partitions)"))
-    if abs(total["total"] - whole) > TOLERANCE_PCT / 100.0 * abs(whole):
+    if abs(milliwatts(counted)["total"] - whole) > TOLERANCE_PCT / 100.0 * abs(whole):
         failures.append(f"{name}: the classes add up to {total['total']:.4f} mW, "
                         f"report.json has power_mw {whole:.4f} mW (over {TOLERANCE_PCT} %)")
 
