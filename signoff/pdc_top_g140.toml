@@ -2,17 +2,17 @@
 include = "signoff/pdc_top_g140.limits.toml"
 design = "designs/pdc_top.json"
 
+# axi_clk is divided outside the block from the source of clk and rises with it at the pins, so every
+# transfer between the two is a timed path of one core period. That includes the core-up status into
+# the AXI slave's two axi_clk flops, which are there for the core reset's asynchronous assertion.
+related_clocks = [["axi_clk", "clk"]]
+
 # The layout folders of the top and the partition, and the partition's sign-off report; an earlier
 # release is measured with -D
 [vars]
 layout = "build/pdc_top"
 chan = "build/pdc_chan"
 chan_report = "build/signoff/pdc_chan_g140/report.json"
-
-# axi_clk is divided outside the block from the source of clk and rises with it at the pins, so every
-# transfer between the two is a timed path of one core period. That includes the core-up status into
-# the AXI slave's two axi_clk flops, which are there for the core reset's asynchronous assertion.
-related_clocks = [["axi_clk", "clk"]]
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
