@@ -55,13 +55,18 @@ proc save_stage {name} {
 }
 
 # Constraints and wire parasitics for timing in a stage
-# The platform's wire values gave the long nets of release 2.1 about 0.8 of their extracted
-# capacitance before routing (Metal5 about half), so the first repair that saw them was the routed
-# one. Each level's values are fitted to its extraction over the nets of 300 um and more
-# (flow/layer_rc_LEVEL.tcl, written by make layer-rc).
 proc read_constraints {{mode func}} {
     read_sdc constraints/${::level}_$mode.sdc
     source $::platform/setRC.tcl
+}
+
+# Wire values for estimates from global routes
+# With the platform's values, the global routes of release 2.1 gave its long nets about 0.8 of their
+# extracted capacitance (Metal5 about half), so the first repair that saw them was the routed one.
+# Each level's values are fitted to its extraction over the global routes of its nets of 300 um and
+# more (flow/layer_rc_LEVEL.tcl, written by make layer-rc). They hold for global routes only: the
+# estimates from placement keep the platform's values, with which the placement repair was sized.
+proc read_route_wire_values {} {
     source flow/layer_rc_$::level.tcl
 }
 

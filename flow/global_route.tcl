@@ -4,6 +4,7 @@ source flow/common.tcl
 set ::clock_tree_built 1
 load_stage cts {slow fast}
 read_constraints
+read_route_wire_values
 set_propagated_clock [all_clocks]
 routing_layers
 set block [ord::get_db_block]

@@ -21,6 +21,7 @@ if {$::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
 if {$stage in {grt final}} {
+    read_route_wire_values
     estimate_parasitics -global_routing
 } else {
     estimate_parasitics -placement

@@ -10,6 +10,9 @@ set stage $::env(STAGE)
 load_stage $stage {slow fast}
 set ::clock_tree_built [expr {$stage ne "placed"}]
 read_constraints
+if {$stage eq "grt"} {
+    read_route_wire_values
+}
 if {$stage ne "placed"} {
     set_propagated_clock [all_clocks]
 }
