@@ -25,7 +25,7 @@ FORCE:
 layout_inputs = $(call stamps,flow/common.tcl $(wildcard flow/layer_rc_*.tcl) $(wildcard constraints/*.sdc))
 
 .PHONY: all synth place route gds views equiv early images clean FORCE \
-	model-test function cases-check stage-power layer-rc layer-rc-check floorplan-check scan-sim xcheck tm2 flat proof antenna-strict check-faults signoff handoff \
+	model-test function cases-check stage-power layer-rc layer-rc-check pins-check floorplan-check scan-sim xcheck tm2 flat proof antenna-strict check-faults signoff handoff \
 	handoff-readback ci
 # Every step's output is kept and none is intermediate. With a bare .SECONDARY: make 4.4 takes the
 # stamps as intermediate as well, looks through them to FORCE, and remakes a finished synthesis when a
@@ -189,6 +189,14 @@ layer-rc-check:
 	LEVEL=$(LEVEL) LONG_NET_OUT=build/layer_rc_check/$(LEVEL) LONG_NET_RC=flow/layer_rc_$(LEVEL).tcl \
 		$(PNR) scripts/long_net_rc.tcl > build/layer_rc_check/$(LEVEL)_report.txt 2>&1
 	@grep -A24 "estimate over extraction" build/layer_rc_check/$(LEVEL)_report.txt
+
+# Pins and outline of both levels and the partition's abstract pins against release 2.2's layouts
+# (make release-2.2 builds them)
+PINS_RELEASE = build/releases/2.2/build
+pins-check:
+	python3 scripts/compare_pins.py --def $(PINS_RELEASE)/pdc_chan/final.def $(chan)/final.def \
+		--lef $(PINS_RELEASE)/pdc_chan/pdc_chan.lef $(chan)/pdc_chan.lef
+	python3 scripts/compare_pins.py --def $(PINS_RELEASE)/pdc_top_g140_eco2/final.def $(top)/final.def
 
 # The committed cases equal what their generators write
 cases-check:

@@ -777,7 +777,8 @@ def build_tables(level, options, accesses):
     if partitions_out:
         level["notes"].append(f"{name}: power_mw and macro_power_mw of report.json leave the partitions out, as in a "
                      f"run of the power check alone; the partitions are shown but not counted against them")
-    checks = [(f"{group}_power_mw", milliwatts([row for row in by_group[group] if row in counted])["total"])
+    counted_ids = {id(row) for row in counted}
+    checks = [(f"{group}_power_mw", milliwatts([row for row in by_group[group] if id(row) in counted_ids])["total"])
               for group in GROUPS]
     checks += [(f"{part}_power_mw", milliwatts(own)[part]) for part in ("internal", "switching", "leakage")]
     checks.append(("power_mw", milliwatts(counted)["total"]))
@@ -920,7 +921,7 @@ def main():
             raise PowerError("--write-accesses needs --activity")
         partitions = {}
         for folder in options.partition:
-            report = read_report(folder)
+            report = read_report(Path(folder))
             partitions[report["top"]] = report
         accesses = read_access_file(options.accesses) if options.accesses else {}
 
