@@ -305,6 +305,29 @@ partitions (the partition's own sign-off figure), and the worst hold slack
 tightest boundary at setup, with 0.20 ns of top margin: its pins are the
 farthest from the west input registers.
 
+Release 2.3
+-----------
+
+The shares stay those of 2.0. Flat timing on the sign-off netlists and
+parasitics of run 025 (build/flat/run.txt: ``pdc_chan`` final.def
+8d72f134525ab141, ``pdc_top`` final.def 704f4997e590bdaa, 146 s at the slow
+corner and 168 s at the fast one) closed every group in every placement.
+
+=========  ======================================  ======================================
+Group      Flat setup, u_chan0 / 1 / 2 / 3 (ns)     Flat hold, u_chan0 / 1 / 2 / 3 (ns)
+=========  ======================================  ======================================
+``in_*``   1.442 / 1.533 / 2.208 / 2.207           0.736 / 0.745 / 0.479 / 0.677
+``cfg_*``  3.470 / 3.229 / 3.133 / 3.146           0.439 / 0.506 / 0.601 / 0.607
+``out_*``  4.124 / 4.230 / 4.527 / 4.544           0.325 / 0.328 / 0.399 / 0.401
+``rst_n``  1.660 / 1.764 / 2.076 / 2.179           0.810 / 0.785 / 0.668 / 0.641
+=========  ======================================  ======================================
+
+Over the whole flat design the worst setup slack is +0.123 ns, inside
+``u_chan2`` (the partition's own sign-off figure), and the worst hold slack
++0.131 ns, the top's own figure. The ``in_*`` group into ``u_chan0`` is the
+tightest boundary at setup: the top reaches its pins with 0.021 ns of its
+budget left, and the partition keeps 1.341 ns behind them.
+
 What was not checked
 --------------------
 

@@ -6,16 +6,25 @@ copies of the hardened partition ``pdc_chan``. This page says what chip
 integration receives and what it must provide. Ports, registers and
 handshakes are in the interface description (doc/interface.rst).
 
+Release 2.3 is release 2.2 laid out again for less power: the same function
+(ECO 2 now in the RTL), ports, pins, outline, floorplan, memories, clocks and
+latency, with new base layers and new views of both levels. What does not
+change for chip integration: the 486 pins with their sides, places, layers
+and shapes, the outline, the supply straps and ring, the partition's
+abstract pins, and the registers and their behaviour as in 2.2. What
+changes: every mask, because every cell was placed and routed again; the
+timing views (the clock tree, the insertion delay and the arcs are new); the
+power, 336.3 mW on the workload against 375.6 mW for 2.2; the decap, which is
+placed anew after the routed repair; and the scan chains' order inside the
+levels. The spare cells stand where 2.2 has them. The flops are
+``sg13g2_sdfrbpq_1``, the scan flop without the inverted output. The figures
+at the boundary are below.
+
 Release 2.2 is release 2.1 with one change of the AXI slave, made in metal
 on 2.1's routed top (doc/eco2.rst): a CHAN_EN write whose bits 3:0 are all
 zero is refused with SLVERR, and ID reads 0x50444303. For chip integration
-nothing changes at the pins or the outline: ports, pin sides, the pins'
-places, layers and shapes, the outline, the supply straps, the clock tree and
-every cell of 2.1 stay, and the partition and its views are 2.1's. Only the
-masks of Metal1, Via1, Metal2, Via2 and Metal3 differ from 2.1's, inside the
-top, around the slave. The timing, power and drop at the boundary are those
-of 2.1 (below). The register behaviour is described in doc/interface.rst as
-patched for 2.2 (eco/eco2/doc.patch).
+nothing changed at the pins or the outline, and the timing, power and drop at
+the boundary were those of 2.1.
 
 Release 2.1 is release 2.0 with spare cells and decoupling capacitance in
 both levels: ``clk`` at 7.143 ns and ``axi_clk`` at 14.286 ns (70 MHz), the
@@ -29,30 +38,33 @@ in the hand-off, and LOCKED decap in the whitespace; both levels were laid
 out again, so every view is new and the clock tree, the insertion delay and
 the power differ (below).
 
-=======================================  ==================  ==================  ==================
-Figure at the slow corner                2.0                 2.1                 2.2
-=======================================  ==================  ==================  ==================
-Core clock, AXI clock                    7.143, 14.286 ns    7.143, 14.286 ns    7.143, 14.286 ns
-Mean clock arrival at the port registers 2.16 ns             2.40 ns             2.40 ns
-Power on the workload (typical)          338.6 mW            339.0 mW            339.0 mW
-Static IR drop, top and partition        0.073 %, 0.062 %    0.068 %, 0.085 %    0.068 %, 0.085 %
-Decap, top and each partition            none                443 pF, 354 pF      443 pF, 354 pF
-Latency                                  28 cycles           28 cycles           28 cycles
-=======================================  ==================  ==================  ==================
+=========================================  ==================  ==================  ==================
+Figure at the slow corner                  2.1                 2.2                 2.3
+=========================================  ==================  ==================  ==================
+Core clock, AXI clock                      7.143, 14.286 ns    7.143, 14.286 ns    7.143, 14.286 ns
+Mean clock arrival at the port registers   2.40 ns             2.40 ns             2.04 ns
+Power on the workload (typical)            375.6 mW            375.6 mW            336.3 mW
+Static IR drop, top and partition          0.068 %, 0.085 %    0.068 %, 0.085 %    0.073 %, 0.056 %
+Decap, top and each partition              443 pF, 354 pF      443 pF, 354 pF      468 pF, 301 pF
+Latency                                    28 cycles           28 cycles           28 cycles
+=========================================  ==================  ==================  ==================
+
+The power counts each partition at its own workload run (run 023 for 2.1
+and 2.2, whose partition is 2.1's, and run 025); runs 019 and 021 gave
+339.0 mW with the partitions at their ``shots`` run.
 
 The spare flops (44 at the top, 32 in each partition) have their clock,
 reset and scan pins tied, so a timing tool's setup check reports them as
 unclocked register pins; they are on no chain and no clock tree, and their
-outputs are open. ECO 2 uses 16 spare gates of the top and no spare flop;
-the hand-off's spare list of the top marks each used spare with its gate in
-the change. The decap cells
+outputs are open. In 2.3 every spare is unused: ECO 2 of 2.2 is part of the
+RTL, and its gates are ordinary cells. The decap cells
 and the spares must stay where they are in any later change of the block:
 they are part of the base layers.
 
 Views
 -----
 
-``make handoff`` builds the views of the ECO top and of 2.1's partition into
+``make handoff`` builds the views of both levels of 2.3 into
 ``build/handoff/`` from the final layouts, and ``MANIFEST``
 there lists every file with its sha256 checksum and the commit it was built
 from.
@@ -69,11 +81,13 @@ pdc_top.odb, pdc_top.def                  final database and DEF
 pdc_chan\.\*                              the same for the partition, whose abstract and Liberty the top reads
 pdc_LEVEL_MODE.sdc, pdc_LEVEL.sdc         the constraint set as signed off, per level and mode (func, shift)
 pdc_LEVEL_MODE_CORNER.sdc                 the same constraints with the port budgets' clock reference resolved
-budgets.rst, signoff-\*.rst, signoff.csv  the budget table and the sign-off records of both levels and the ECO top
+budgets.rst, signoff-\*.rst, signoff.csv  the budget table and the sign-off records of both levels
 pdc_LEVEL_spares.csv                      each spare cell: group, instance, cell, lower-left corner, orientation, use
-pdc_top_masks.csv                         the layers of the top's merged GDS against 2.1's, with shape counts
-pdc_top_eco2_connections.txt              ECO 2's connection list: spares used, cuts and makes
 ========================================  =============================================================================
+
+The partition's abstract keeps 2.2's pins, directions, layers and shapes;
+only the antenna figures of its pins, which follow the wiring inside, are
+new. The top's abstract keeps its pins as well (``make pins-check``).
 
 The source constraints (``pdc_top_func.sdc`` and ``pdc_top_shift.sdc``, both
 reading ``pdc_top.sdc``) are the ones the block was signed off with. They
@@ -83,7 +97,7 @@ files (``pdc_top_func_slow.sdc`` and so on) hold that figure as a number per
 corner, written by scripts/resolve_sdc.tcl from the routed layout, and read
 without that installation. Read back in static timing with the handed-over
 netlist and SPEF, they give the sign-off slack of the top exactly, at the
-slow, fast and typical corners (run 022 for 2.2, runs/019-both-2.1-signoff.rst for 2.1,
+slow, fast and typical corners (run 026 for 2.3, run 022 for 2.2, runs/019-both-2.1-signoff.rst for 2.1,
 runs/016-both-g140-signoff.rst for 2.0, runs/011-handoff-readback.rst for
 1.0).
 
@@ -119,7 +133,7 @@ pin shapes), joined to a ring of TopMetal1 and TopMetal2 (10 um wide) in the
 40 um offset round the core. TopMetal2 is the kit's top layer, so the chip
 grid cannot cross the block above it: it must join the straps' ends at the
 ring, from the west and east edges, on TopMetal2. The sign-off drop of the
-top (0.068 % at most in run 019) and of the partition (0.085 %) assumes supplies
+top (0.073 % at most in run 025) and of the partition (0.056 %) assumes supplies
 ideal at every strap, so chip integration must repeat the drop analysis with
 its own feed points. The requirement's 3 % a rail is shared out as 1.0 % to
 the partition and 2.0 % to the top, which leaves the chip its own share.
@@ -129,19 +143,20 @@ Timing at the boundary
 
 The phasor bus must arrive within 5.0 ns of the ``clk`` edge, as in 1.1, which
 leaves the block 1.91 ns of the 7.143 ns period; each input has one buffer
-in front of its west register, and the group keeps +0.25 ns in sign-off
-(run 019; a hold delay cell sits in front of ``u_west.west_valid``).
+(a delay cell for ``phasor_data``) in front of its west register, and the
+group keeps +0.246 ns of setup and +0.168 ns of hold in sign-off (run 025).
 ``phase_*`` leaves 3.5 ns for the packetizer. The AXI4-Lite ports have 6.2 ns
 of their 14.286 ns period on each side, so the handshakes that pass through
 the slave combinationally (``s_axi_awvalid``, ``s_axi_wvalid`` and
 ``s_axi_bready`` to ``s_axi_awready`` and ``s_axi_wready``, ``s_axi_rready``
-to ``s_axi_arready``) have 1.66 ns inside the block and keep +0.735 ns. These
+to ``s_axi_arready``) have 1.66 ns inside the block and keep +0.690 ns. These
 delays are counted from the mean clock arrival at the port registers,
-2.40 ns after ``clk`` at the pin at the slow corner (sign-off, run 019).
+2.04 ns after ``clk`` at the pin at the slow corner (sign-off, run 025; 2.40 ns
+in 2.2).
 ``axi_clk`` must be divided from the source of ``clk`` and rise with it at
-the block's pins; at the registers the block keeps the port registers of each
-clock within 0.152 ns (``clk``) and 0.011 ns (``axi_clk``) of their mean at
-the slow corner (sign-off clocks, run 019). Both resets are
+the block's pins; at the registers the block keeps the port registers
+within 0.090 ns of their clock's mean at the slow corner (sign-off clocks,
+run 025). Both resets are
 asynchronous; their minimum lengths are 16 ``clk`` cycles for ``rst_n`` and
 8 ``axi_clk`` cycles for ``axi_rst_n``, with both clocks running.
 
@@ -161,8 +176,8 @@ run through the partitions (chain ``4f + c`` through partition ``f``'s chain
 so a load takes 473 shift cycles. ``scan_en`` reaches every scan flop through
 a buffer tree. The 22 flops of the reset synchronizers and reset copies are
 not on a chain, nor are the spare flops. A shift simulation of the final
-netlists of run 019 passes every chain (``make scan-sim``), and the release
-run repeats it (runs/020-release-2.1.rst).
+netlists of run 025 passes every chain (``make scan-sim``), and the release
+run repeats it (runs/026-release-2.3.rst).
 
 What chip integration must still do
 -----------------------------------
@@ -178,7 +193,7 @@ What chip integration must still do
   the reset lengths, and the input and output delays of the budgets.
 - Antennas on the nets into the block's pins, which the chip's router must
   judge with the block's abstract. Inside the block the stricter antenna deck
-  found no marker on the top's GDS of 2.1 (run 019).
+  found no marker on the top's GDS of 2.3 (run 026).
 - Any dynamic drop analysis: the decap is sized against one cycle's charge
   (doc/plan.rst, Spare cells and decoupling capacitance), and sign-off
   measured the static drop only.

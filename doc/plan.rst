@@ -590,3 +590,46 @@ capacitance and, outside the block, the package. Sign-off measures the
 static drop only (the average current over the grid: 0.085 % in the
 partition and 0.068 % at the top in run 019); no dynamic drop or supply
 noise is analysed, so these figures are a sizing, not a result.
+
+Power recovery (release 2.3)
+----------------------------
+
+Release 2.3 lays both levels out again with the function, ports, pins,
+outline, floorplan, memories and latency of 2.2, and takes logic power down.
+The figure that counts is sign-off's ``power_mw`` less its ``macro_power_mw``
+at the typical corner, on the workload run of each level: the memories draw a
+fixed energy per access, so their share follows from the workload and not
+from the layout, and the top's own figure holds neither partition. The
+partition is measured on its run ``workload``, which plays frequency 0 of the
+top's workload (1,024-bin shots, 2.5 % faded bins); its ``shots`` run
+(512-bin shots, 35 % faded) gives less power and is kept for comparison.
+
+Release 2.2 gives 41.390 mW of logic in the partition and 66.427 mW in the
+top's own logic (run 023). Each configuration bounds this figure at 0.95 of
+2.2's: 39.321 mW and 63.106 mW. Flops take more than half of it at both
+levels, the clock trees about a tenth, the flow's repair buffers 5 and 10 %.
+
+We take the measures that the breakdown gives a reason for, in this order,
+each as a commit of its own and measured with a layout of its own (run 024):
+
+1. Every hold repair aims at 0.10 ns, not 0.05 ns. This costs power and is
+   taken for the hold margin of 0.08 ns.
+2. The estimates before routing use wire values fitted to the extraction of
+   release 2.1's long nets, and the top's routed repair aims at 0.05 ns like
+   the partition's (RR-10).
+3. The placement repair's margins are 10 % on slew and load; the memories'
+   inputs keep 30 % through an upsizing step of their drivers.
+4. Cells with more than 0.3 ns of setup slack are taken down a drive strength
+   at the tree and global routing stages.
+5. The clock tree's slew aim is 0.20 ns at the slow corner.
+6. The partition's cells are packed at a density of 0.95.
+7. Every scan flop is ``sg13g2_sdfrbpq_1``, which lacks the inverted output
+   and takes less than half the internal energy of ``sg13g2_sdfrbp_1`` for
+   each change of Q; an inverter stands in where synthesis used Q_N.
+8. The top's seven event counters each get a clock gate.
+
+Holding the operands of units on faded bins is not taken: the partition
+decides a fade in its last stage, the bench checks every output word, and the
+workload has 2.5 % faded bins. The margins stay those of 2.2: setup at least
++0.10 ns at the slow corner at both levels and in flat timing, hold at least
++0.08 ns at the fast corner, the memory clock lead at least 0.7 ns.

@@ -1,6 +1,55 @@
 Release notes
 =============
 
+Release 2.3
+-----------
+
+Release 2.3 of Chiemsee-PDC is release 2.2 laid out again for less power.
+The function is 2.2's, now written in the RTL (the refused CHAN_EN write of
+zero and ID ``0x50444303``), and so are the ports, the 486 pins at their
+places, the outline, the floorplan and memory placement, the partition's
+abstract pins, the clocks, the latency (28 cycles, 15 through the
+partition) and the spare groups. Both levels have new base layers and new
+views.
+
+The logic power on the workload, sign-off's power less its memories at the
+typical corner, is 34.441 mW in the partition (2.2: 41.390 mW) and
+54.974 mW in the top's own logic (2.2: 66.427 mW), 16.8 % and 17.2 % lower,
+against goals of 5 %. Most of it comes from the scan flop without an
+inverted output, which every flop now is; the top's seven event counters
+have clock gates of their own, the placement repair works with smaller
+margins, cells with slack to spare are taken down a size, the clock tree
+aims at a looser slew and the partition is packed more densely. Every hold
+repair aims at 0.10 ns. The estimates before routing read the long nets with
+wire values fitted to extraction (RR-10), which also took away the delay
+cell before ``u_west.west_valid`` (RR-9).
+
+===================================  ==========================  ==========================
+Figure                               2.3 (run 025)               2.2 (runs 021 and 023)
+===================================  ==========================  ==========================
+Sign-off                             SIGNOFF PASS, both levels   SIGNOFF PASS, partition,
+                                                                 top and ECO top
+Setup slack, slow corner             +0.123 ns / +0.246 ns       +0.160 ns / +0.246 ns
+Hold slack, fast corner              +0.138 ns / +0.131 ns       +0.100 ns / +0.089 ns
+Flat timing, setup / hold            +0.123 / +0.131 ns          +0.160 / +0.089 ns
+Logic power on the workload          34.441 mW / 54.974 mW       41.390 mW / 66.427 mW
+Power on the workload (typical)      61.6 mW / 336.3 mW          68.5 mW / 375.6 mW
+Static IR drop                       0.056 % / 0.073 %           0.085 % / 0.068 %
+Decap                                301 pF / 468 pF             354 pF / 443 pF
+Cells in the layouts                 23,149 / 27,966             23,149 / 27,715
+Latency                              28 cycles                   28 cycles
+===================================  ==========================  ==========================
+
+Pairs of figures are partition / top. The power of the whole top counts each
+partition at its own workload run; 2.2's 339.0 mW of run 021 counted the
+partition at its ``shots`` run.
+
+Software sees no change. Chip integration receives new views of both levels
+with the pins, outline and abstract pins of 2.2, new timing models, every
+mask new and less power (doc/integration.rst). The release run from a clean
+clone is runs/026-release-2.3.rst, which also signed 2.2 off again from its
+release commit 6440fe2 with ``make release-2.2``.
+
 Release 2.2
 -----------
 

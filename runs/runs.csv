@@ -67,3 +67,15 @@ ci_6440fe2,2026-12-26 21:25,6440fe2,all,ci,,,,,,,landing check on a clean clone 
 022,2026-12-26 22:37,6440fe2,all,signoff,0.160/0.246,0.000,0.100/0.089,,0,,release run from a clean clone: SIGNOFF PASS pdc_chan_g140 (30) pdc_top_g140 (31) pdc_top_g140-eco2 (32) with lock and record compared; DEFs and GDS equal to runs 019 and 021; own checks pass; make signoff 101 min; handoff and read-back in 5 min
 ci_59faacb,2026-12-26 23:07,59faacb,all,ci,,,,,,,landing check on a clean clone with an empty HOME: 21 passed 0 failed in 32.3 min (the three function runs side by side 13.5 min)
 ci_d58744e,2026-12-26 23:38,d58744e,all,ci,,,,,,,landing check on a clean clone with an empty HOME: 21 passed 0 failed in 26.8 min with the machine otherwise idle
+023,2026-12-27 03:10,50a6179 (6440fe2 layouts),both,power,0.160/0.246,0.000,0.100/0.089,,,,release 2.2's layouts rebuilt by make release-2.2: logic power on the workload 41.390 mW (partition) and 66.427 mW (top's own); shots 37.733 mW; breakdown by class and module
+024_g0,2026-12-27 03:00,50a6179,pdc_top,route,0.358,0.000,0.079,,,,measures: the flow of 2.2 on the folded RTL; top logic 65.891 mW; hold under 0.08 ns
+024_g1,2026-12-27 03:15,93f818a,pdc_top,route,0.272,0.000,0.085,,,,measures: counter gates; top logic 65.273 mW
+024_h1,2026-12-27 03:20,6d2897f,both,route,0.130/0.277,0.000,0.133/0.123,,,,measures: hold aim 0.10 ns; logic 41.391 / 65.532 mW; top electrical fails port_buffers (phasor_first)
+024_rc,2026-12-27 03:35,6761d1d,both,route,0.105/0.323,0.000,0.130/0.109,,,,measures: wire values fitted in every stage; logic 41.702 / 64.054 mW; partition electrical fails fanout 9 on a clock buffer
+024_aim,2026-12-27 03:45,3d244cb,pdc_top,route,0.323,0.000,0.109,,,,measures: routed repair aim 0.05 ns; the same final.def as 024_rc (4cd0315e407d1c10)
+024_mg,2026-12-27 04:00,28f9e07,both,route,0.194/0.236,0.000,0.133/0.124,,,,measures: repair margins 10 %; logic 41.443 / 64.391 mW
+024_ds,2026-12-27 04:15,0a95b01,both,route,0.100/0.266,0.000,0.133/0.114,,,,measures: downsizing; logic 41.256 / 64.212 mW
+024_sl,2026-12-27 04:35,b89c938,both,route,0.099/0.263,0.000,0.131/0.124,,,,measures: clock slew aim 0.20 ns; logic 41.130 / 63.464 mW; partition setup under the 0.10 ns margin
+024_dn,2026-12-27 04:45,52dc885,pdc_chan,route,0.156,0.000,0.135,,,,measures: partition density 0.95; logic 40.367 mW
+024_q,2026-12-27 02:45,85803ed,both,route,0.151/0.274,0.000,0.138/0.121,,,,measures: flops without Q_N (trial of the flow at 58ab4ad); logic 34.384 / 55.219 mW; top floorplan check fails utilization 65.1 %
+025,2026-12-27 05:33,28b24c1,all,signoff,0.123/0.246,0.000,0.138/0.131,,0,364723/525760,SIGNOFF PASS pdc_chan_g140 (29) pdc_top_g140 (30) with --record; logic power 34.441 / 54.974 mW against goals of 39.321 / 63.106; flat +0.123 / +0.131 ns; own checks pass
