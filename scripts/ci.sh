@@ -112,14 +112,7 @@ together proofs chan_function top_function flow -- \
     make -j 2 route
 cat build/ci/proofs.log
 
-# constraints and taps of the placed levels
-step chan_early signoff run signoff/pdc_chan_g140.toml --early build/pdc_chan/placed.def --out build/ci/signoff_chan_early
-step top_early signoff run signoff/pdc_top_g140.toml --early build/pdc_top/placed.def --out build/ci/signoff_top_early
-
-# floorplan and scan targets, and the check itself on broken copies
-step chan_floorplan env FP_LEVEL=pdc_chan FP_FINAL_DEF=build/pdc_chan/final.def openroad -exit -no_init scripts/check_floorplan.tcl
-step top_floorplan env FP_LEVEL=pdc_top FP_FINAL_DEF=build/pdc_top/final.def openroad -exit -no_init scripts/check_floorplan.tcl
-# the faults of the two levels side by side, each in a folder of its own
+# The floorplan check's faults (the two levels side by side, each in a folder of its own)
 floorplan_faults() {
     local status=0
     FP_LEVELS=pdc_chan FP_FAULT_DIR=build/ci/faults_chan tclsh tests/check_floorplan/run_faults.tcl > build/ci/faults_chan.log 2>&1 &
@@ -131,15 +124,19 @@ floorplan_faults() {
     cat build/ci/faults_chan.log build/ci/faults_top.log
     return $status
 }
-step floorplan_faults floorplan_faults
 
-# routed levels: macros, supplies, routing and slack against the pending list
-together chan_routed top_routed -- \
+# On the flow's layouts, side by side: constraints and taps of the placed levels, the floorplan and
+# scan targets and the check itself on broken copies, macros, supplies, routing and slack of the
+# routed levels against the pending list, and the last netlist of the flow against the RTL
+together chan_early top_early chan_floorplan top_floorplan floorplan_faults chan_routed top_routed equivalence -- \
+    signoff run signoff/pdc_chan_g140.toml --early build/pdc_chan/placed.def --out build/ci/signoff_chan_early -- \
+    signoff run signoff/pdc_top_g140.toml --early build/pdc_top/placed.def --out build/ci/signoff_top_early -- \
+    env FP_LEVEL=pdc_chan FP_FINAL_DEF=build/pdc_chan/final.def openroad -exit -no_init scripts/check_floorplan.tcl -- \
+    env FP_LEVEL=pdc_top FP_FINAL_DEF=build/pdc_top/final.def openroad -exit -no_init scripts/check_floorplan.tcl -- \
+    floorplan_faults -- \
     signoff run signoff/pdc_chan_g140.toml --only macros,grid,routing,slack --out build/ci/signoff_chan_routed -- \
-    signoff run signoff/pdc_top_g140.toml --only macros,grid,routing,slack --out build/ci/signoff_top_routed
-
-# the last netlist of the flow against the RTL
-step equivalence make equiv
+    signoff run signoff/pdc_top_g140.toml --only macros,grid,routing,slack --out build/ci/signoff_top_routed -- \
+    make equiv
 
 echo "failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"

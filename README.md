@@ -186,7 +186,7 @@ simulation and equivalence programs named in tools/README.rst. The
 | `make release-1.0`, `make release-1.1`, `make release-2.0`, `make release-2.1`, `make release-2.2` | sign-off of an earlier release from its commit, in a worktree under build/releases |
 | `make stage-power LEVEL=... STAGE=...` | power of a saved stage with the activity of a sign-off run |
 | `make layer-rc`, `make layer-rc-check LEVEL=...` | the wire values fitted to release 2.1's extraction, and the committed values against the current layout |
-| `make ci` | the landing checks (the test command): proofs (the configuration path against 2.2 with its faults), the cases against their generators, benches, coverage and mutants, the flow through routing, early and routed sign-off subsets, floorplan check with its faults, and equivalence |
+| `make ci` | the landing checks (the test command): the proofs (the configuration path against 2.2 with its faults) and the cases against their generators, benches, coverage and mutants, and the flow through routing, side by side; then early and routed sign-off subsets, the floorplan check with its faults, and equivalence, side by side |
 
 The scripts of the ECO stage of 1.1 (flow/eco.tcl, scripts/eco_patch.py)
 were last run for release 1.1. ECO 2 of release 2.2 is folded into the RTL;
