@@ -79,3 +79,7 @@ ci_d58744e,2026-12-26 23:38,d58744e,all,ci,,,,,,,landing check on a clean clone 
 024_dn,2026-12-27 04:45,52dc885,pdc_chan,route,0.156,0.000,0.135,,,,measures: partition density 0.95; logic 40.367 mW
 024_q,2026-12-27 02:45,85803ed,both,route,0.151/0.274,0.000,0.138/0.121,,,,measures: flops without Q_N (trial of the flow at 58ab4ad); logic 34.384 / 55.219 mW; top floorplan check fails utilization 65.1 %
 025,2026-12-27 05:33,28b24c1,all,signoff,0.123/0.246,0.000,0.138/0.131,,0,364723/525760,SIGNOFF PASS pdc_chan_g140 (29) pdc_top_g140 (30) with --record; logic power 34.441 / 54.974 mW against goals of 39.321 / 63.106; flat +0.123 / +0.131 ns; own checks pass
+026,2026-12-27 07:44,431d7ac,all,signoff,0.123/0.246,0.000,0.138/0.131,,0,364723/525760,release run from a clean clone: SIGNOFF PASS pdc_chan_g140 (30) pdc_top_g140 (31) with lock and record compared; DEFs and GDS equal to run 025; hand-off built and read back with sign-off's slack; own checks partly run at landing
+release_2.2b,2026-12-27 05:24,6440fe2,all,signoff,0.160/0.246,0.000,0.100/0.089,,0,,make release-2.2: SIGNOFF PASS pdc_chan_g140 (29) pdc_top_g140 (30) pdc_top_g140-eco2 (31) with the lock not applicable; own checks pass; DEFs and GDS equal to 2.2's; 201 min on the shared machine
+ci_547133b,2026-12-27 06:58,c39397a+547133b,all,ci,,,,,,,landing check on a clean clone with an empty HOME beside the release run: 12 passed 1 failed (chan_early: stale folder of a stopped check; passes on its own) in 37.1 min
+ci_e680789,2026-12-27 07:18,e680789,all,ci,,,,,,,the checks on the flow's layouts side by side on the same clone: 8 passed 0 failed in 13.7 min beside the release run
