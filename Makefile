@@ -6,6 +6,7 @@ CHAN_FILES ?= rtl/chan/pdc_chan.f
 TOP_FILES ?= rtl/top/pdc_top.f
 CORNERS = slow fast typ
 GDS_PYTHON ?= $(PYTHON_EXE)
+FILL_JOBS ?= 8
 
 chan = build/pdc_chan
 top = build/pdc_top
@@ -25,7 +26,8 @@ FORCE:
 layout_inputs = $(call stamps,flow/common.tcl $(wildcard flow/layer_rc_*.tcl) $(wildcard constraints/*.sdc))
 
 .PHONY: all synth place route gds views equiv early images clean FORCE \
-	model-test function cases-check stage-power layer-rc layer-rc-check pins-check floorplan-check scan-sim xcheck tm2 flat proof antenna-strict check-faults signoff handoff \
+	model-test function cases-check stage-power layer-rc layer-rc-check pins-check floorplan-check scan-sim xcheck tm2 flat fill-timing fill-repeat \
+	proof antenna-strict check-faults signoff handoff \
 	handoff-readback ci
 # Every step's output is kept and none is intermediate. With a bare .SECONDARY: make 4.4 takes the
 # stamps as intermediate as well, looks through them to FORCE, and remakes a finished synthesis when a
@@ -81,11 +83,18 @@ build/%/grt.odb: build/%/cts.odb $(call stamps,flow/global_route.tcl flow/downsi
 build/%/final.odb build/%/final.def build/%/final.v &: build/%/grt.odb $(call stamps,flow/detail_route.tcl flow/decap.tcl) $(layout_inputs)
 	LEVEL=$* $(PNR) flow/detail_route.tcl > build/$*/route.log 2>&1
 
-# GDS with the layouts of the cells, the memories and, at the top, the partition
-build/%/final.gds: build/%/final.def $(call stamps,flow/gds.py)
+# GDS with the layouts of the cells, the memories and, at the top, the filled partition
+build/%/unfilled.gds: build/%/final.def $(call stamps,flow/gds.py)
 	$(GDS_PYTHON) flow/gds.py $* > build/$*/gds.log 2>&1
 
-$(top)/final.gds: $(chan)/final.gds $(chan)/pdc_chan.lef
+$(top)/unfilled.gds: $(chan)/final.gds $(chan)/pdc_chan.lef
+
+# Fill in the level's own top cell, clear of the nets of near-critical paths
+build/%/fill_nets.txt: build/%/final.odb $(call stamps,flow/fill_nets.tcl) $(layout_inputs)
+	LEVEL=$* $(PNR) flow/fill_nets.tcl > build/$*/fill_nets.log 2>&1
+
+build/%/final.gds: build/%/unfilled.gds build/%/fill_nets.txt $(call stamps,flow/fill.py)
+	$(GDS_PYTHON) flow/fill.py $* --nets build/$*/fill_nets.txt --jobs $(FILL_JOBS) > build/$*/fill.log 2>&1
 
 # The top is laid out round the views of the routed partition, with its pins where earlier releases had them
 $(top)/floorplan.odb: $(chan)/pdc_chan.lef $(foreach corner,$(CORNERS),$(chan)/pdc_chan_$(corner).lib) \
@@ -148,6 +157,19 @@ tm2: $(top)/final.gds $(chan)/final.gds
 
 flat: route
 	scripts/flat_timing.sh
+
+# Timing of both levels and of the four placements on an extraction that sees each level's fill,
+# which sign-off's extraction leaves out
+fill-timing: $(chan)/final.gds $(top)/final.gds $(chan)/pdc_chan.lef $(foreach corner,$(CORNERS),$(chan)/pdc_chan_$(corner).lib)
+	$(GDS_PYTHON) scripts/fill_timing.py $(FILL_TIMING_FLAGS)
+
+# The fill stage run again on the partition's layout must give the same file
+fill-repeat: $(chan)/final.gds
+	@mkdir -p build/fill_repeat
+	$(GDS_PYTHON) flow/fill.py pdc_chan --nets $(chan)/fill_nets.txt --jobs $(FILL_JOBS) \
+		--output build/fill_repeat/pdc_chan.gds > build/fill_repeat/fill.log 2>&1
+	cmp $(chan)/final.gds build/fill_repeat/pdc_chan.gds
+	@echo "fill of pdc_chan repeats byte for byte: $$(sha256sum build/fill_repeat/pdc_chan.gds | cut -c1-16)"
 
 # Proofs: the normalizer's sign bit 21 is never set, the high-pass saturates as specified, and the
 # configuration path equals release 2.2's at every output
@@ -222,6 +244,7 @@ check-faults: $(chan)/final.def $(top)/final.def $(chan)/pdc_chan.lef $(top)/fin
 	$(GDS_PYTHON) tests/faults/strict_antenna_fault.py
 	PNR="$(PNR)" bash tests/faults/eco_keeps_decap.sh
 	$(GDS_PYTHON) tests/faults/gds_layers_fault.py
+	$(GDS_PYTHON) tests/faults/fill_timing_fault.py
 
 # Whole sign-off of both levels, partition first, then the project's own checks
 # Every layout is built before the first sign-off run, and a second make call must find nothing to do,
@@ -236,7 +259,7 @@ signoff:
 	sha256sum -c --quiet build/signoff_layouts.sha
 	$(SIGNOFF) run signoff/pdc_chan_g140.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/pdc_chan_g140
 	$(SIGNOFF) run signoff/pdc_top_g140.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/pdc_top_g140
-	$(MAKE) equiv floorplan-check scan-sim xcheck tm2 flat proof check-faults
+	$(MAKE) equiv floorplan-check scan-sim xcheck tm2 flat fill-timing fill-repeat proof check-faults
 	sha256sum -c --quiet build/signoff_layouts.sha
 
 # Hand-off views of both levels
@@ -359,9 +382,9 @@ ci:
 	scripts/ci.sh
 
 # Earlier releases, each signed off again from its release commit in a worktree under build/releases
-# (make release-1.0, release-1.1, release-2.0, release-2.1 or release-2.2). The lock of that time is not part of the repository,
+# (make release-1.0, release-1.1, release-2.0, release-2.1, release-2.2 or release-2.3). The lock of that time is not part of the repository,
 # so the lock check has nothing to compare there.
-RELEASES = 1.0:ec66954 1.1:d9302b2 2.0:c8ff5b0 2.1:6ace1b0 2.2:6440fe2
+RELEASES = 1.0:ec66954 1.1:d9302b2 2.0:c8ff5b0 2.1:6ace1b0 2.2:6440fe2 2.3:431d7ac
 release-%:
 	@test -n "$(filter $*:%,$(RELEASES))" || (echo "no release $*; known: $(RELEASES)"; false)
 	rm -rf build/releases/$*

@@ -1,4 +1,4 @@
-"""GDS of a routed level: its DEF streamed through the kit's layer map, with the cells' layouts merged in."""
+"""GDS of a routed level before fill: its DEF streamed through the kit's layer map, with the cells' layouts merged in."""
 
 import os
 import sys
@@ -58,5 +58,5 @@ layout.cell(top_index).name = level
 # Without dates, the same layout always gives the same file.
 save = db.SaveLayoutOptions()
 save.gds2_write_timestamps = False
-layout.write(os.path.join(build, "final.gds"), save)
-print(f"wrote {build}/final.gds, {len(placed & macros)} masters from {len(layouts)} libraries")
+layout.write(os.path.join(build, "unfilled.gds"), save)
+print(f"wrote {build}/unfilled.gds, {len(placed & macros)} masters from {len(layouts)} libraries")

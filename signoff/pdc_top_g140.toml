@@ -14,6 +14,11 @@ layout = "build/pdc_top"
 chan = "build/pdc_chan"
 chan_report = "build/signoff/pdc_chan_g140/report.json"
 
+# Release 2.4: the kit's density rules on the filled top, whose GDS holds the four filled partitions.
+# The partition's own figures mean nothing for TopMetal2, which the top's straps and fill supply.
+[decks]
+density = true
+
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
