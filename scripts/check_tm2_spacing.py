@@ -12,14 +12,14 @@ WIDE_WIDTH = 5.0
 MIN_RUN = 50.0
 
 
-def drawing_layer(properties, name):
-    """Layer and datatype that the kit's layer properties give a layer's drawing purpose."""
+def drawing_layer(properties, name, purpose="drawing"):
+    """Layer and datatype that the kit's layer properties give a layer's purpose."""
     root = ElementTree.parse(properties).getroot()
     for entry in root.iter("properties"):
-        if (entry.findtext("name") or "").strip() == name + ".drawing":
+        if (entry.findtext("name") or "").strip() == f"{name}.{purpose}":
             layer, datatype = (entry.findtext("source") or "").split("@")[0].split("/")
             return int(layer), int(datatype)
-    raise LookupError(f"{name}.drawing not in {properties}")
+    raise LookupError(f"{name}.{purpose} not in {properties}")
 
 
 def local_width(region, edge, outward, dbu):
@@ -60,6 +60,7 @@ def main():
 
     try:
         layer, datatype = drawing_layer(arguments.layer_properties, "TopMetal2")
+        filler = drawing_layer(arguments.layer_properties, "TopMetal2", "filler")
     except (OSError, ElementTree.ParseError, LookupError, ValueError) as error:
         print(f"FAIL: no TopMetal2 drawing layer: {error}")
         return 1
@@ -67,9 +68,10 @@ def main():
         print(f"FAIL: {arguments.gds} not found")
         return 1
 
-    # TopMetal2 only, to keep the read of a full chip small
+    # TopMetal2 and its fill only, to keep the read of a full chip small
     options = db.LoadLayoutOptions()
     options.layer_map.map(db.LayerInfo(layer, datatype), 0)
+    options.layer_map.map(db.LayerInfo(*filler), 0)
     options.create_other_layers = False
     layout = db.Layout()
     try:
@@ -95,7 +97,7 @@ def main():
     metal.merged_semantics = True
     metal.threads = arguments.threads
     metal = metal.merged()
-    print(f"{arguments.gds} {top.name}: TopMetal2 {layer}/{datatype}, {metal.count()} merged shapes")
+    print(f"{arguments.gds} {top.name}: TopMetal2 {layer}/{datatype} with fill {filler[0]}/{filler[1]}, {metal.count()} merged shapes")
     if metal.is_empty():
         if arguments.allow_empty:
             print("PASS: no TopMetal2 in this layout")

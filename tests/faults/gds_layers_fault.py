@@ -102,6 +102,30 @@ def grow_fill(layout, top):
     return f"Activ box added in sg13g2_fill_2, placed {placements} times", {activ: (0, placements)}
 
 
+# One fill square of the top cell moved by 1 um: a change on the fill datatype of its metal alone
+def move_fill_shape(name):
+    def change(layout, top):
+        layer = fill_layer(name)
+        shapes = top.shapes(layout.layer(*layer))
+        shape = next(iter(shapes.each()), None)
+        if shape is None:
+            raise LookupError(f"no fill on {layer[0]}/{layer[1]} in the top cell")
+        before = shape.box
+        shapes.replace(shape, before.moved(round(1.0 / layout.dbu), 0))
+        return f"{name} fill square at {before} moved by 1 um", {layer: (1, 1)}
+    return change
+
+
+def fill_layer(name):
+    """Fill purpose of a metal in the platform's layer properties."""
+    path = PLATFORM / "sg13g2.lyp"
+    for entry in ElementTree.parse(path).getroot().iter("properties"):
+        if (entry.findtext("name") or "").strip() == name + ".filler":
+            layer, datatype = (entry.findtext("source") or "").split("@")[0].split("/")
+            return int(layer), int(datatype)
+    raise LookupError(f"{name}.filler not in {path}")
+
+
 def rename_top(layout, top):
     top.name = top.name + "_renamed"
     return f"top cell renamed {top.name}", {}
@@ -159,6 +183,8 @@ for name, change, passes in [
     ("fill_moved", move_fill, False),
     ("metal4_added", add_box(metal4), False),
     ("fill_definition_changed", grow_fill, False),
+    ("metal2_fill_moved", move_fill_shape("Metal2"), True),
+    ("metal4_fill_moved", move_fill_shape("Metal4"), False),
 ]:
     path, note, changes = write_copy(name, change)
     cases.append((name, path, note, passes, changes))
