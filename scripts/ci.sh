@@ -2,6 +2,9 @@
 # Landing checks at full size. Each step prints its verdict; any failed step fails the run.
 set -uo pipefail
 cd "$(dirname "$0")/.."
+
+# Every step writes only under build/ci, which starts empty, so that nothing of a stopped run is read.
+rm -rf build/ci
 mkdir -p build/ci
 
 passed=0
@@ -127,8 +130,9 @@ floorplan_faults() {
 
 # On the flow's layouts, side by side: constraints and taps of the placed levels, the floorplan and
 # scan targets and the check itself on broken copies, macros, supplies, routing and slack of the
-# routed levels against the pending list, and the last netlist of the flow against the RTL
-together chan_early top_early chan_floorplan top_floorplan floorplan_faults chan_routed top_routed equivalence -- \
+# routed levels against the pending list, the last netlist of the flow against the RTL, and the
+# partition's fill made twice
+together chan_early top_early chan_floorplan top_floorplan floorplan_faults chan_routed top_routed equivalence fill_repeat -- \
     signoff run signoff/pdc_chan_g140.toml --early build/pdc_chan/placed.def --out build/ci/signoff_chan_early -- \
     signoff run signoff/pdc_top_g140.toml --early build/pdc_top/placed.def --out build/ci/signoff_top_early -- \
     env FP_LEVEL=pdc_chan FP_FINAL_DEF=build/pdc_chan/final.def openroad -exit -no_init scripts/check_floorplan.tcl -- \
@@ -136,7 +140,8 @@ together chan_early top_early chan_floorplan top_floorplan floorplan_faults chan
     floorplan_faults -- \
     signoff run signoff/pdc_chan_g140.toml --only macros,grid,routing,slack --out build/ci/signoff_chan_routed -- \
     signoff run signoff/pdc_top_g140.toml --only macros,grid,routing,slack --out build/ci/signoff_top_routed -- \
-    make equiv
+    make equiv -- \
+    make fill-repeat FILL_JOBS=4
 
 echo "failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
