@@ -212,13 +212,13 @@ layer-rc-check:
 		$(PNR) scripts/long_net_rc.tcl > build/layer_rc_check/$(LEVEL)_report.txt 2>&1
 	@grep -A24 "estimate over extraction" build/layer_rc_check/$(LEVEL)_report.txt
 
-# Pins and outline of both levels and the partition's abstract pins against release 2.2's layouts
-# (make release-2.2 builds them)
-PINS_RELEASE = build/releases/2.2/build
+# Pins and outline of both levels and the partition's abstract pins against release 2.3's layouts
+# (make release-2.3 builds them)
+PINS_RELEASE = build/releases/2.3/build
 pins-check:
 	python3 scripts/compare_pins.py --def $(PINS_RELEASE)/pdc_chan/final.def $(chan)/final.def \
 		--lef $(PINS_RELEASE)/pdc_chan/pdc_chan.lef $(chan)/pdc_chan.lef
-	python3 scripts/compare_pins.py --def $(PINS_RELEASE)/pdc_top_g140_eco2/final.def $(top)/final.def
+	python3 scripts/compare_pins.py --def $(PINS_RELEASE)/pdc_top/final.def $(top)/final.def
 
 # The committed cases equal what their generators write
 cases-check:
