@@ -181,11 +181,12 @@ proof:
 	bash tests/proofs/run_config_equal.sh --broken
 
 # Power of a saved stage at the typical corner, with the activity of a sign-off run's workload:
-# make stage-power LEVEL=pdc_chan STAGE=grt [ACTIVITY=FILE] [POWER_DB=FILE] [POWER_SOURCES=1]
+# make stage-power LEVEL=pdc_chan STAGE=grt [ACTIVITY=FILE] [POWER_DB=FILE] [POWER_SOURCES=1] [POWER_SPEF=FILE]
 ACTIVITY ?= build/signoff/$(LEVEL)_g140/activity/activity.tcl
 stage-power:
 	@mkdir -p build/power
 	LEVEL=$(LEVEL) STAGE=$(STAGE) POWER_ACTIVITY=$(ACTIVITY) $(if $(POWER_DB),POWER_DB=$(POWER_DB)) $(if $(POWER_SOURCES),POWER_SOURCES=$(POWER_SOURCES)) \
+		$(if $(POWER_SPEF),POWER_SPEF=$(POWER_SPEF)) \
 		POWER_OUT=build/power/$(LEVEL)_$(STAGE).txt $(PNR) scripts/stage_power.tcl > build/power/$(LEVEL)_$(STAGE).log 2>&1
 	@grep "activity set" build/power/$(LEVEL)_$(STAGE).log
 	@cat build/power/$(LEVEL)_$(STAGE).txt

@@ -1,6 +1,6 @@
 # Power of a saved layout stage at the typical corner, to judge a measure before routing
-# make stage-power LEVEL=pdc_chan STAGE=grt [ACTIVITY=...] [POWER_DB=...]; POWER_DB reads another
-# database of that stage.
+# make stage-power LEVEL=pdc_chan STAGE=grt [ACTIVITY=...] [POWER_DB=...] [POWER_SPEF=...]; POWER_DB
+# reads another database of that stage.
 #
 # The activity of sign-off's workload run is set on every port and on every pin of a synthesized cell
 # whose name the stage shares with that run's netlist, and the timer carries it through the rest
@@ -20,7 +20,10 @@ read_constraints
 if {$::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
-if {$stage in {grt final}} {
+# POWER_SPEF reads an extraction of the final stage instead, such as one that sees the fill.
+if {[info exists ::env(POWER_SPEF)]} {
+    read_spef $::env(POWER_SPEF)
+} elseif {$stage in {grt final}} {
     read_route_wire_values
     estimate_parasitics -global_routing
 } else {
