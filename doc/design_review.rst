@@ -514,6 +514,89 @@ first run.
      - The cause of 2.1's miss was found first (RR-9); no clock was moved and no delay cell is needed.
      - Run 025: no delay cell and no moved clock on the path; phasor group slack as in RR-9.
 
+Release 2.4: fill and density
+-----------------------------
+
+Rows R23-1 to R23-3 come from the release review of 2.3. Rows F24-1 to F24-5
+come from a review of the plan of release 2.4 by reading, before its first
+run. Rows A30-1 to A30-5 come from the review of a smaller outline, planned as
+release 3.0 and withdrawn after that review, so they have no run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 30
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - R23-1
+     - minor
+     - Run 026's own checks were still running when the record of 2.3 was written.
+     - The release run completes ``make signoff`` whole before its record is written, and the record gives each own check's result from that run.
+     - Run 029: ``make signoff`` from a clean clone of commit fb07e59 with an empty build folder; its record gives each own check's result from that run.
+   * - R23-2
+     - minor
+     - The top's worst path, ``phasor_valid`` into ``u_west.west_valid``, is driven by an ``sg13g2_buf_2`` over 199 fF.
+     - A larger driver at the next base-layer layout. Release 2.4 keeps 2.3's layouts, because neither the density nor the timing with fill forces a new one.
+     - Open. Run 028: the phasor group keeps +0.246 ns of setup without fill and +0.228 ns with it (scripts/fill_timing.py).
+   * - R23-3
+     - minor
+     - One landing check failed on files of an earlier, stopped check in the same folder.
+     - The landing check empties build/ci first, and every step writes only there.
+     - A landing check in a fresh clone, stopped after 4 minutes and started again in the same clone (run 028).
+   * - F24-1
+     - serious
+     - The partition's GDS has no TopMetal2, so its own density run fails TM2.c, and no TopMetal2 fill is legal in all four placements.
+     - The density rules are signed off on the top, whose GDS holds the filled partitions; the partition fills every layer it owns and its configuration carries no density rules.
+     - Run 027: the partition alone fails TM2.c at 0 % and the top's trial fails every metal minimum. Run 028: the top signed off with the density rules; the filled partition alone has Metal2 at 33.91 %, which the top's 35.42 % covers.
+   * - F24-2
+     - serious
+     - Activ and GatPoly can be raised only outside the rows.
+     - The unfilled density measured first; Activ and GatPoly fill outside the rows and memories; decap in place of plain fill cells only if a minimum stays unmet.
+     - Run 027: Activ 35.02 % and GatPoly 17.89 % at the top without fill, so plain fill cells stay and no new layout is made. Run 028: 38.55 % and 18.06 % with the fill.
+   * - F24-3
+     - serious
+     - The fill's timing effect had 23 ps of room and was bounded by the wrong keep-out.
+     - Every endpoint timed on an extraction that sees the fill, at both levels and flat; fill kept 2 um off the nets of setup paths within 0.1 ns of the floor on the same and the adjacent layers; density confirmed with that keep-out.
+     - Run 028: ``make fill-timing`` gives setup +0.120 / +0.228 ns and hold +0.140 / +0.131 ns, flat +0.120 / +0.131 ns, with the keep-out round 864 and 69 nets; the density check passes with it. A fill without the keep-out took the partition's setup to +0.037 ns. The fault test lays a fill slab over the worst path and fails at -0.069 ns.
+   * - F24-4
+     - serious
+     - A later metal-only change would lose the fill, and an ECO configuration would not check density.
+     - Fill is a flow stage after the GDS in every build, from each layer's own shapes on fixed grids; the layer comparison covers the fill datatypes; an ECO configuration of the top includes ``signoff/pdc_top_g140.toml`` and with it the density rules.
+     - Run 028: ``make fill-repeat`` gives the same file with another job count; the layer comparison's fault cases move a Metal2 fill square (passes) and a Metal4 one (fails); 2.3's top against 2.4's changes only the nine fill datatypes.
+   * - F24-5
+     - minor
+     - Fill at a level's outline could merge with the other level's fill over the 5 um maximum, or sit closer than 0.42 um to a top wire.
+     - Fill stays 1 um inside each level's outline and 1 um off each partition at the top (doc/integration.rst).
+     - Run 028: sign-off's DRC of the filled top, main and extra rules with the fill rules among them, 0 markers.
+   * - A30-1
+     - serious
+     - The die's width is set by the top's memory row (2,746.76 um), not by the partition.
+     - None needed, the plan was withdrawn. The bound is stated in doc/plan.rst, Floorplan.
+     - None (withdrawn).
+   * - A30-2
+     - serious
+     - A 6 % smaller outline cannot be reached with the pin windows, the channel and the ring kept.
+     - None within this floorplan.
+     - None (withdrawn).
+   * - A30-3
+     - serious
+     - The planned utilization gave up the starting utilization of the specification and its bands.
+     - The starting utilization and its bands stay.
+     - None (withdrawn).
+   * - A30-4
+     - serious
+     - The static drop cannot decide the ring, and removing it moves the ring into the chip.
+     - None needed once the plan was withdrawn.
+     - None (withdrawn).
+   * - A30-5
+     - minor
+     - Three figures of the plan were wrong (the phasor group's limit, the decap at 75 %, the TopMetal2 straps' offset on a 516-row core).
+     - None needed; R23-2 stands on its own.
+     - None (withdrawn).
+
 Mutant survivors
 ----------------
 

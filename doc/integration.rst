@@ -6,6 +6,13 @@ copies of the hardened partition ``pdc_chan``. This page says what chip
 integration receives and what it must provide. Ports, registers and
 handshakes are in the interface description (doc/interface.rst).
 
+Release 2.4 is release 2.3 with fill in both levels. The cells, wires,
+pins, outline, views' pins and timing arcs are 2.3's, and the GDS of each
+level now holds metal, Activ and GatPoly fill on the kit's fill datatype in
+the level's own top cell. The kit's density rules are signed off on the top,
+whose GDS holds the four filled partitions. The block wants no further fill
+inside its outline (Fill and density, below).
+
 Release 2.3 is release 2.2 laid out again for less power: the same function
 (ECO 2 now in the RTL), ports, pins, outline, floorplan, memories, clocks and
 latency, with new base layers and new views of both levels. What does not
@@ -64,7 +71,7 @@ they are part of the base layers.
 Views
 -----
 
-``make handoff`` builds the views of both levels of 2.3 into
+``make handoff`` builds the views of both levels of 2.4 into
 ``build/handoff/`` from the final layouts, and ``MANIFEST``
 there lists every file with its sha256 checksum and the commit it was built
 from.
@@ -72,7 +79,7 @@ from.
 ========================================  =============================================================================
 File                                      Contents
 ========================================  =============================================================================
-pdc_top.gds                               the whole block, partitions and SRAMs merged
+pdc_top.gds                               the whole block, partitions and SRAMs merged, with the fill of both levels
 pdc_top.lef                               abstract of the block: pins, VDD and VSS on TopMetal2, obstructions
 pdc_top_CORNER.lib                        timing view of the block at slow, typ and fast
 pdc_top.v, pdc_top_pg.v                   routed netlist with scan (partitions as cells), without and with supplies
@@ -85,9 +92,9 @@ budgets.rst, signoff-\*.rst, signoff.csv  the budget table and the sign-off reco
 pdc_LEVEL_spares.csv                      each spare cell: group, instance, cell, lower-left corner, orientation, use
 ========================================  =============================================================================
 
-The partition's abstract keeps 2.2's pins, directions, layers and shapes;
-only the antenna figures of its pins, which follow the wiring inside, are
-new. The top's abstract keeps its pins as well (``make pins-check``).
+The partition's abstract keeps 2.3's pins, directions, layers and shapes,
+and so does the top's (``make pins-check`` against ``make release-2.3``).
+The views other than the GDS are built from the same DEFs as 2.3's.
 
 The source constraints (``pdc_top_func.sdc`` and ``pdc_top_shift.sdc``, both
 reading ``pdc_top.sdc``) are the ones the block was signed off with. They
@@ -97,7 +104,7 @@ files (``pdc_top_func_slow.sdc`` and so on) hold that figure as a number per
 corner, written by scripts/resolve_sdc.tcl from the routed layout, and read
 without that installation. Read back in static timing with the handed-over
 netlist and SPEF, they give the sign-off slack of the top exactly, at the
-slow, fast and typical corners (run 026 for 2.3, run 022 for 2.2, runs/019-both-2.1-signoff.rst for 2.1,
+slow, fast and typical corners (run 028 for 2.4, run 026 for 2.3, run 022 for 2.2, runs/019-both-2.1-signoff.rst for 2.1,
 runs/016-both-g140-signoff.rst for 2.0, runs/011-handoff-readback.rst for
 1.0).
 
@@ -179,11 +186,51 @@ not on a chain, nor are the spare flops. A shift simulation of the final
 netlists of run 025 passes every chain (``make scan-sim``), and the release
 run repeats it (runs/026-release-2.3.rst).
 
+Fill and density
+----------------
+
+Each level is filled by ``flow/fill.py`` after its GDS is written. The fill
+is flat in the level's own top cell, on the kit's fill datatype 22 of
+Activ, GatPoly, Metal1 to Metal5, TopMetal1 and, at the top only,
+TopMetal2, on fixed grids from the cell's origin. It keeps these distances:
+
+====================================  ========================================
+Fill                                  Kept from
+====================================  ========================================
+Metal1 to Metal5                      0.42 um (Metal2), 0.45 um (Metal3) and
+                                      0.5 um (Metal1, 4, 5) from every shape and
+                                      pin of its layer, memories included;
+                                      Metal1 to Metal4 also off the memories
+TopMetal1, TopMetal2                  3.1 um from every shape of its layer
+Activ, GatPoly                        the rows and 2 um round the memories,
+                                      and the kit's fill spacings to the device
+                                      layers
+Every layer                           1 um inside the level's outline; at the
+                                      top 1 um off each partition's outline
+                                      (TopMetal2 excepted)
+Metal1 to TopMetal2                   2 um round the nets of setup paths within
+                                      0.1 ns of the floor, on their own and the
+                                      adjacent layers
+====================================  ========================================
+
+So a band 1 um wide inside the block's edge holds no fill, and chip
+integration must not fill inside the outline. Density windows that straddle
+the block's edge are chip integration's to meet: the block's figures below
+are over its own outline. The smallest fill is the kit's (1 um on Metal1 to
+Metal5, 5 um on the top metals), and no fill shape merges with another
+level's.
+
+The timing views are those without fill, as sign-off times the block.
+The fill adds capacitance that sign-off's extraction does not read from the
+layout; the project's own extraction with the fill as grounded shapes gives
+the slack with fill (doc/release.rst, Release 2.4). The hand-off SPEF files
+are written from the DEF and hold no fill.
+
 What chip integration must still do
 -----------------------------------
 
-- Metal fill and the kit's density rules. No fill is drawn in the block, and
-  sign-off did not check density.
+- Density windows across the block's edge, with the chip's own fill outside
+  the outline.
 - Full-chip DRC and LVS with the SRAMs' own layouts. Sign-off read the SRAMs
   as black boxes. Paired SRAMs stand 2.4 um apart, because abutting ones short
   their wordlines on Metal3.

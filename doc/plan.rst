@@ -478,6 +478,21 @@ that the AXI4-Lite port (north, 106 pins) and the clock and test ports (south,
 3,160 by 2,106.72 um) took the die width from a 300 um centre gap and left the
 partition at 56.1 %, which the floorplan check now fails.
 
+This outline is within about 1 % of the smallest that the floorplan gives.
+The die's width is set by the top's memory row, not by the partition: the
+four 512x32 memories take 4 x 685.49 + 2 x 2.4 = 2,746.76 um flush with the
+core's side edges, the halo of the lane-1 phase memory ends at 1,383.38 um
+from the west core edge, and ``u_chan0``'s pins start at about 1,383.68 um.
+With the two 95 um pin windows, the 38.88 um channel and the ring border the
+die cannot be narrower than about 3,078 um, and ours is 9 um more. The
+height follows at 3:2, and at a fixed width and height the partition's
+height only trades one level's utilization against the other's (706 um rows
+give 72 % and 49 %). The ring cannot leave the block either, because the chip
+would then need a ring of its own beside it, and the static drop cannot tell
+the two apart since sign-off feeds the supplies at every TopMetal2 strap. A
+smaller block needs another arrangement of the top's memories, for a few per
+cent at most.
+
 RTL freeze
 ----------
 
@@ -633,3 +648,67 @@ decides a fade in its last stage, the bench checks every output word, and the
 workload has 2.5 % faded bins. The margins stay those of 2.2: setup at least
 +0.10 ns at the slow corner at both levels and in flat timing, hold at least
 +0.08 ns at the fast corner, the memory clock lead at least 0.7 ns.
+
+Fill and density (release 2.4)
+------------------------------
+
+The kit's density rules are global over the die (Activ 35 to 55 %, GatPoly at
+least 15 %, Metal1 to Metal5 35 to 60 %, TopMetal1 and TopMetal2 25 to 70 %)
+and over every 800 x 800 um window at a 400 um step (Activ 25 to 65 %,
+Metal1 to Metal5 25 to 75 %), drawing and fill together. A block that breaks
+a maximum cannot be mended by the chip's fill, and fill that the chip adds
+inside a signed-off block changes its wires after sign-off. So each level
+fills itself as a stage of the flow, after the GDS, and the density rules
+are signed off on the top, whose GDS holds the four filled partitions. The
+partition's own figure for TopMetal2 is zero and means nothing, because the
+top's straps cross it at offsets that differ between the plain and the
+mirrored copies, so its configuration does not carry the rules.
+
+Unfilled, release 2.3 meets Activ (35.0 %) and GatPoly (17.9 %) at the top
+but no metal: Metal1 33.2 %, Metal2 21.0 %, Metal3 25.4 %, Metal4 22.8 %,
+Metal5 16.6 %, TopMetal1 15.6 % and TopMetal2 20.8 %, with windows under
+25 % on Metal2 to Metal5 (run 027). Metal2 is the hard layer: the rows are
+full of its vertical wires, and the top's memory row and the partitions'
+memories hold no fill below Metal5.
+
+``flow/fill.py`` adds the fill in the level's own top cell on the kit's fill
+datatype. Each layer's fill comes from that layer's shapes and fixed grids
+from the cell's origin, so a layer that a later metal-only change leaves
+alone comes out the same, and the stage run twice gives the same file.
+
+=============  ===========  ================================================
+Layer          Keep-out     Shapes, each pass in what the earlier left
+=============  ===========  ================================================
+Metal1         0.5 um       2 um squares at 2.6 um, 1 um at 1.5 um; outside
+                            the rows
+Metal2         0.42 um      2 um squares at 2.42 um on two grids, 1 x 2 um
+                            bars at four offsets, 1 um squares on two grids
+Metal3         0.45 um      2 um squares at 2.45 um, 1 um squares on four
+                            grids
+Metal4, 5      0.5 um       as Metal1, over the rows too
+TopMetal1, 2   3.1 um       5 x 10 um at 8.1 x 13.1 um, 5 um squares
+Activ          kit's        3.4 um squares at 5 um, outside rows and
+                            memories
+GatPoly        kit's        5 x 1.4 um bars at 10 x 2.5 um, 1.1 um from
+                            Activ fill
+=============  ===========  ================================================
+
+The keep-outs and sizes are the kit's rules (1 um and 5 um smallest fill,
+0.42 um and 3 um from the layer's shapes, 1.1 um and 0.42 um round the
+device layers). Every fill shape also stays 1 um inside the level's outline
+and, at the top, 1 um off each partition's outline, so that two levels' fill
+never merges into one shape over the 5 um maximum, and a top wire at
+Metal3's spacing beside the outline keeps its distance from partition fill.
+The top's TopMetal2 fill covers the partitions too, since they have no
+TopMetal2. Memories take no fill from Metal1 to Metal4, and Activ and GatPoly
+fill go only outside the rows and the memories, never over a cell.
+
+Fill on a wire's own layer and on the layers above and below it adds
+capacitance whatever the keep-out on its own layer, and the partition's setup
+is only 23 ps over its floor. Sign-off's extraction reads no fill from the
+database, so ``scripts/fill_timing.py`` extracts each level with its fill as
+grounded shapes and times every endpoint in both modes at the three corners,
+at both levels and flat in the four placements. Around the nets of setup
+paths within 0.1 ns of the floor at the slow corner (``flow/fill_nets.tcl``),
+fill is kept 2 um clear on the same and the adjacent layers. Without that
+keep-out a first fill took the partition's setup to +0.037 ns.

@@ -1,6 +1,54 @@
 Release notes
 =============
 
+Release 2.4
+-----------
+
+Release 2.4 of Chiemsee-PDC is release 2.3 with fill. The function, cells,
+wires, pins, outline, floorplan, partition abstract and timing views are
+2.3's: the routed DEFs are byte for byte those of 2.3, and the GDS of each
+level differs from 2.3's on the kit's fill datatypes alone. The fill is a
+stage of the flow after the GDS (``flow/fill.py``), so every build, hand-off
+and later ECO carries it, and the top is signed off with the kit's density
+rules.
+
+Without fill, 2.3 met the front-end minimums but no metal one: Metal2 at
+21.0 % against 35 % was the farthest (run 027). With the fill every global
+and window rule passes on the top, Metal2 at 35.42 % the closest. No new
+layout was needed, so R23-2 (the ``sg13g2_buf_2`` on ``phasor_valid``)
+waits for the next base-layer build.
+
+Sign-off's extraction reads no fill, so ``scripts/fill_timing.py`` times
+every endpoint on an extraction that sees it, with the fill taken as
+grounded. The fill keeps 2 um clear of the nets of the setup paths nearest
+the floor on their own and the adjacent layers; without that keep-out a
+first fill took the partition's setup to +0.037 ns.
+
+===================================  ==========================  ==========================
+Figure                               2.4 (run 028)               2.3 (run 025)
+===================================  ==========================  ==========================
+Sign-off                             SIGNOFF PASS, both levels,  SIGNOFF PASS, both levels
+                                     the top with density rules
+Density, top, closest to a limit     Metal2 35.42 % (35 %)       Metal2 21.00 %, unchecked
+Setup slack, slow corner             +0.123 / +0.246 ns,         +0.123 / +0.246 ns
+                                     with fill +0.120 / +0.228
+Hold slack, fast corner              +0.138 / +0.131 ns,         +0.138 / +0.131 ns
+                                     with fill +0.140 / +0.131
+Flat timing, setup / hold            +0.123 / +0.131 ns,         +0.123 / +0.131 ns
+                                     with fill +0.120 / +0.131
+Logic power on the workload          34.441 / 54.974 mW, about   34.441 / 54.974 mW
+                                     34.69 / 55.51 with fill
+Static IR drop                       0.056 % / 0.073 %           0.056 % / 0.073 %
+Latency                              28 cycles                   28 cycles
+===================================  ==========================  ==========================
+
+Pairs of figures are partition / top. Software sees no change. Chip
+integration receives the filled GDS of both levels with 2.3's other views,
+the fill's keep-outs and the 1 um band at the edge (doc/integration.rst).
+Run 027 measured 2.3 without fill, run 028 is the sign-off of 2.4, which
+also signed 2.3 off again with ``make release-2.3``, and run 029 is the
+release run from a clean clone.
+
 Release 2.3
 -----------
 

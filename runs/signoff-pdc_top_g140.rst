@@ -1,53 +1,71 @@
 Sign-off of the top pdc_top_g140
 ================================
 
-The top of release 2.3 was signed off whole at 7.143 ns (``clk``) and
-14.286 ns (``axi_clk``) with eight jobs and ``--record``, from the routed
-layout of commit 28b24c1 (final.def 704f4997e590bdaa, final.gds
-c79fd3f7e420139b, with 22 spare groups and 20,191 decap cells), after the
-partition's run (runs/signoff-pdc_chan_g140.rst), whose report it read for
-the partitions' power. The run took 52 minutes and wrote its figures to
-runs/signoff.csv. The kit's extra DRC rules ran. The power is that of the
-top's workload, with each partition counted at its own workload run. The
-record of the release is runs/025-both-2.3-signoff.rst.
+The top of release 2.4 was signed off whole at 7.143 ns with eight jobs,
+``--record`` and the kit's density rules (``decks.density = true``), from
+2.3's routed layout (final.def 704f4997e590bdaa) and its filled GDS
+(final.gds 62d55d8b6e453ca1), which holds the four filled partitions, after
+the partition's run of runs/signoff-pdc_chan_g140.rst. The run took 62
+minutes beside the release run of 2.3, and DRC 54 of them. The record of the
+release is runs/028-both-2.4-signoff.rst.
 
 .. code-block:: text
 
    N/A   frozen       the configuration freezes nothing
    N/A   rebuilt      no [[rebuilt]] view is listed
    PASS  lock         3 of 3 items passed, 1 s
-   PASS  design       14 of 14 items passed, 3 s
-   PASS  size         2 of 2 items passed, 13 s
-   PASS  structure    6 of 6 items passed, 43 s
-   PASS  placement    3 of 3 items passed, 226 s
-   PASS  equiv        6 of 6 items passed, 231 s
-   PASS  bench        16 of 16 items passed, 258 s
-   PASS  grid         7 of 7 items passed, 262 s
-   PASS  antenna      1 of 1 items passed, 273 s
-   PASS  crossings    5 of 5 items passed, 280 s
-   PASS  coverage     3 of 3 items passed, 796 s
-   PASS  routing      6 of 6 items passed, 875 s
-   PASS  lvs          11 of 11 items passed, 1195 s
-   PASS  macros       11 of 11 items passed, 1228 s
-   PASS  power        4 of 4 items passed, 1257 s
-   PASS  parasitics   3 of 3 items passed, 1287 s
-   PASS  electrical   19 of 19 items passed, 1287 s
-   PASS  slack        45 of 45 items passed, 1288 s
-   PASS  corners      12 of 12 items passed, 1289 s
-   PASS  ir           2 of 2 items passed, 1439 s
-   PASS  gatesim      24 of 24 items passed, 1452 s
-   PASS  constrained  19 of 19 items passed, 1475 s
-   PASS  clocks       16 of 16 items passed, 1475 s
-   PASS  exceptions   3 of 3 items passed, 1475 s
-   PASS  sdc          21 of 21 items passed, 1476 s
-   PASS  rtl          7 of 7 items passed, 1522 s
-   PASS  mutants      2 of 2 items passed, 1847 s
-   PASS  drc          3 of 3 items passed, 3104 s
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  size         2 of 2 items passed, 10 s
+   PASS  structure    6 of 6 items passed, 33 s
+   PASS  equiv        6 of 6 items passed, 228 s
+   PASS  placement    3 of 3 items passed, 237 s
+   PASS  crossings    5 of 5 items passed, 248 s
+   PASS  grid         7 of 7 items passed, 284 s
+   PASS  coverage     3 of 3 items passed, 294 s
+   PASS  antenna      1 of 1 items passed, 299 s
+   PASS  bench        16 of 16 items passed, 840 s
+   PASS  parasitics   3 of 3 items passed, 953 s
+   PASS  electrical   19 of 19 items passed, 955 s
+   PASS  slack        45 of 45 items passed, 964 s
+   PASS  corners      12 of 12 items passed, 969 s
+   PASS  clocks       16 of 16 items passed, 1093 s
+   PASS  constrained  19 of 19 items passed, 1094 s
+   PASS  exceptions   3 of 3 items passed, 1094 s
+   PASS  sdc          21 of 21 items passed, 1112 s
+   PASS  gatesim      24 of 24 items passed, 1118 s
+   PASS  power        4 of 4 items passed, 1144 s
+   PASS  routing      6 of 6 items passed, 1392 s
+   PASS  lvs          11 of 11 items passed, 1532 s
+   PASS  macros       11 of 11 items passed, 1545 s
+   PASS  ir           2 of 2 items passed, 1664 s
+   PASS  rtl          7 of 7 items passed, 1768 s
+   PASS  mutants      2 of 2 items passed, 2097 s
+   PASS  drc          3 of 3 items passed, 3221 s
    PASS  levels       1 of 1 items passed, 0 s
    PASS  goals        7 of 7 items passed, 0 s
    N/A   faults       no [[fault]] is listed for this run
    N/A   record       17 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS pdc_top_g140: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+The DRC items, and the global figures of the density deck's log
+(build/signoff/pdc_top_g140/drc/density.log):
+
+.. code-block:: text
+
+   PASS  gds/wires  0 shapes of the database are missing from the GDS
+   PASS  gds/cells  0 cells differ between the GDS and the database
+   PASS  deck       ran 862 KLayout rules, density; markers in build/signoff/pdc_top_g140/drc
+
+   Activ      Density % = 38.55%  [Min = 35.00%,  Max = 55.00%]
+   GatPoly    Density % = 18.06%  [Min = 15.00%]
+   Metal1     Density % = 38.21%  [Min = 35.00%,  Max = 60.00%]
+   Metal2     Density % = 35.42%  [Min = 35.00%,  Max = 60.00%]
+   Metal3     Density % = 37.69%  [Min = 35.00%,  Max = 60.00%]
+   Metal4     Density % = 36.78%  [Min = 35.00%,  Max = 60.00%]
+   Metal5     Density % = 40.95%  [Min = 35.00%,  Max = 60.00%]
+   TopMetal1  Density % = 32.44%  [Min = 25.00%,  Max = 70.00%]
+   TopMetal2  Density % = 44.41%  [Min = 25.00%,  Max = 70.00%]
+   LBE        Density % =  0.00%  [Max = 20.00%]
 
 Figures written to the record:
 
