@@ -545,7 +545,7 @@ release 3.0 and withdrawn after that review, so they have no run.
      - minor
      - One landing check failed on files of an earlier, stopped check in the same folder.
      - The landing check empties build/ci first, and every step writes only there.
-     - A landing check in a fresh clone, stopped after 4 minutes and started again in the same clone (run 028).
+     - Run 028: a landing check in a fresh clone, stopped after 4 minutes in the middle of its first steps and started again in the same clone, passed 14 of 14 steps in 24.7 minutes beside the release run.
    * - F24-1
      - serious
      - The partition's GDS has no TopMetal2, so its own density run fails TM2.c, and no TopMetal2 fill is legal in all four placements.

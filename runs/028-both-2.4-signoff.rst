@@ -167,6 +167,25 @@ SIGNOFF PASS for both configurations, with DEFs and GDS files equal to run
 with 2.4's reports the nine fill datatypes as the only changes (it fails, as
 it must for a comparison that allows only Metal1 to Metal3).
 
+Landing check
+-------------
+
+``.ci/run`` in a fresh clone of commit 0b70c1c, with an empty build folder
+and an empty HOME, was stopped after 4 minutes, with the proofs, the benches
+and the flow running, and started again in the same clone (R23-3). The second
+run started from an emptied build/ci and passed:
+
+.. code-block:: text
+
+   PASS proofs (361 s, side by side with 4 steps)
+   PASS top_function (732 s, side by side with 4 steps)
+   PASS flow (732 s, side by side with 4 steps)
+   PASS fill_repeat (741 s, side by side with 9 steps)
+   failed steps: none
+   14 passed, 0 failed
+
+It took 24.7 minutes beside the release run's sign-off of the top.
+
 What was not run or not met
 ---------------------------
 
