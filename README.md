@@ -88,6 +88,22 @@ partition's outline is seen by neither level's extraction. Without the
 2 um keep-out round the nets of the setup paths nearest the floor, a first
 fill took the partition's setup to +0.037 ns.
 
+Closed: both configurations sign off, the top with the density rules; the
+own checks pass, each seen to fail on a bad input, the timing with fill
+among them; flat timing closes in the four placements with and without the
+fill; the fill stage repeats byte for byte; the filled hand-off reads back
+with sign-off's slack; `make release-2.3` signs 2.3 off again with its own
+layouts; and a landing check started after a stopped one passes. Open: the
+phasor valid input's `sg13g2_buf_2` (R23-2) waits for the next base-layer
+layout, since the fill forced none. Sign-off's extraction, power and drop
+read no fill, so the timing with fill is the project's own script and the
+power with fill an estimate. Metal2 is 0.42 points over its global minimum,
+and the partition alone is under it (33.91 %), which the top covers. The
+kit's deck judges no window that crosses the block's edge, and the SRAMs
+stay black boxes to DRC and LVS. No dynamic drop is analysed, and the
+normalizer's sign-bit mutant survives, proved unreachable
+(doc/design_review.rst, Mutant survivors).
+
 ### Earlier releases
 
 | Release | Clock | Setup / hold, partition | Setup / hold, top | Record |
