@@ -92,6 +92,23 @@ TopMetal2 spacing fault with the fill included, the closest being 6.0 um.
 Timing with the fill
 --------------------
 
+Sign-off's extraction reads no fill from the database. ``bash
+tests/fill/run_extraction_test.sh`` extracts the partition as sign-off does
+(the same rules, ``extract_parasitics`` on the DEF) three times, with four
+shapes beside, above and below the longest Metal3 segment added as fill
+(``dbFill``), as ground wires, or not at all:
+
+.. code-block:: text
+
+   net in_data[6], longest Metal3 segment in_data[6] 166080 229320 815040 229320 (DEF units)
+   fill shapes in the database: 4
+   capacitance of in_data[6] (pF): no shapes 0.201687, as fill 0.201687, as ground wires 0.240894
+   RESULT: the extraction does not see fill in the database
+
+The SPEF with fill is the one without, byte for byte but for its date, so
+the fill stays in the GDS alone, sign-off's timing is the figure without it,
+and the project's own extraction takes the fill as ground wires.
+
 ``make fill-timing`` (scripts/fill_timing.py, 688 s with four jobs) takes
 each level's fill as grounded shapes in an extraction with sign-off's
 rules, and times func and shift at the three corners, without and with the
