@@ -87,3 +87,4 @@ ci_e680789,2026-12-27 07:18,e680789,all,ci,,,,,,,the checks on the flow's layout
 028,2026-12-27 13:05,53ba178/fb07e59,all,signoff,0.123/0.246,0.000,0.138/0.131,,0,364723/525760,SIGNOFF PASS pdc_chan_g140 (29) pdc_top_g140 (30) with --record and the top's density rules; Metal2 35.42 % the closest; with fill setup +0.120/+0.228 hold +0.140/+0.131 flat +0.120/+0.131; own checks pass; hand-off read back exactly
 release_2.3,2026-12-27 12:40,431d7ac,all,signoff,0.123/0.246,0.000,0.138/0.131,,0,,make release-2.3: SIGNOFF PASS pdc_chan_g140 (29) pdc_top_g140 (30) with the lock not applicable; DEFs and GDS equal to 2.3's
 ci_0b70c1c,2026-12-27 13:13,0b70c1c,all,ci,,,,,,,landing check started again after a stopped one in the same fresh clone with an empty HOME: 14 passed 0 failed in 24.7 min beside the release run
+029,2026-12-27 14:44,fb07e59,all,signoff,0.123/0.246,0.000,0.138/0.131,,0,364723/525760,release run from a clean clone with an empty build folder: make signoff ran whole with every own check (SIGNOFF PASS pdc_chan_g140 (28) pdc_top_g140 (29) with the density rules; lock not applicable outside the project's place); layouts equal to run 028; hand-off read back exactly; 172 min

@@ -28,7 +28,10 @@ the fill. `tb/pending` is empty.
 The figures come from the sign-off of both levels with the fill in run 028
 (runs/028-both-2.4-signoff.rst, 2.3's routed layouts filled by the stage of
 commit 53ba178, configurations and checks of commit fb07e59) and the density
-of 2.3 without fill in run 027 (runs/027-both-2.3-density.rst).
+of 2.3 without fill in run 027 (runs/027-both-2.3-density.rst). The release
+run from a clean clone, with every own check run to its end and the hand-off
+read back, is run 029 (runs/029-release-2.4.rst), whose layouts equal run
+028's byte for byte.
 
 | Target (the block implementation specification, the 140 MHz grade and release 2.4) | Measured | Where |
 |---|---|---|
