@@ -27,7 +27,7 @@ layout_inputs = $(call stamps,flow/common.tcl $(wildcard flow/layer_rc_*.tcl) $(
 
 .PHONY: all synth place route gds views equiv early images clean FORCE \
 	model-test function cases-check stage-power layer-rc layer-rc-check pins-check floorplan-check scan-sim xcheck tm2 flat fill-timing fill-repeat \
-	proof antenna-strict check-faults signoff handoff \
+	xtalk glitch em proof antenna-strict check-faults signoff handoff \
 	handoff-readback ci
 # Every step's output is kept and none is intermediate. With a bare .SECONDARY: make 4.4 takes the
 # stamps as intermediate as well, looks through them to FORCE, and remakes a finished synthesis when a
@@ -80,7 +80,8 @@ build/%/cts.odb: build/%/placed.odb $(call stamps,flow/cts.tcl flow/downsize.tcl
 build/%/grt.odb: build/%/cts.odb $(call stamps,flow/global_route.tcl flow/downsize.tcl) $(layout_inputs)
 	LEVEL=$* $(PNR) flow/global_route.tcl > build/$*/grt.log 2>&1
 
-build/%/final.odb build/%/final.def build/%/final.v &: build/%/grt.odb $(call stamps,flow/detail_route.tcl flow/decap.tcl) $(layout_inputs)
+build/%/final.odb build/%/final.def build/%/final.v &: build/%/grt.odb \
+	$(call stamps,flow/detail_route.tcl flow/decap.tcl flow/crosstalk.tcl scripts/xtalk.py tools/hooks/routed_repair.tcl) $(layout_inputs)
 	LEVEL=$* $(PNR) flow/detail_route.tcl > build/$*/route.log 2>&1
 
 # GDS with the layouts of the cells, the memories and, at the top, the filled partition
@@ -162,6 +163,18 @@ flat: route
 # which sign-off's extraction leaves out
 fill-timing: $(chan)/final.gds $(top)/final.gds $(chan)/pdc_chan.lef $(foreach corner,$(CORNERS),$(chan)/pdc_chan_$(corner).lib)
 	$(GDS_PYTHON) scripts/fill_timing.py $(FILL_TIMING_FLAGS)
+
+# Crosstalk delay under the bound, at both levels and flat, and crosstalk glitches on the nets that no
+# timing check sees, both on the extraction with fill that fill-timing writes
+xtalk: $(chan)/final.def $(top)/final.def
+	python3 scripts/xtalk.py $(XTALK_FLAGS)
+
+glitch: $(chan)/final.def $(top)/final.def
+	python3 scripts/glitch.py $(GLITCH_FLAGS)
+
+# Electromigration of both levels' supply grids, on sign-off's workload, power and extraction
+em: $(chan)/final.def $(top)/final.def $(chan)/pdc_chan.lef
+	python3 scripts/em.py $(EM_FLAGS)
 
 # The fill stage run again on the partition's layout must give the same file
 fill-repeat: $(chan)/final.gds
@@ -246,6 +259,9 @@ check-faults: $(chan)/final.def $(top)/final.def $(chan)/pdc_chan.lef $(top)/fin
 	PNR="$(PNR)" bash tests/faults/eco_keeps_decap.sh
 	$(GDS_PYTHON) tests/faults/gds_layers_fault.py
 	$(GDS_PYTHON) tests/faults/fill_timing_fault.py
+	python3 tests/faults/xtalk_fault.py
+	python3 tests/faults/glitch_fault.py
+	python3 tests/faults/em_fault.py
 
 # Whole sign-off of both levels, partition first, then the project's own checks
 # Every layout is built before the first sign-off run, and a second make call must find nothing to do,
@@ -260,7 +276,7 @@ signoff:
 	sha256sum -c --quiet build/signoff_layouts.sha
 	$(SIGNOFF) run signoff/pdc_chan_g140.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/pdc_chan_g140
 	$(SIGNOFF) run signoff/pdc_top_g140.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/pdc_top_g140
-	$(MAKE) equiv floorplan-check scan-sim xcheck tm2 flat fill-timing fill-repeat proof check-faults
+	$(MAKE) equiv floorplan-check scan-sim xcheck tm2 flat fill-timing xtalk glitch em fill-repeat proof check-faults
 	sha256sum -c --quiet build/signoff_layouts.sha
 
 # Hand-off views of both levels
@@ -383,9 +399,9 @@ ci:
 	scripts/ci.sh
 
 # Earlier releases, each signed off again from its release commit in a worktree under build/releases
-# (make release-1.0, release-1.1, release-2.0, release-2.1, release-2.2 or release-2.3). The lock of that time is not part of the repository,
+# (make release-1.0, release-1.1, release-2.0, release-2.1, release-2.2, release-2.3 or release-2.4). The lock of that time is not part of the repository,
 # so the lock check has nothing to compare there.
-RELEASES = 1.0:ec66954 1.1:d9302b2 2.0:c8ff5b0 2.1:6ace1b0 2.2:6440fe2 2.3:431d7ac
+RELEASES = 1.0:ec66954 1.1:d9302b2 2.0:c8ff5b0 2.1:6ace1b0 2.2:6440fe2 2.3:431d7ac 2.4:ef49acc
 release-%:
 	@test -n "$(filter $*:%,$(RELEASES))" || (echo "no release $*; known: $(RELEASES)"; false)
 	rm -rf build/releases/$*

@@ -224,8 +224,10 @@ def main():
     wanted = set()
     if arguments.nets:
         with open(arguments.nets) as text:
-            wanted = {line.strip().replace("\\", "") for line in text if line.strip() and not line.startswith("#")}
-        if not wanted:
+            lines = text.read().split("\n")
+        wanted = {line.strip().replace("\\", "") for line in lines if line.strip() and not line.startswith("#")}
+        # An empty list is taken only from a file that says no endpoint is near the floor.
+        if not wanted and not re.match(r"# 0 endpoints ", lines[0]):
             sys.exit(f"{arguments.nets} lists no net")
     outline, rows, segments = read_def(arguments.def_file or os.path.join(build, "final.def"), wanted)
     if wanted and not segments:

@@ -1,6 +1,11 @@
 # Global routing with antenna repair
 
 source flow/common.tcl
+
+# Repair targets for the crosstalk bound (flow/common.tcl)
+set repair_max_slew 0.5
+set estimate_cap_factor 2.0
+
 set ::clock_tree_built 1
 load_stage cts {slow fast}
 read_constraints

@@ -16,7 +16,7 @@ array set corner_name {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m4
 read_physical_views
 
 if {$step eq "extract"} {
-    read_def $build/final.def
+    read_def [expr {[info exists ::env(FILL_TIMING_DEF)] ? $::env(FILL_TIMING_DEF) : "$build/final.def"}]
     set block [ord::get_db_block]
     set tech [ord::get_db_tech]
 

@@ -44,9 +44,12 @@ if {[catch {
     # Libraries of one corner
     set cells [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $corner]
     set memories [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C} $corner]
-    read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$cells.lib
+    set libraries [list $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$cells.lib]
     foreach sram {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_512x16_c2_bm_bist} {
-        read_liberty $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/${sram}_$memories.lib
+        lappend libraries $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/${sram}_$memories.lib
+    }
+    foreach library $libraries {
+        read_liberty $library
     }
 
     # Both netlists, the partition's linked into the top
@@ -63,15 +66,38 @@ if {[catch {
     }
 
     # Parasitics, the partition's once for each placement
-    read_spef $::env(FLAT_TOP_SPEF)
-    foreach instance $placements {
-        read_spef -path $instance $::env(FLAT_CHAN_SPEF)
+    # Under the crosstalk bound each level has an extraction for late and one for early arrivals, read in
+    # on-chip-variation mode, and the partition's can differ by placement ({instance} in its name).
+    proc placed {path instance} { string map [list "{instance}" $instance] $path }
+    # The timer keeps one set of parasitics a side only when the files of each side share a name and a
+    # scene names both sets.
+    set parasitic_sets {{}}
+    if {[info exists ::env(FLAT_TOP_SPEF_EARLY)]} {
+        set_operating_conditions -analysis_type on_chip_variation
+        read_spef -name late -max $::env(FLAT_TOP_SPEF)
+        read_spef -name early -min $::env(FLAT_TOP_SPEF_EARLY)
+        foreach instance $placements {
+            read_spef -name late -max -path $instance [placed $::env(FLAT_CHAN_SPEF) $instance]
+            read_spef -name early -min -path $instance [placed $::env(FLAT_CHAN_SPEF_EARLY) $instance]
+        }
+        define_scene bound -liberty $libraries -spef_min early -spef_max late
+        set parasitic_sets {late early}
+    } else {
+        read_spef $::env(FLAT_TOP_SPEF)
+        foreach instance $placements {
+            read_spef -path $instance $::env(FLAT_CHAN_SPEF)
+        }
     }
 
     # Every driver with a load must be annotated. Drivers of unconnected pins (Q_N, the write ports' A_DOUT)
     # and of dangling nets have no net in the SPEF and are left out of the count.
     set unannotated 0
-    with_output_to_variable text { report_parasitic_annotation -report_unannotated }
+    set text ""
+    foreach set $parasitic_sets {
+        set option [expr {$set eq "" ? {} : [list -name $set]}]
+        with_output_to_variable part [list report_parasitic_annotation -report_unannotated {*}$option]
+        append text $part
+    }
     foreach line [split $text \n] {
         if {![regexp {^ (\S+)$} $line -> name]} continue
         set pin [get_pins -quiet [string map {\\ {}} $name]]
