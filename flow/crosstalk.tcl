@@ -124,3 +124,82 @@ proc read_grounded {name} {
         read_spef {*}$option -min $::build/${name}_$corner.spef
     }
 }
+
+# Drivers of the nets that no timing check sees
+# A glitch on a reset, a clock gate's enable or the scan_en and test_mode trees can change state, and
+# the glitch that a neighbour couples onto such a net grows with its driver's holding resistance. So
+# every buffer and inverter that drives one is sized to the drive of 16, and the wiring of its nets is
+# taken up for routing again. The nets are those into reset and set pins, clock gate enables and scan
+# enables, followed back through buffers and inverters, and the test_mode tree from its port.
+proc strengthen_quiet_drivers {} {
+    set block [ord::get_db_block]
+    set nets [dict create]
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        set gate [string match sg13g2_*lgcp* $master]
+        foreach pin [$inst getITerms] {
+            if {![$pin isInputSignal] || [$pin getNet] eq "NULL"} continue
+            set name [[$pin getMTerm] getName]
+            if {$name in {RESET_B SET_B SCE} || ($gate && $name eq "GATE")} {
+                dict set nets [[$pin getNet] getName] [$pin getNet]
+            }
+        }
+    }
+    set port [$block findBTerm test_mode]
+    if {$port ne "NULL" && [$port getNet] ne "NULL"} {
+        set front [list [$port getNet]]
+        while {[llength $front]} {
+            set front [lassign $front net]
+            if {[dict exists $nets [$net getName]]} continue
+            dict set nets [$net getName] $net
+            foreach load [$net getITerms] {
+                if {![$load isInputSignal] || ![regexp {^sg13g2_(buf|inv)_} [[[$load getInst] getMaster] getName]]} continue
+                foreach output [[$load getInst] getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend front [$output getNet] }
+                }
+            }
+        }
+    }
+
+    # Back through the buffers and inverters that drive them
+    set front [dict values $nets]
+    while {[llength $front]} {
+        set front [lassign $front net]
+        foreach pin [$net getITerms] {
+            if {![$pin isOutputSignal]} continue
+            set inst [$pin getInst]
+            if {![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} continue
+            foreach input [$inst getITerms] {
+                if {[$input isInputSignal] && [$input getNet] ne "NULL" && ![dict exists $nets [[$input getNet] getName]]} {
+                    dict set nets [[$input getNet] getName] [$input getNet]
+                    lappend front [$input getNet]
+                }
+            }
+        }
+    }
+
+    set sized 0
+    set rewired [dict create]
+    foreach net [dict values $nets] {
+        foreach pin [$net getITerms] {
+            if {![$pin isOutputSignal]} continue
+            set inst [$pin getInst]
+            if {![regexp {^sg13g2_(buf|inv)_(1|2|4|8)$} [[$inst getMaster] getName] -> kind]} continue
+            # The scan_en and test_mode trees are held against the repairs, and a held cell takes no new master.
+            set held [$inst isDoNotTouch]
+            $inst setDoNotTouch 0
+            $inst swapMaster [[ord::get_db] findMaster sg13g2_${kind}_16]
+            $inst setDoNotTouch $held
+            incr sized
+            foreach other [$inst getITerms] {
+                if {[$other getNet] ne "NULL" && [[$other getNet] getSigType] eq "SIGNAL"} {
+                    dict set rewired [[$other getNet] getName] [$other getNet]
+                }
+            }
+        }
+    }
+    foreach net [dict values $rewired] {
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    puts "quiet nets: [dict size $nets], drivers sized to 16: $sized, nets to route again: [dict size $rewired]"
+}

@@ -780,10 +780,12 @@ def simulate(work, label, network, driver, cell, stimulus, outside, level_value,
     probes = sorted({node(name) for name, _ in network["loads"]})
     if not probes:
         raise Stop(f"{label} has no load to observe")
+    # The internal step is held to 20 ps. With ngspice's default of a fiftieth of the run, some decks ended
+    # in "timestep too small" at the stop time after every row was written.
     end = start + longest + 4.0
     deck += [".control",
              "set num_threads=1",
-             f"tran 2p {end}n",
+             f"tran 2p {end}n 0 20p",
              f"wrdata glitch.out {' '.join(f'v({probe})' for probe in probes)}",
              ".endc",
              ".end"]
