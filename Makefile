@@ -77,7 +77,7 @@ build/%/placed.odb build/%/placed.def: build/%/spares.odb $(call stamps,flow/pla
 build/%/cts.odb: build/%/placed.odb $(call stamps,flow/cts.tcl flow/downsize.tcl) $(layout_inputs)
 	LEVEL=$* $(PNR) flow/cts.tcl > build/$*/cts.log 2>&1
 
-build/%/grt.odb: build/%/cts.odb $(call stamps,flow/global_route.tcl flow/downsize.tcl) $(layout_inputs)
+build/%/grt.odb: build/%/cts.odb $(call stamps,flow/global_route.tcl flow/downsize.tcl flow/crosstalk.tcl) $(layout_inputs)
 	LEVEL=$* $(PNR) flow/global_route.tcl > build/$*/grt.log 2>&1
 
 build/%/final.odb build/%/final.def build/%/final.v &: build/%/grt.odb \

@@ -128,8 +128,9 @@ proc read_grounded {name} {
 # Drivers of the nets that no timing check sees
 # A glitch on a reset, a clock gate's enable or the scan_en and test_mode trees can change state, and
 # the glitch that a neighbour couples onto such a net grows with its driver's holding resistance. So
-# every buffer and inverter that drives one is sized to the drive of 16, and the wiring of its nets is
-# taken up for routing again. The nets are those into reset and set pins, clock gate enables and scan
+# every buffer and inverter that drives one is sized to the drive of 16, and any wiring of its nets is
+# taken up for routing again. Sized in the routing stage, after the routed repair, the partition's
+# rerouted nets cost a data path 0.5 ns under the bound, so it runs on the global routes. The nets are those into reset and set pins, clock gate enables and scan
 # enables, followed back through buffers and inverters, and the test_mode tree from its port.
 proc strengthen_quiet_drivers {} {
     set block [ord::get_db_block]

@@ -35,7 +35,6 @@ repair_timing -setup -setup_margin 0.05
 read_grounded routed
 read_constraints
 set_propagated_clock [all_clocks]
-strengthen_quiet_drivers
 repair_timing -hold -hold_margin 0.10
 detailed_placement
 

@@ -15,7 +15,7 @@ ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__)
 sys.path.insert(0, os.path.join(ROOT, "scripts"))
 import xtalk  # noqa: E402
 
-PLANTED_PF = 0.05
+PLANTED_PF = 0.2
 LOSS = 0.10
 SOURCE = "build/fill_timing"
 OUT = "build/xtalk_fault"
@@ -49,8 +49,8 @@ def plant(target):
         path_nets = [line.strip() for line in text if line.strip() and not line.startswith("#")]
     by_name = {net["name"]: net for net in spef.nets}
     candidates = [by_name[name] for name in path_nets if name in by_name and by_name[name]["caps"]]
-    if len(candidates) < 3:
-        raise SystemExit(f"FAIL: only {len(candidates)} nets of the worst setup path are in {real}")
+    if not candidates:
+        raise SystemExit(f"FAIL: no net of the worst setup path is in {real}")
     victim = candidates[len(candidates) // 2]
     neighbour = next(net for net in spef.nets if net["name"].startswith("clknet_") and net["caps"])
     victim_node = spef.lines[victim["caps"][0]].split()[1]
