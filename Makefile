@@ -77,11 +77,10 @@ build/%/placed.odb build/%/placed.def: build/%/spares.odb $(call stamps,flow/pla
 build/%/cts.odb: build/%/placed.odb $(call stamps,flow/cts.tcl flow/downsize.tcl) $(layout_inputs)
 	LEVEL=$* $(PNR) flow/cts.tcl > build/$*/cts.log 2>&1
 
-build/%/grt.odb: build/%/cts.odb $(call stamps,flow/global_route.tcl flow/downsize.tcl flow/crosstalk.tcl) $(layout_inputs)
+build/%/grt.odb: build/%/cts.odb $(call stamps,flow/global_route.tcl flow/downsize.tcl) $(layout_inputs)
 	LEVEL=$* $(PNR) flow/global_route.tcl > build/$*/grt.log 2>&1
 
-build/%/final.odb build/%/final.def build/%/final.v &: build/%/grt.odb \
-	$(call stamps,flow/detail_route.tcl flow/decap.tcl flow/crosstalk.tcl scripts/xtalk.py tools/hooks/routed_repair.tcl) $(layout_inputs)
+build/%/final.odb build/%/final.def build/%/final.v &: build/%/grt.odb $(call stamps,flow/detail_route.tcl flow/decap.tcl) $(layout_inputs)
 	LEVEL=$* $(PNR) flow/detail_route.tcl > build/$*/route.log 2>&1
 
 # GDS with the layouts of the cells, the memories and, at the top, the filled partition

@@ -1,11 +1,6 @@
 # Clock trees, memory clock branches and timing repair on propagated clocks
 
 source flow/common.tcl
-
-# Repair targets for the crosstalk bound (flow/common.tcl)
-set repair_max_slew 0.5
-set estimate_cap_factor 2.0
-
 load_stage placed {slow fast}
 read_constraints
 set_routing_layers -signal Metal2-Metal5

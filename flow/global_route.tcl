@@ -1,11 +1,6 @@
 # Global routing with antenna repair
 
 source flow/common.tcl
-
-# Repair targets for the crosstalk bound (flow/common.tcl)
-set repair_max_slew 0.5
-set estimate_cap_factor 2.0
-
 set ::clock_tree_built 1
 load_stage cts {slow fast}
 read_constraints
@@ -64,9 +59,7 @@ report_timing grt_before_repair
 # The memories' address nets run to both lanes' macros and read over their 0.6 ns slew limit once
 # they have routes. The design repair buffers them first, and the buffers that now drive memory
 # inputs are kept, since the setup repair would take them out again. Cells with setup slack to spare
-# are then taken down a size, and the design repair runs once more behind them. The drivers of the
-# nets that no timing check sees are sized up after that, so that no later step takes them down and
-# detailed routing and its repair under the crosstalk bound see them as they stay.
+# are then taken down a size, and the design repair runs once more behind them.
 global_route -start_incremental
 repair_design
 set kept 0
@@ -86,8 +79,6 @@ repair_timing -hold -hold_margin 0.10
 source flow/downsize.tcl
 downsize_cells 0.3
 repair_design
-source flow/crosstalk.tcl
-strengthen_quiet_drivers
 repair_timing -hold -hold_margin 0.10
 detailed_placement
 global_route -end_incremental

@@ -1,11 +1,6 @@
 # Placement: global placement before the scan chains are stitched, detailed placement after
 
 source flow/common.tcl
-
-# Repair targets for the crosstalk bound (flow/common.tcl)
-set repair_max_slew 0.5
-set estimate_cap_factor 2.0
-
 set step $::env(PLACE_STEP)
 
 if {$step eq "global"} {
