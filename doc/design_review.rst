@@ -540,7 +540,7 @@ release 3.0 and withdrawn after that review, so they have no run.
      - minor
      - The top's worst path, ``phasor_valid`` into ``u_west.west_valid``, is driven by an ``sg13g2_buf_2`` over 199 fF.
      - A larger driver at the next base-layer layout. Release 2.4 keeps 2.3's layouts, because neither the density nor the timing with fill forces a new one.
-     - Open. Run 028: the phasor group keeps +0.246 ns of setup without fill and +0.228 ns with it (scripts/fill_timing.py).
+     - Open. Run 028: the phasor group keeps +0.246 ns of setup without fill and +0.228 ns with it (scripts/fill_timing.py). Run 031: in the trial layouts of release 2.5 the path is driven by an ``sg13g2_buf_16`` and sized inverters, with no ``sg13g2_buf_2``; it closes with the next base-layer layout.
    * - R23-3
      - minor
      - One landing check failed on files of an earlier, stopped check in the same folder.
@@ -596,6 +596,47 @@ release 3.0 and withdrawn after that review, so they have no run.
      - Three figures of the plan were wrong (the phasor group's limit, the decap at 75 %, the TopMetal2 straps' offset on a 516-row core).
      - None needed; R23-2 stands on its own.
      - None (withdrawn).
+
+Release 2.5: electromigration and crosstalk
+-------------------------------------------
+
+Rows E25-1 to E25-5 come from a review of the plan of release 2.5 by reading,
+before its first run. Release 2.5 is not released yet; its layouts are 2.4's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 30
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - E25-1
+     - serious
+     - One coupling factor for a whole run slows a setup check's capture clock with its data and speeds a hold check's capture clock with its data, so paths without a shared clock branch (``clk`` to ``axi_clk``, the memories' early branches, the port registers) read too good; a slow victim among fast neighbours sees more than twice its coupling.
+     - Each check is timed in one on-chip-variation session that reads the extraction with couplings grounded at twice their value for late arrivals (three times where the victim's slew is over twice the neighbour's) and at none for early ones; windows for narrowing come from a session under the plain bound.
+     - ``make xtalk`` (scripts/xtalk.py), with the fault case tests/faults/xtalk_fault.py. Run 030: with every factor at one it gives sign-off's slack at both levels, modes and corners; on 2.4 the bound fails setup by 1.060 ns (partition) and 1.994 ns (top). Run 031: trial layouts sized for the bound meet it at both levels (trial E: top +0.145 / +0.091 ns, flat the same), but none yet with the floors and the glitch threshold; open in tb/pending.
+   * - E25-2
+     - serious
+     - ``scan_en`` and ``test_mode`` are constant in functional mode, so no timing check sees a glitch on them, yet ``scan_en`` selects every scan input and clock gate test enable, and ``test_mode`` the reset muxes.
+     - Both trees, in functional mode, are on the glitch list with the same bound and threshold.
+     - ``make glitch`` (scripts/glitch.py), with tests/faults/glitch_fault.py. Run 030: on 2.4 a ``scan_en`` leaf of the top (``net1695``) peaks at 27.93 % of the supply in ngspice. Run 031: drivers of these nets sized to 16 clear the partition (24.77 %), not the top (54.9 % on a 541 fF leaf); open in tb/pending.
+   * - E25-3
+     - serious
+     - With no negative slack under the bound as the only target, a loss of up to the partition's whole +0.123 ns passes unrecorded.
+     - The floors stay on sign-off's grounded figures, the bound is judged at zero, and every level's and the flat run's slack under the bound is tabled beside sign-off's.
+     - Run 030: the table of slack under the bound beside sign-off's at both levels and flat (README, Release 2.5; doc/release.rst, Release 2.5).
+   * - E25-4
+     - minor
+     - The kit states its current limits per cut and, for narrow lines, as a current, for 11 years at 105 C; the LEF format reads the cut figures per square micron.
+     - The cut figures are taken per cut and the narrow-line currents applied, and the hand-off names the basis beside the 125 C timing corner.
+     - ``make em`` (scripts/em.py), with tests/faults/em_fault.py. Run 030: on 2.4 the worst grid shape is at 0.439 of its limit.
+   * - E25-5
+     - minor
+     - Couplings across a partition's outline belong to neither level's extraction, though both sides are the block's own wires.
+     - The flat run adds them: the partition's wires within 2 um of its outline are extracted with the top's in each placement.
+     - Run 030: 202 partition nets, 24 fF in all as bounded, on 2.4. Run 031, trial E: 202 nets, 26.8 fF; flat setup under the bound +0.145 ns.
 
 Mutant survivors
 ----------------

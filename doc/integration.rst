@@ -6,6 +6,10 @@ copies of the hardened partition ``pdc_chan``. This page says what chip
 integration receives and what it must provide. Ports, registers and
 handshakes are in the interface description (doc/interface.rst).
 
+Release 2.5 is under way: its checks of electromigration and crosstalk are
+run on 2.4's layouts, which remain the delivered block (Electromigration and
+crosstalk, below).
+
 Release 2.4 is release 2.3 with fill in both levels. The cells, wires,
 pins, outline, views' pins and timing arcs are 2.3's, and the GDS of each
 level now holds metal, Activ and GatPoly fill on the kit's fill datatype in
@@ -226,6 +230,43 @@ layout; the project's own extraction with the fill as grounded shapes gives
 the slack with fill (doc/release.rst, Release 2.4). The hand-off SPEF files
 are written from the DEF and hold no fill.
 
+Electromigration and crosstalk
+------------------------------
+
+The project's own checks of release 2.5 (doc/plan.rst, Electromigration and
+crosstalk) analyse the supply grid's current density and the crosstalk of
+both levels, which sign-off does not. The figures below are those of the
+delivered block, release 2.4 (run 030). The current limits are the kit's DC
+averages for 11 years at 105 C, below the 125 C corner at which timing is
+signed off; a chip that runs hotter for long must judge the grid again with
+its own limits.
+
+=================================  ========================  ========================
+Figure (run 030)                   ``pdc_chan``              ``pdc_top``
+=================================  ========================  ========================
+Worst grid current over its limit  0.154 (a Metal1 rail)     0.439 (a Metal1 rail)
+Current at 1.32 V, sustained shot  61.9 mA                   337.7 mA
+Setup, slow, sign-off / bound      +0.123 / -1.060 ns        +0.246 / -1.994 ns
+Hold, fast, sign-off / bound       +0.138 / +0.112 ns        +0.131 / +0.089 ns
+Flat, setup / hold under bound     -2.064 / +0.089 ns in the four placements
+Worst glitch after simulation      24.07 %                   27.93 % (``scan_en``)
+=================================  ========================  ========================
+
+The grid passes with margin: each TopMetal2 strap end takes at most 18.2 mA
+from the chip, and the chip's wires that join the straps must carry that
+too. The crosstalk bound counts every neighbour inside the block switching
+against each victim, the couplings across the partitions' outlines
+included, and 2.4 does not meet it on setup, by up to 2.06 ns in flat
+timing, so a chip that must hold with every neighbour switching at once
+should not take 2.4's timing as closed under crosstalk. Hold holds under the
+bound. Two nets of the top, a ``scan_en`` leaf and a clock gate's enable,
+peak at 27.93 % and 25.48 % of the supply in ngspice with all their
+neighbours switching at once against them, over the threshold of 25 %
+(an assumption, since the kit's Liberty files carry no noise tables); both
+are held constant in functional mode and sampled only at a clock edge.
+These items are open for release 2.5. The glitch check takes the block's
+input ports as driven by ``sg13g2_buf_4``, the constraints' driving cell.
+
 What chip integration must still do
 -----------------------------------
 
@@ -241,6 +282,14 @@ What chip integration must still do
 - Antennas on the nets into the block's pins, which the chip's router must
   judge with the block's abstract. Inside the block the stricter antenna deck
   found no marker on the top's GDS of 2.3 (run 026).
+- Crosstalk and glitches from the chip's wires beside the block's edge and
+  over it, which neither level's extraction sees: no chip wire may cross the
+  block on TopMetal2, and wires along the edge, above all along the north
+  and south pins, must be judged with the block's boundary nets as victims
+  and aggressors. The ports' own drivers must be at least as strong as
+  ``sg13g2_buf_4``.
+- Electromigration of the chip's feed to the straps' ends, and of the block
+  at a temperature above 105 C.
 - Any dynamic drop analysis: the decap is sized against one cycle's charge
   (doc/plan.rst, Spare cells and decoupling capacitance), and sign-off
   measured the static drop only.

@@ -712,3 +712,100 @@ at both levels and flat in the four placements. Around the nets of setup
 paths within 0.1 ns of the floor at the slow corner (``flow/fill_nets.tcl``),
 fill is kept 2 um clear on the same and the adjacent layers. Without that
 keep-out a first fill took the partition's setup to +0.037 ns.
+
+Electromigration and crosstalk (release 2.5)
+--------------------------------------------
+
+Sign-off judges neither. Its extraction keeps the coupling capacitances, but
+the timer grounds each one at its own value, which is right only while the
+neighbour is quiet, and its drop check judges voltage, not current. So three
+of the project's own checks cover them, each in ``make signoff`` and each
+with a fault case in ``make check-faults``.
+
+Electromigration (``scripts/em.py``) solves each level's VDD and VSS grid for
+the current in every segment and cut and divides it by the kit's DC limit.
+The limits are the technology LEF's, which equal the kit's process
+specification, for 11 years at 105 C: Metal1 1 mA and Metal2 to Metal5 2 mA
+per um of width, narrow lines held to 0.36 mA (Metal1) and 0.6 mA (Metal2 to
+Metal5), TopMetal1 15 and TopMetal2 16 mA per um, and per cut 0.4 mA (Via1 to
+Via4), 1.4 mA (TopVia1) and 10 mA (TopVia2). The LEF writes the cut figures
+in a field that its format reads per square micron, and they are taken per
+cut, as the specification states them. The load is sign-off's workload with
+all of its dynamic energy in the sustained part of the shots (3,583 of 3,793
+cycles), each cell at the larger of its typical power scaled by
+(1.32/1.2)^2 and its power at the fast corner, 1.32 V. The top is fed at both
+ends of its TopMetal2 straps, as the integration notes ask of the chip, the
+partitions draw through their TopMetal1 pins and the memories through their
+supply pins. A segment over its limit is mended in the grid script, never by a
+smaller load. Signal and clock wires carry a current that reverses every
+cycle, and the kit gives no RMS or peak limit, so they are reported (2CVf at
+140 MHz) and not judged.
+
+The crosstalk delay bound (``scripts/xtalk.py``) times every check in one
+on-chip-variation session that reads two copies of the extraction with fill:
+late arrivals see each coupling grounded at twice its value, and three times
+where the victim's slew is over twice its neighbour's, and early arrivals see
+none of it. A capture clock then takes the side opposite to its data, and the
+pessimism removal credits only the branch that launch and capture share. One
+factor for a whole run would slow the capture clock with its data, which
+hides 5 % of the top's 2 ns insertion delay on every ``clk`` to ``axi_clk``
+path. Setup is bounded at the slow corner and hold at the fast one, in both
+modes, at both levels and flat in the four placements. The flat run adds the
+couplings across each partition's outline: the partition's wires within 2 um
+of its outline are added to a copy of the top's DEF as nets of their own, in
+each placement, and one extraction of that copy gives their couplings to the
+top's wires. With every factor at one the script gives sign-off's slack.
+
+The target is no negative slack under the bound. The floors of +0.10 ns
+(setup, slow) and +0.08 ns (hold, fast) stay on the grounded figures that
+sign-off and the timing with fill give, because the bound counts every
+neighbour against every victim at once. Where the bound fails, it may be
+narrowed by what can be shown: a neighbour that is constant in the mode
+(``test_mode``, and ``scan_en`` in functional mode), or one whose switching
+window, from the earliest and latest arrivals of a session under the plain
+bound and widened by its slew, never meets the victim's in any cycle. Nets
+that the AXI clock reaches have no window, because that clock is asynchronous
+to ``clk``. On release 2.4 the two classes together gained 64 ps of the
+partition's 1.18 ns loss and 148 ps of the top's 2.24 ns (run 030), so the
+loss must be mended in the layout.
+
+On release 2.4 the losses sit in weak drivers on long, coupled wires, so
+the fix is a layout sized for the bound at its cause, the drivers. Under the
+bound a coupling counts twice or three times, and coupling is 30 % of the
+partition's wire capacitance and 41 % of the top's (release 2.4, without
+fill). The trial layouts of run 031 therefore let every repair before
+routing see signal wire capacitance doubled, keep slews under 0.5 ns in
+every repairing stage, which keeps the slow victims few, and repair setup
+after detailed routing on the extraction under the bound itself, with hold
+on the grounded one. That met the bound at both levels and flat (trial E:
+setup +0.145 ns and hold +0.091 ns at the top). A factor of 1.5 left the
+partition 0.17 ns short, and the routed repair alone 0.9 ns short. Hold
+repaired under the bound took 700 buffers in the partition and cost its
+grounded setup 0.1 ns.
+
+The stronger drivers and the slew target split long nets with small buffers,
+and on the nets that no timing check sees such a buffer holds its net
+weakly: trial E's top peaked at 46.9 % of the supply on a ``scan_en`` leaf.
+Sizing every buffer and inverter on those nets to the drive of 16, on the
+global routes, cleared the partition (24.77 %) but not the top, whose
+largest ``scan_en`` leaves carry up to 541 fF, 59 % of it coupling, and
+reach 54.9 % even so. The same trial's top also lost 0.3 ns of its memories'
+clock lead between the tree and the extraction, and read +0.060 ns of setup
+on a memory read. So the next layout must split the ``scan_en`` and reset
+leaves to a bounded capacitance, and give the memories' clock lead a margin
+over its 0.8 ns, before release 2.5 can ship; until then the flow and the
+layouts stay 2.4's and the open items stand in ``tb/pending``.
+
+Glitches (``scripts/glitch.py``) are bounded on the nets that no timing check
+sees but whose glitch can change state: every net of the clock trees (the
+memories' early branches included), the reset and synchronizer nets, the
+clock gates' enables, the memories' clock and control pins, and the
+``scan_en`` and ``test_mode`` trees in functional mode. For each aggressor the
+bound takes the smaller of the victim's holding resistance times the coupling
+over the aggressor's transition time and the coupling's share of the victim's
+capacitance, summed over every aggressor switching at once. The holding
+resistance comes from the driver's slow-corner delay table and the aggressor's
+transition from the fast corner. The threshold is 25 % of the supply, an
+assumption, because the kit's Liberty carries no noise tables. A net over it
+is simulated in ngspice with its extracted network, its driver and its
+neighbours at both corners, and only a simulated peak over 25 % is a finding.

@@ -1,6 +1,36 @@
 Release notes
 =============
 
+Release 2.5, not yet released
+-----------------------------
+
+Release 2.5 is to be 2.4 with its electromigration and crosstalk analysed
+and closed. Its three checks are in the project and in ``make signoff``:
+``make em`` (the supply grids' current density against the kit's DC
+limits), ``make xtalk`` (setup and hold under a crosstalk bound, at both
+levels and flat) and ``make glitch`` (a glitch bound, with ngspice, on the
+nets that no timing check sees). On 2.4's layouts the grids pass, but the
+bound and the glitch threshold do not, and the trial layouts sized for the
+bound have not yet met the floors and the threshold together, so 2.5 ships
+nothing yet. The flow and the layouts on the main line are 2.4's.
+
+===================================  ==========================  ==========================
+Figure (run 030, 2.4's layouts)      ``pdc_chan``                ``pdc_top``
+===================================  ==========================  ==========================
+Worst grid current over its limit    0.154                       0.439
+Setup at slow, sign-off / bound      +0.123 / -1.060 ns          +0.246 / -1.994 ns
+Hold at fast, sign-off / bound       +0.138 / +0.112 ns          +0.131 / +0.089 ns
+Flat, setup / hold under the bound   -2.064 / +0.089 ns
+Worst glitch after simulation        24.07 %                     27.93 %
+===================================  ==========================  ==========================
+
+The best trial (run 031) met the bound at both levels and flat with setup
++0.145 ns and hold +0.091 ns at the top, and a later one cleared the
+partition's glitches, but the tops either kept ``scan_en`` leaves over the
+threshold or lost setup on a memory read. The open items are in
+``tb/pending``. ``make release-2.4`` signed 2.4 off again with its own
+layouts (run 032).
+
 Release 2.4
 -----------
 

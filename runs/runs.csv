@@ -88,3 +88,7 @@ ci_e680789,2026-12-27 07:18,e680789,all,ci,,,,,,,the checks on the flow's layout
 release_2.3,2026-12-27 12:40,431d7ac,all,signoff,0.123/0.246,0.000,0.138/0.131,,0,,make release-2.3: SIGNOFF PASS pdc_chan_g140 (29) pdc_top_g140 (30) with the lock not applicable; DEFs and GDS equal to 2.3's
 ci_0b70c1c,2026-12-27 13:13,0b70c1c,all,ci,,,,,,,landing check started again after a stopped one in the same fresh clone with an empty HOME: 14 passed 0 failed in 24.7 min beside the release run
 029,2026-12-27 14:44,fb07e59,all,signoff,0.123/0.246,0.000,0.138/0.131,,0,364723/525760,release run from a clean clone with an empty build folder: make signoff ran whole with every own check (SIGNOFF PASS pdc_chan_g140 (28) pdc_top_g140 (29) with the density rules; lock not applicable outside the project's place); layouts equal to run 028; hand-off read back exactly; 172 min
+030,2026-12-27 16:50,7422749,all,analysis,-1.060/-1.994,,0.112/0.089,,,,release 2.5 checks on 2.4's layouts: em PASS (worst 0.154/0.439 of the limit); crosstalk bound FAIL (flat setup -2.064 ns); glitch FAIL (27.93 % and 25.48 % on two top nets after simulation)
+031_E,2026-12-27 17:25,7422749,all,trial,0.320/0.145,,0.094/0.091,,,883677/5544199,trial E under the crosstalk bound (repairs see wire capacitance doubled; slews under 0.5 ns; routed setup repair under the bound): bound met at both levels and flat; glitch FAIL at 46.88 %
+031_G,2026-12-27 18:20,65935fd,all,trial,0.035/-,,0.075/-,,,909679/5583622,trial G (E with the quiet nets' drivers sized to 16 on the global routes): partition meets bound and glitch; top grounded setup 0.060 ns (memory read) and glitch 54.86 % on a scan_en leaf
+release_2.4,2026-12-27 18:19,ef49acc,all,signoff,0.123/0.246,0.000,0.138/0.131,,0,,make release-2.4: SIGNOFF PASS pdc_chan_g140 (29) pdc_top_g140 (30) with the lock not applicable; every own check of 2.4; DEFs and GDS equal to 2.4's; 150 min

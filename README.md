@@ -21,7 +21,20 @@ each outline and off the partitions at the top, and keeps 2 um clear of the
 nets of the setup paths nearest the floor. Sign-off's extraction reads no
 fill, so `scripts/fill_timing.py` stands in for it: it times every endpoint
 of both levels, and flat in the four placements, on an extraction that sees
-the fill. `tb/pending` is empty.
+the fill.
+
+**Release 2.5 is under way and not released.** It adds three of the
+project's own checks that sign-off does not make, each in `make signoff`
+with a fault case: electromigration of both supply grids (`make em`), a
+crosstalk delay bound at both levels and flat (`make xtalk`), and a
+crosstalk glitch bound with ngspice on the nets that no timing check sees
+(`make glitch`). On 2.4's layouts the grids pass, but setup fails under the
+crosstalk bound by 1.06 ns (partition), 1.99 ns (top) and 2.06 ns (flat),
+and two nets of the top peak at 27.9 % and 25.5 % of the supply against a
+threshold of 25 % (run 030). Trial layouts sized for the bound (run 031)
+met it at both levels, but none yet met the bound, the floors and the
+glitch threshold at once, so the flow stays 2.4's and the four open items
+stand in `tb/pending`.
 
 ## Targets and results
 
@@ -53,6 +66,9 @@ read back, is run 029 (runs/029-release-2.4.rst), whose layouts equal run
 | Pins, outline and the partition's abstract pins as 2.3's | all 488 DEF pins of the top and 205 of the partition, the die areas and the partition's LEF pins equal to 2.3's | make pins-check against make release-2.3, run 028 |
 | Spares and LOCKED decap as 2.3's | 16 and 22 groups, 12,979 and 20,191 decap cells, unchanged | floorplan check, run 028 |
 | The routed netlists equal to the RTL | equivalence of both levels | make equiv, run 028 |
+| Release 2.5: every supply segment and cut at or under the kit's DC limit (11 years at 105 C), at 1.32 V on the workload's sustained shots | met: worst 0.439 of its limit at the top (a Metal1 rail), 0.154 in the partition; a TopMetal2 strap at most 18.2 of 160 mA | make em (scripts/em.py), run 030 |
+| Release 2.5: no negative slack under the crosstalk bound, both levels and flat | **not met** on 2.4: setup -1.060 ns (partition), -1.994 ns (top), -2.064 ns (flat); hold +0.112, +0.089, +0.089 ns | make xtalk (scripts/xtalk.py), run 030; tb/pending |
+| Release 2.5: no glitch over 25 % of the supply on clock, reset, synchronizer, clock gate enable, memory control, scan_en and test_mode nets | **not met** on 2.4: 27.93 % and 25.48 % on two top nets after simulation; partition 24.07 % at most | make glitch (scripts/glitch.py), run 030; tb/pending |
 
 Density of the top's GDS with the four filled partitions, by layer, from
 sign-off's density deck and scripts/density_table.py (runs 027 and 028). No
@@ -95,17 +111,61 @@ Closed: both configurations sign off, the top with the density rules; the
 own checks pass, each seen to fail on a bad input, the timing with fill
 among them; flat timing closes in the four placements with and without the
 fill; the fill stage repeats byte for byte; the filled hand-off reads back
-with sign-off's slack; `make release-2.3` signs 2.3 off again with its own
-layouts; and a landing check started after a stopped one passes. Open: the
-phasor valid input's `sg13g2_buf_2` (R23-2) waits for the next base-layer
-layout, since the fill forced none. Sign-off's extraction, power and drop
-read no fill, so the timing with fill is the project's own script and the
-power with fill an estimate. Metal2 is 0.42 points over its global minimum,
-and the partition alone is under it (33.91 %), which the top covers. The
-kit's deck judges no window that crosses the block's edge, and the SRAMs
-stay black boxes to DRC and LVS. No dynamic drop is analysed, and the
-normalizer's sign-bit mutant survives, proved unreachable
-(doc/design_review.rst, Mutant survivors).
+with sign-off's slack; `make release-2.3` and `make release-2.4` sign those
+releases off again with their own layouts (runs 028 and 032); and the
+supply grids meet the kit's current limits. Open: the crosstalk delay bound
+and the glitch threshold (release 2.5, `tb/pending`), which need a new
+layout, and with it the phasor valid input's `sg13g2_buf_2` (R23-2).
+Sign-off's extraction, power and drop read no fill, so the timing with fill
+is the project's own script and the power with fill an estimate. Metal2 is
+0.42 points over its global minimum, and the partition alone is under it
+(33.91 %), which the top covers. The kit's deck judges no window that
+crosses the block's edge, and the SRAMs stay black boxes to DRC and LVS. No
+dynamic drop is analysed, and the normalizer's sign-bit mutant survives,
+proved unreachable (doc/design_review.rst, Mutant survivors).
+
+### Release 2.5: electromigration and crosstalk of 2.4's layouts
+
+The project's checks on 2.4's layouts and sign-off runs (run 030). The
+crosstalk bound counts each coupling twice for late arrivals (three times
+for a victim over twice its neighbour's slew) and not at all for early
+ones, in one on-chip-variation session a check, on the extraction with the
+fill; with every factor at one it gives sign-off's slack.
+
+| Figure | Partition | Top | Flat |
+|---|---|---|---|
+| Setup at slow, sign-off / under the bound | +0.123 / -1.060 ns | +0.246 / -1.994 ns | +0.120 (grounded, with fill) / -2.064 ns |
+| Hold at fast, sign-off / under the bound | +0.138 / +0.112 ns | +0.131 / +0.089 ns | +0.131 / +0.089 ns |
+| Scan shift setup under the bound | +12.395 ns | +24.863 ns | |
+| Worst glitch after simulation (threshold 25 %) | 24.07 % | 27.93 % | |
+| Worst grid current over its limit | 0.154 | 0.439 | |
+| Grid current at 1.32 V | 61.9 mA a partition | 337.7 mA | |
+
+| Layer or cut | Kit's limit | Worst ratio, partition | Worst ratio, top |
+|---|---|---|---|
+| Metal1 | 1 mA/um, 0.36 mA narrow | 0.154 | 0.439 |
+| Metal2, Metal3 | 2 mA/um, 0.6 mA narrow | no current | 0.027, 0.006 |
+| Metal4 | 2 mA/um | 0.023 | 0.150 |
+| Metal5 | 2 mA/um | 0.025 | 0.155 |
+| TopMetal1 | 15 mA/um | 0.006 | 0.137 |
+| TopMetal2 | 16 mA/um | no straps | 0.114 |
+| Via1 to Via3 | 0.4 mA a cut | 0.018 | 0.045 |
+| Via4 | 0.4 mA a cut | 0.018 | 0.048 |
+| TopVia1 | 1.4 mA a cut | 0.027 | 0.176 |
+| TopVia2 | 10 mA a cut | no cuts | 0.078 |
+
+The losses under the bound sit in weak drivers on long coupled wires: an
+`sg13g2_nor2_1` over 64 fF, two thirds of it coupling, in the partition, and
+repair chains of `sg13g2_buf_2` over 700 um wires with slews up to 1.9 ns at
+the top. Narrowing by neighbours that are constant in the mode or switch
+outside the victim's window gains 64 and 148 ps only. The trial layouts of
+run 031 repair for the bound (wire capacitance doubled in the repairs before
+routing, slews under 0.5 ns, the routed setup repair under the bound) and
+size the drivers of the quiet nets; the best partition meets the bound
+(+0.035 / +0.075 ns) and the glitch threshold (24.77 %), but the tops either
+miss the setup floor on a memory read (+0.060 ns) or peak at 46.9 to 54.9 %
+on `scan_en` leaves of up to 541 fF. Those leaves need splitting, and the
+memories' clock lead a margin, in the next layout.
 
 ### Earlier releases
 
@@ -122,10 +182,11 @@ Release 2.3 took the logic power 16.8 % (partition) and 17.2 % (top's own)
 under 2.2's with new base layers, which 2.4 keeps; its figures and power
 table are in doc/release.rst.
 
-`make release-1.0` to `make release-2.3` check the release commit out into a
+`make release-1.0` to `make release-2.4` check the release commit out into a
 worktree under build/releases and run its own `make signoff` there (52
 minutes for 1.0 and 66 for 1.1 in run 017, 45 for 2.0 in run 020, 51 for 2.1
-in run 022; 2.2 in run 026, where it gave 2.2's own DEFs). They are not part
+in run 022; 2.2 in run 026, where it gave 2.2's own DEFs; 2.4 in run 032, 150
+minutes beside other runs, where it gave 2.4's own DEFs and GDS). They are not part
 of CI. Release 2.2 signs off as three configurations, the last of them its
 ECO top (doc/eco2.rst).
 
@@ -133,14 +194,14 @@ ECO top (doc/eco2.rst).
 
 | Document | Contents |
 |---|---|
-| doc/plan.rst | the implementation plan: formats, data path, priming, framing, settings, latency, clocks, resets, test, floorplan, spare cells and decap, power recovery, fill and density |
+| doc/plan.rst | the implementation plan: formats, data path, priming, framing, settings, latency, clocks, resets, test, floorplan, spare cells and decap, power recovery, fill and density, electromigration and crosstalk |
 | doc/interface.rst | ports, registers, handshakes and the outcome of requests that meet |
 | doc/design_review.rst | review findings with the test or run that covers each |
 | doc/budgets.rst | partition port budgets and flat timing in the four placements |
 | doc/integration.rst | hand-off views, pins, supply, boundary timing, test, and what chip integration must still do |
 | doc/eco1.rst | ECO 1 of release 1.1: the saturation, its limits, how the patch was made and what it kept |
 | doc/eco2.rst | ECO 2 of release 2.2: the refused CHAN_EN write of zero, the spares it uses, how the metal-only patch is made and what it kept |
-| doc/release.rst | the release notes of 1.0 to 2.4 |
+| doc/release.rst | the release notes of 1.0 to 2.5 |
 | runs/ | the table of runs (runs.csv), a record of each run that decided something, sign-off excerpts |
 | tools/README.rst | the programs of the flow, their versions and which step each one runs |
 
@@ -153,8 +214,8 @@ ECO top (doc/eco2.rst).
 | tb/ | self-checking testbenches of both levels, and the four-state reset benches |
 | tests/ | case generators, generated cases (tests/cases), fault tests of the own checks, the test of whether sign-off's extraction sees fill (tests/fill), the normalizer and high-pass proofs and the proof of the configuration path against release 2.2 (tests/proofs) |
 | constraints/ | one SDC per level and mode (`func`, `shift`) over a shared file per level |
-| flow/ | one Tcl script per layout stage, the spare groups and the decap, the top's pin places (flow/pins), the ECO stage of 1.1 (eco.tcl), the GDS merge, the fill and its keep-out nets, and the pictures |
-| scripts/ | own checks: floorplan, spare and scan targets, scan shift simulation, four-state reset check, TopMetal2 spacing, flat timing, timing with fill, strict antenna deck, the landing checks; density tables and fill pictures; slack by group, power by class and module, the phasor bus and the wire values' fit for the run records; the spare groups' places, the decap capacitance and the marked pictures; the ECO patch of 1.1 (last run for 1.1); GDS layer comparison; hand-off export, resolved constraints, spare lists, manifest and read-back |
+| flow/ | one Tcl script per layout stage, the spare groups and the decap, the crosstalk bound that the repairs read and the drivers of the nets no timing check sees (crosstalk.tcl), the top's pin places (flow/pins), the ECO stage of 1.1 (eco.tcl), the GDS merge, the fill and its keep-out nets, and the pictures |
+| scripts/ | own checks: floorplan, spare and scan targets, scan shift simulation, four-state reset check, TopMetal2 spacing, flat timing, timing with fill, crosstalk delay bound, crosstalk glitches, electromigration of the supply grids, strict antenna deck, the landing checks; density tables and fill pictures; slack by group, power by class and module, the phasor bus and the wire values' fit for the run records; the spare groups' places, the decap capacitance and the marked pictures; the ECO patch of 1.1 (last run for 1.1); GDS layer comparison; hand-off export, resolved constraints, spare lists, manifest and read-back |
 | signoff/ | sign-off configurations of the 140 MHz grade and the locked limits; the pending list is tb/pending |
 | designs/ | design descriptions read by the sign-off command |
 
@@ -172,12 +233,12 @@ simulation and equivalence programs named in tools/README.rst. The
 | `make route gds views` | clock trees, routing with the decap placed after the routed repair, GDS, fill and the partition's LEF and Liberty views |
 | `make equiv` | equivalence of each routed netlist with its RTL |
 | `make function` | benches, coverage and mutants of both levels |
-| `make floorplan-check scan-sim xcheck tm2 flat fill-timing fill-repeat proof cases-check check-faults` | the project's own checks; `fill-timing` stands in for the fill that sign-off's extraction does not read |
+| `make floorplan-check scan-sim xcheck tm2 flat fill-timing xtalk glitch em fill-repeat proof cases-check check-faults` | the project's own checks; `fill-timing` stands in for the fill that sign-off's extraction does not read, and `xtalk`, `glitch` and `em` for the crosstalk and electromigration that sign-off does not analyse |
 | `make antenna-strict` | the stricter antenna deck on the top's GDS (about 18 minutes) |
 | `make signoff` | builds both levels, checks that a second make call changes nothing, then the whole sign-off of the partition and the top, with the own checks (`SIGNOFF_FLAGS=--record` records the figures) |
 | `make handoff` | the hand-off views of both levels into build/handoff, with the spare lists and a manifest |
 | `make handoff-readback` | static timing of the handed-over views at the slow, fast and typical corners |
-| `make release-1.0` to `make release-2.3` | sign-off of an earlier release from its commit, in a worktree under build/releases |
+| `make release-1.0` to `make release-2.4` | sign-off of an earlier release from its commit, in a worktree under build/releases |
 | `make stage-power LEVEL=... STAGE=...` | power of a saved stage with the activity of a sign-off run |
 | `make layer-rc`, `make layer-rc-check LEVEL=...` | the wire values fitted to release 2.1's extraction, and the committed values against the current layout |
 | `make ci` | the landing checks (the test command): the proofs (the configuration path against 2.2 with its faults) and the cases against their generators, benches, coverage and mutants, and the flow through routing, side by side; then early and routed sign-off subsets, the floorplan check with its faults, equivalence and the partition's fill made twice, side by side; build/ci starts empty |
@@ -189,4 +250,4 @@ which `make release-2.2` signs off again (doc/eco2.rst).
 
 Every stage leaves a database and a DEF under `build/LEVEL/`, and a stage is
 redone only when the content of its inputs changes. Layout runs use a fixed
-count of 8 threads, so they repeat exactly.
+count of 4 threads (8 until release 2.4), so they repeat exactly.
