@@ -264,7 +264,8 @@ check-faults: $(chan)/final.def $(top)/final.def $(chan)/pdc_chan.lef $(top)/fin
 
 # Whole sign-off of both levels, partition first, then the project's own checks
 # Every layout is built before the first sign-off run, and a second make call must find nothing to do,
-# so that no sign-off reads a file that a later step rebuilds.
+# so that no sign-off reads a file that a later step rebuilds. The own checks run on past a failing one,
+# so that each gives its verdict; any failure still fails the target.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
 layouts = $(chan)/final.gds $(top)/final.gds
@@ -275,7 +276,7 @@ signoff:
 	sha256sum -c --quiet build/signoff_layouts.sha
 	$(SIGNOFF) run signoff/pdc_chan_g140.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/pdc_chan_g140
 	$(SIGNOFF) run signoff/pdc_top_g140.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/pdc_top_g140
-	$(MAKE) equiv floorplan-check scan-sim xcheck tm2 flat fill-timing xtalk glitch em fill-repeat proof check-faults
+	$(MAKE) -k equiv floorplan-check scan-sim xcheck tm2 flat fill-timing xtalk glitch em fill-repeat proof check-faults
 	sha256sum -c --quiet build/signoff_layouts.sha
 
 # Hand-off views of both levels

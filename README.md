@@ -235,7 +235,7 @@ simulation and equivalence programs named in tools/README.rst. The
 | `make function` | benches, coverage and mutants of both levels |
 | `make floorplan-check scan-sim xcheck tm2 flat fill-timing xtalk glitch em fill-repeat proof cases-check check-faults` | the project's own checks; `fill-timing` stands in for the fill that sign-off's extraction does not read, and `xtalk`, `glitch` and `em` for the crosstalk and electromigration that sign-off does not analyse |
 | `make antenna-strict` | the stricter antenna deck on the top's GDS (about 18 minutes) |
-| `make signoff` | builds both levels, checks that a second make call changes nothing, then the whole sign-off of the partition and the top, with the own checks (`SIGNOFF_FLAGS=--record` records the figures) |
+| `make signoff` | builds both levels, checks that a second make call changes nothing, then the whole sign-off of the partition and the top, with the own checks, each run to its verdict (`SIGNOFF_FLAGS=--record` records the figures); until the items of `tb/pending` close, it ends in the failures of `make xtalk` and `make glitch` |
 | `make handoff` | the hand-off views of both levels into build/handoff, with the spare lists and a manifest |
 | `make handoff-readback` | static timing of the handed-over views at the slow, fast and typical corners |
 | `make release-1.0` to `make release-2.4` | sign-off of an earlier release from its commit, in a worktree under build/releases |
