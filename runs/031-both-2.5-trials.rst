@@ -3,9 +3,9 @@ Run 031: trial layouts for the crosstalk bound and the glitches
 
 Run 030 found release 2.4 short of the crosstalk bound at both levels and
 two of the top's nets over the glitch threshold. The losses sit in weak
-drivers on long, coupled wires, so six trial layouts of both levels were
+drivers on long, coupled wires, so eight trial layouts of both levels were
 made from 2.4's inputs in worktrees beside the main build, on 2026-12-27
-between 15:55 and 18:10 UTC, each judged with ``make fill-timing``,
+between 15:55 and 18:50 UTC, each judged with ``make fill-timing``,
 ``make xtalk`` and ``make glitch``. All ran the layout stages on four threads.
 
 ========  ==========================================  ===========================  ===========================
@@ -32,6 +32,8 @@ G         F with the sizing in the global-routing     glitch 24.77 % (pass);    
           stage, after its last downsizing            bound +0.035 / +0.075;       541 fF); grounded setup
                                                       grounded +0.325 / +0.104     +0.060 (memory read)
                                                       with fill
+H         G with the top's memory clock lead at       as G                         grounded +0.281 / +0.098;
+          1.0 ns                                                                   glitch 47.63 % (scan_en)
 ========  ==========================================  ===========================  ===========================
 
 Pairs are setup at the slow corner / hold at the fast one. "Repair's own
@@ -69,8 +71,15 @@ registers by 0.81 ns at the tree and by 0.53 ns once extracted. (G's top was
 judged on its extraction without fill, for lack of time, and with the glitch
 check's partition pass from G's own partition.)
 
-The next layout must split the top's ``scan_en`` and reset leaves to a
-bounded capacitance and aim the top's memory lead above 0.8 ns. Until it
+Trial H is G with the top's memory clock lead aimed at 1.0 ns (the
+partition's stays 0.8 ns, and its layout is G's byte for byte). The leads
+came out at 0.98 to 1.39 ns at the tree, and the top's setup without fill is
++0.281 ns, the memory reads included, with hold +0.098 ns at the fast corner.
+Its glitches are unchanged in kind: a ``scan_en`` leaf peaks at 47.63 % and a
+reset net at 25.00 % after simulation (on the extraction without fill).
+
+So the next layout must split the top's ``scan_en`` and reset leaves to a
+bounded capacitance, with H's memory lead. Until it
 does, the main line keeps 2.4's flow and layouts (commit 3629cb0), and the
 trial flow stays at commit 65935fd. Three release runs were started on the
 way and stopped, at commits 7422749 (E), 7462044 (F) and 65935fd (G).
