@@ -93,3 +93,4 @@ ci_0b70c1c,2026-12-27 13:13,0b70c1c,all,ci,,,,,,,landing check started again aft
 031_G,2026-12-27 18:20,65935fd,all,trial,0.035/-,,0.075/-,,,909679/5583622,trial G (E with the quiet nets' drivers sized to 16 on the global routes): partition meets bound and glitch; top grounded setup 0.060 ns (memory read) and glitch 54.86 % on a scan_en leaf
 release_2.4,2026-12-27 18:19,ef49acc,all,signoff,0.123/0.246,0.000,0.138/0.131,,0,,make release-2.4: SIGNOFF PASS pdc_chan_g140 (29) pdc_top_g140 (30) with the lock not applicable; every own check of 2.4; DEFs and GDS equal to 2.4's; 150 min
 031_H,2026-12-27 18:50,65935fd,pdc_top,trial,0.281,,0.098,,,,trial H (G with the top's memory clock lead at 1.0 ns): top grounded setup +0.281 ns and hold +0.098 ns without fill; glitch 47.63 % on a scan_en leaf
+ci_f3bb7bd,2026-12-27 18:55,f3bb7bd,all,ci,,,,,,,landing check in a fresh clone with an empty HOME beside the trial layouts and a stopped release run: 14 passed 0 failed in 23.4 min
