@@ -262,8 +262,9 @@ should not take 2.4's timing as closed under crosstalk. Hold holds under the
 bound. Two nets of the top, a ``scan_en`` leaf and a clock gate's enable,
 peak at 27.93 % and 25.48 % of the supply in ngspice with all their
 neighbours switching at once against them, over the threshold of 25 %
-(an assumption, since the kit's Liberty files carry no noise tables); both
-are held constant in functional mode and sampled only at a clock edge.
+(an assumption, since the kit's Liberty files carry no noise tables). The
+``scan_en`` leaf is constant in functional mode, and both nets are taken by
+their receivers at a clock edge only.
 These items are open for release 2.5. The glitch check takes the block's
 input ports as driven by ``sg13g2_buf_4``, the constraints' driving cell.
 

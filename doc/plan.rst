@@ -747,9 +747,10 @@ late arrivals see each coupling grounded at twice its value, and three times
 where the victim's slew is over twice its neighbour's, and early arrivals see
 none of it. A capture clock then takes the side opposite to its data, and the
 pessimism removal credits only the branch that launch and capture share. One
-factor for a whole run would slow the capture clock with its data, which
-hides 5 % of the top's 2 ns insertion delay on every ``clk`` to ``axi_clk``
-path. Setup is bounded at the slow corner and hold at the fast one, in both
+factor for a whole run would slow a setup check's capture clock with its
+data and speed a hold check's, which hides the clocks' own coupling on every
+path whose clocks share no branch (``clk`` to ``axi_clk``, the memories'
+early branches, the port registers). Setup is bounded at the slow corner and hold at the fast one, in both
 modes, at both levels and flat in the four placements. The flat run adds the
 couplings across each partition's outline: the partition's wires within 2 um
 of its outline are added to a copy of the top's DEF as nets of their own, in
@@ -789,8 +790,8 @@ weakly: trial E's top peaked at 46.9 % of the supply on a ``scan_en`` leaf.
 Sizing every buffer and inverter on those nets to the drive of 16, on the
 global routes, cleared the partition (24.77 %) but not the top, whose
 largest ``scan_en`` leaves carry up to 541 fF, 59 % of it coupling, and
-reach 54.9 % even so. The same trial's top also lost 0.3 ns of its memories'
-clock lead between the tree and the extraction, and read +0.060 ns of setup
+reach 54.9 % even so. The same trial's top also lost about 0.3 ns of its
+memories' clock lead between the tree and the extraction, and read +0.060 ns of setup
 on a memory read. A lead of 1.0 ns at the top gave +0.281 ns there (trial H), but
 left the glitches as they were. So the next layout must split the
 ``scan_en`` and reset leaves to a bounded capacitance, with that lead,
