@@ -793,9 +793,10 @@ largest ``scan_en`` leaves carry up to 541 fF, 59 % of it coupling, and
 reach 54.9 % even so. The same trial's top also lost about 0.3 ns of its
 memories' clock lead between the tree and the extraction, and read +0.060 ns of setup
 on a memory read. A lead of 1.0 ns at the top gave +0.281 ns there (trial H), but
-left the glitches as they were. So the next layout must split the
-``scan_en`` and reset leaves to a bounded capacitance, with that lead,
-before release 2.5 can ship; until then the flow and the
+left the glitches as they were. The worst ``scan_en`` leaf there has five
+loads on 1,044 um of wire, so the next layout must bound the wire length of
+the ``scan_en`` and reset nets with repeaters, with that lead, before
+release 2.5 can ship; until then the flow and the
 layouts stay 2.4's and the open items stand in ``tb/pending``.
 
 Glitches (``scripts/glitch.py``) are bounded on the nets that no timing check

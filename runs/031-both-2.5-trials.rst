@@ -78,8 +78,12 @@ came out at 0.98 to 1.39 ns at the tree, and the top's setup without fill is
 Its glitches are unchanged in kind: a ``scan_en`` leaf peaks at 47.63 % and a
 reset net at 25.00 % after simulation (on the extraction without fill).
 
-So the next layout must split the top's ``scan_en`` and reset leaves to a
-bounded capacitance, with H's memory lead. Until it
+The worst of H's leaves, ``net1552``, has five loads (``SCE`` pins in both
+lanes) on 1,044 um of wire, so splitting leaves by their number of loads
+does nothing: a trial of that split on H's global routes found no leaf over
+eight loads. The next layout must bound the wire length of the top's
+``scan_en`` and reset nets with repeaters along their routes, with H's
+memory lead. Until it
 does, the main line keeps 2.4's flow and layouts (commit 3629cb0), and the
 trial flow stays at commit 65935fd. Three release runs were started on the
 way and stopped, at commits 7422749 (E), 7462044 (F) and 65935fd (G).

@@ -165,8 +165,8 @@ size the drivers of the quiet nets; the best partition meets the bound
 (+0.035 / +0.075 ns) and the glitch threshold (24.77 %), but the tops either
 miss the setup floor on a memory read (+0.060 ns) or peak at 46.9 to 54.9 %
 on `scan_en` leaves of up to 541 fF. A memory clock lead of 1.0 ns at the
-top mends the first (+0.281 ns, trial H); the leaves need splitting in the
-next layout.
+top mends the first (+0.281 ns, trial H); the leaves, with as few as five
+loads on 1,044 um of wire, need repeaters in the next layout.
 
 ### Earlier releases
 
