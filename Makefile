@@ -26,7 +26,7 @@ FORCE:
 layout_inputs = $(call stamps,flow/common.tcl $(wildcard flow/layer_rc_*.tcl) $(wildcard constraints/*.sdc))
 
 .PHONY: all synth place route gds views equiv early images clean FORCE \
-	model-test function cases-check stage-power layer-rc layer-rc-check pins-check floorplan-check scan-sim xcheck tm2 flat fill-timing fill-repeat \
+	model-test bench-lanes1 function cases-check stage-power layer-rc layer-rc-check pins-check floorplan-check scan-sim xcheck tm2 flat fill-timing fill-repeat \
 	xtalk glitch em proof antenna-strict check-faults signoff handoff \
 	handoff-readback ci
 # Every step's output is kept and none is intermediate. With a bare .SECONDARY: make 4.4 takes the
@@ -134,6 +134,28 @@ clean:
 # Own checks of the project
 model-test:
 	python3 -m pytest -q model
+
+# The top's testbench built with one lane per frequency: its one-lane case and the ready run
+bench_lanes1 = build/bench_lanes1
+cell_models = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+sram_models = $(foreach model,RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_512x16_c2_bm_bist RM_IHPSG13_2P_core_behavioral_bm_bist_ideal,\
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/$(model).v)
+bench-lanes1:
+	rm -rf $(bench_lanes1)
+	mkdir -p $(bench_lanes1)
+	verilator --binary --timing --timescale 1ns/1ps -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+		-Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique \
+		-MAKEFLAGS "OPT_FAST=-O0 OPT_GLOBAL=-O0" --output-split 20000 --output-split-cfuncs 500 \
+		--top-module pdc_top_tb -GLANES=1 -DLANES_BUILD --Mdir $(bench_lanes1)/obj -o ../bench \
+		$(cell_models)/sg13g2_udp.v $(cell_models)/sg13g2_stdcell.v $(sram_models) \
+		$(call sources,$(TOP_FILES)) tb/pdc_top_tb.sv > $(bench_lanes1)/build.log 2>&1 \
+		|| { tail -20 $(bench_lanes1)/build.log; echo "bench-lanes1 FAIL: build"; exit 1; }
+	@status=0; for test in lanes1 axi_ready; do \
+		$(bench_lanes1)/bench +test=$$test +period_ns=7.143 > $(bench_lanes1)/$$test.log 2>&1; \
+		if grep -q "^BENCH PASS" $(bench_lanes1)/$$test.log; then echo "$$test: PASS"; \
+		else grep -E "MISMATCH|BENCH|Error" $(bench_lanes1)/$$test.log | head -12; echo "$$test: FAIL"; status=1; fi; \
+	done; \
+	if [ $$status = 0 ]; then echo "bench-lanes1 PASS"; else echo "bench-lanes1 FAIL"; fi; exit $$status
 
 function:
 	$(SIGNOFF) run signoff/pdc_chan_g140.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff_chan_function

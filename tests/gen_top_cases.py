@@ -5,6 +5,7 @@ import math
 import os
 import random
 import sys
+from collections import namedtuple
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 sys.path.insert(0, os.path.join(HERE, "..", "model"))
@@ -33,8 +34,12 @@ HELD_REACH = 24
 
 # release edges, counting the first edge after the rise as edge 1
 WEST_TAKES = 4
-CORE_ACCEPTS = 16
-AXI_ACCEPTS = 5
+CORE_ACCEPTS = 18
+AXI_ACCEPTS = 6
+
+# The slave raises a ready for one cycle on the edge that sees the request, so a channel takes at most
+# one transfer in two axi_clk cycles.
+CHANNEL_SPACING = 4
 
 ALL_REGISTERS = [REG_ID, REG_BINS, REG_FADE, REG_SMOOTH, REG_HPF, REG_CHAN_EN,
                  REG_SHOTS] + list(REG_FADED) + [REG_NOCHAN, REG_FRAME_ERR]
@@ -68,6 +73,8 @@ def word256(values):
 class Case:
     """Stimulus per clk edge, scheduled AXI operations and resets, run through the model."""
 
+    width = 256
+
     def __init__(self, name, seed=1, start=0, core_length=20, axi_length=20):
         self.name = name
         self.random = random.Random(seed)
@@ -87,7 +94,7 @@ class Case:
 
     def idle(self, count, garbage=True):
         for _ in range(count):
-            data = self.random.getrandbits(256) if garbage else 0
+            data = self.random.getrandbits(self.width) if garbage else 0
             first = self.random.getrandbits(1) if garbage else 0
             self.cycles.append((0, first, data))
 
@@ -116,6 +123,11 @@ class Case:
     def next_axi_edge(self, at=None):
         edge = self.edge if at is None else at
         return edge + (edge % 2)
+
+    def spaced(self, count, edge=None):
+        """Edges for count transfers of one channel, as close together as the slave takes them."""
+        start = self.next_axi_edge(edge)
+        return [start + CHANNEL_SPACING * number for number in range(count)]
 
     def write(self, offset, data, edge=None, strb=0xF, resp=None, wait=False):
         edge = self.next_axi_edge(edge)
@@ -176,14 +188,16 @@ class Case:
         for _ in range(count):
             self.pair(1, word256(values(0)))
 
-    def read_all(self, gap=2):
-        """Reads every register, one per axi_clk cycle, once the pipeline has drained."""
+    def read_all(self):
+        """Reads every register, the settings while the pipeline drains and the counters once it has."""
         self.idle(DRAIN)
-        edge = self.next_axi_edge()
-        for offset in ALL_REGISTERS:
+        settings = [offset for offset in ALL_REGISTERS if offset not in COUNTERS]
+        counters = [offset for offset in ALL_REGISTERS if offset in COUNTERS]
+        start = self.next_axi_edge() - CHANNEL_SPACING * len(settings)
+        edges = self.spaced(len(ALL_REGISTERS), start)
+        for offset, edge in zip(settings + counters, edges):
             self.read(offset, edge)
-            edge += gap
-        self.idle(edge - self.edge + 8)
+        self.idle(edges[-1] - self.edge + 10)
 
     # model run
 
@@ -227,9 +241,7 @@ class Case:
             valid, first, data = self.cycles[n]
             if n <= west_closed:
                 valid = 0
-            result = model.step(valid, first, data)
-            if result is not None:
-                outputs[n + LATENCY] = result
+            self.step_model(model, n, valid, first, data, outputs)
 
             for op in by_edge.get(n, []):
                 if op[0] in (OP_CORE_RESET, OP_AXI_RESET):
@@ -258,6 +270,12 @@ class Case:
                 quiet.append((op[1] - DRAIN, op[1] + (WAIT_LIMIT if op[0] == OP_READ_WAIT else 0)))
                 drained.append((op[1] - DRAIN, op[1] + (WAIT_LIMIT if op[0] == OP_READ_WAIT else 0)))
 
+        # one transfer per channel in two axi_clk cycles
+        for kinds in ((OP_WRITE, OP_WRITE_WAIT, OP_WRITE_HELD), (OP_READ, OP_READ_WAIT, OP_READ_HELD)):
+            edges = sorted(op[1] for op in ops if op[0] in kinds)
+            for before, after in zip(edges, edges[1:]):
+                assert after - before >= CHANNEL_SPACING, (self.name, "transfers on edges", before, after)
+
         # a first may not fall where the bench cannot pin down the timing
         for low, high in quiet:
             for edge in first_edges:
@@ -274,6 +292,11 @@ class Case:
         self.resolved = sorted(resolved, key=lambda op: (op[1], op[0]))
         self.model = model
         return self
+
+    def step_model(self, model, n, valid, first, data, outputs):
+        result = model.step(valid, first, data)
+        if result is not None:
+            outputs[n + LATENCY] = result
 
     # files
 
@@ -301,6 +324,54 @@ class Case:
     def summary(self):
         valid_out = sum(1 for result in self.outputs if result is not None)
         return f"{self.name}: {self.edge} edges, {len(self.resolved)} operations, {valid_out} output pairs"
+
+
+BeatOut = namedtuple("BeatOut", "first prime phase_data phase_nochan")
+
+
+class BeatCase(Case):
+    """A case for one lane per frequency, where a beat carries one bin with frequency f in bits 32f+31:32f.
+
+    Every bin gives the same result as with two lanes, so the model runs in two lanes: bins 2k and 2k+1
+    go in as one pair on the edge of bin 2k, and each lane's result comes out 28 edges after its own beat.
+    """
+
+    width = 128
+
+    def __init__(self, *args, **kwargs):
+        super().__init__(*args, **kwargs)
+        self.bin_of = {}
+
+    def beats(self, bins, values):
+        """values(pair) -> 4x2 phasors, as for two lanes, bin b being lane b % 2 of pair b // 2."""
+        self.shot_edges.append(self.edge)
+        for number in range(bins):
+            lookup = values(number // 2)
+            word = 0
+            for f in range(4):
+                i, q = lookup[f][number % 2]
+                word |= pm.phasor_word(i, q) << (32 * f)
+            self.bin_of[self.edge] = number
+            self.cycles.append((1, int(number == 0), word))
+
+    def step_model(self, model, n, valid, first, data, outputs):
+        if not valid or self.bin_of[n] % 2:
+            if valid:
+                assert self.bin_of.get(n - 1) == self.bin_of[n] - 1, (self.name, "lone odd bin at", n)
+            model.step(0, 0, 0)
+            return
+        assert self.bin_of.get(n + 1) == self.bin_of[n] + 1 and self.cycles[n + 1][0], (self.name, "lone bin at", n)
+        partner = self.cycles[n + 1][2]
+        word = 0
+        for f in range(4):
+            word |= (data >> (32 * f) & 0xFFFFFFFF) << (64 * f)
+            word |= (partner >> (32 * f) & 0xFFFFFFFF) << (64 * f + 32)
+        result = model.step(1, first, word)
+        if result is None:
+            return
+        for lane in range(2):
+            outputs[n + lane + LATENCY] = BeatOut(result.first if lane == 0 else 0, result.prime,
+                                                  pm.unsigned(result.phase[lane], 32), result.nochan[lane])
 
 
 # phasor scenes
@@ -343,7 +414,7 @@ class Scene:
 def case_workload():
     case = Case("workload", seed=11)
     case.write(REG_FADE, logamp_of(700) | logamp_of(900) << 16, 60)
-    case.write(REG_HPF, 10, 62)
+    case.write(REG_HPF, 10, 64)
     case.idle(70)
     rng = random.Random(3)
     pairs = 512
@@ -372,8 +443,8 @@ def case_combiner():
     strong = 20000
     enter, exit = logamp_of(1000), logamp_of(1400)
     case.write(REG_BINS, 128, 60)
-    case.write(REG_FADE, enter | exit << 16, 62)
-    case.write(REG_SMOOTH, 1, 64)
+    case.write(REG_FADE, enter | exit << 16, 64)
+    case.write(REG_SMOOTH, 1, 68)
     case.idle(70)
     rng = random.Random(4)
     pairs = 64
@@ -424,7 +495,7 @@ def case_combiner():
     for shot in range(shots):
         if shot == 9:
             # every channel off is refused, so channel 3 alone stands in, which is silent in kinds 3 and 6
-            case.write(REG_CHAN_EN, 0, case.edge - 8, resp=SLVERR)
+            case.write(REG_CHAN_EN, 0, case.edge - 10, resp=SLVERR)
             case.write(REG_CHAN_EN, 0x8, case.edge - 6)
         if shot == 10:
             case.write(REG_CHAN_EN, 0xF, case.edge - 6)
@@ -443,7 +514,7 @@ def case_combiner():
 def case_highpass():
     case = Case("highpass", seed=13)
     case.write(REG_BINS, 128, 60)
-    case.write(REG_HPF, 4, 62)
+    case.write(REG_HPF, 4, 64)
     case.idle(70)
     rng = random.Random(5)
     pairs = 64
@@ -495,7 +566,7 @@ def case_framing():
     level = logamp_of(amplitude)
     # thresholds at half the product magnitude
     case.write(REG_BINS, 128, 60)
-    case.write(REG_FADE, (level - 512) | (level - 400) << 16, 62)
+    case.write(REG_FADE, (level - 512) | (level - 400) << 16, 64)
     case.idle(70)
     rng = random.Random(6)
     pairs = 64
@@ -524,17 +595,15 @@ def case_framing():
     case.shot(128, scene.values())
     step()
     case.idle(DRAIN)
-    for offset in REG_FADED:
-        case.write(offset, 0)
-        case.idle(2)
-    case.idle(10)
+    for offset, edge in zip(REG_FADED, case.spaced(4)):
+        case.write(offset, 0, edge)
+    case.idle(18)
     case.shot(128, scene.values())
     step()
     case.idle(DRAIN)
-    for offset in REG_FADED:
-        case.read(offset)
-        case.idle(2)
-    case.idle(10)
+    for offset, edge in zip(REG_FADED, case.spaced(4)):
+        case.read(offset, edge)
+    case.idle(18)
     # late first: four extra pairs, then a gap, then the next shot
     case.shot(128, scene.values(), pairs=68)
     step()
@@ -542,17 +611,15 @@ def case_framing():
     case.shot(128, scene.values())
     step()
     case.idle(DRAIN)
-    for offset in REG_FADED:
-        case.write(offset, 0)
-        case.idle(2)
-    case.idle(10)
+    for offset, edge in zip(REG_FADED, case.spaced(4)):
+        case.write(offset, 0, edge)
+    case.idle(18)
     case.shot(128, scene.values(), gap=0.2)
     step()
     case.idle(DRAIN)
-    for offset in REG_FADED:
-        case.read(offset)
-        case.idle(2)
-    case.idle(10)
+    for offset, edge in zip(REG_FADED, case.spaced(4)):
+        case.read(offset, edge)
+    case.idle(18)
     # late pair after gaps, then the next shot
     case.shot(128, scene.values(), gap=0.3)
     step()
@@ -592,8 +659,8 @@ def case_amplitude():
     typical = 3000
     enter = logamp_of(typical)
     case.write(REG_BINS, 256, 60)
-    case.write(REG_FADE, enter | (enter + 4) << 16, 62)
-    case.write(REG_SMOOTH, 7, 64)
+    case.write(REG_FADE, enter | (enter + 4) << 16, 64)
+    case.write(REG_SMOOTH, 7, 68)
     case.idle(71)
     rng = random.Random(11)
     pairs = 128
@@ -638,8 +705,8 @@ def case_amplitude():
 def case_settings():
     case = Case("settings", seed=15)
     case.write(REG_BINS, 128, 60)
-    case.write(REG_FADE, logamp_of(3000) | logamp_of(4000) << 16, 62)
-    case.write(REG_HPF, 6, 64)
+    case.write(REG_FADE, logamp_of(3000) | logamp_of(4000) << 16, 64)
+    case.write(REG_HPF, 6, 68)
     case.idle(71)
     rng = random.Random(7)
     pairs = 128
@@ -702,9 +769,9 @@ def case_settings():
     run_shot(shot, 130)
     shot += 1
 
-    # a non-priming shot cut to three pairs by an early first, with writes landing between its first and
-    # the early one: the cut shot keeps its own settings, the priming shot after it gives zeros with
-    # nochan, and the shot after that takes the new settings
+    # a non-priming shot cut to three pairs by an early first, with writes landing from its first on, two
+    # of them before the early first and two with and after it: the cut shot keeps its own settings, the
+    # priming shot after it gives zeros with nochan, and the shot after that takes the new settings
     case.align(0)
     cut = case.edge
     refresh(shot)
@@ -717,9 +784,9 @@ def case_settings():
     scene.advance(lambda index, f, lane: rng.randint(-6000, 6000) + 2000 * f)
     shot += 1
     landing = [(REG_HPF, 2), (REG_CHAN_EN, 0x6), (REG_SMOOTH, 1), (REG_FADE, logamp_of(2000) | logamp_of(2500) << 16)]
-    for number, (offset, value) in enumerate(landing):
-        case.write(offset, value, cut + 2 * number)
-    assert cut + 2 * (len(landing) - 1) + 1 < case.edge
+    for (offset, value), edge in zip(landing, case.spaced(len(landing), cut)):
+        case.write(offset, value, edge)
+    assert cut + CHANNEL_SPACING + 1 < case.edge == cut + 2 * CHANNEL_SPACING + 1
     for _ in range(3):
         run_shot(shot, 130)
         shot += 1
@@ -776,7 +843,7 @@ def channel_enables(case):
     # no fading and no high-pass, so that the phase shows the mean
     case.idle(8)
     for number, (offset, value) in enumerate(((REG_BINS, 128), (REG_FADE, 0), (REG_HPF, 0))):
-        case.write(offset, value, case.edge - 6 + 2 * number)
+        case.write(offset, value, case.edge - 10 + CHANNEL_SPACING * number)
 
     # the sixteen values, each on the edge before a first, so that a legal one applies to that shot;
     # half the legal values and every zero carry upper bits
@@ -797,30 +864,32 @@ def channel_enables(case):
         before = shot()
         assert separates(before, frame()), number
 
-    # zeros inside a shot, with reads on the same edge and the next one, and a legal write between
+    # zeros inside a shot, with reads on the same edge and the next one that can take them, and a legal
+    # write between
     enables(0x6, case.edge - 1)
     start = case.edge
     for offset in (9, 33):
         edge = enables(0, start + offset)
         case.read(REG_CHAN_EN, edge)
-        case.read(REG_CHAN_EN, edge + 2)
-    enables(0xB, start + 45)
+        case.read(REG_CHAN_EN, edge + CHANNEL_SPACING)
+    enables(0xB, start + 43)
     enables(0, start + 47)
     case.read(REG_CHAN_EN, start + 49)
     enables(0xFFFF_FFF0, start + 61)
     shot()
     shot()
 
-    # zero and legal writes on consecutive axi_clk edges just before a first: the zero after a legal
-    # write loads the held data two core edges after its toggle
+    # zero and legal writes back to back just before a first: the zero after a legal write loads the held
+    # data soon after the core took the legal one
     for first_value, second_value in ((0x9, 0), (0, 0xA), (0x5, 0x10)):
-        enables(first_value, case.edge - 3)
+        enables(first_value, case.edge - 5)
         enables(second_value, case.edge - 1)
         case.read(REG_CHAN_EN, case.edge + 1)
         shot()
-    # ... and around the first: the zero on the edge before it, the legal value on the edge after
+    # ... and around the first: the zero on the edge before it, the legal value on the next edge that can
+    # take it
     enables(0, case.edge - 1)
-    enables(0x3, case.edge + 1)
+    enables(0x3, case.edge + 3)
     shot()
     shot()
 
@@ -860,8 +929,8 @@ def channel_enables(case):
 def case_reset_traffic():
     case = Case("reset_traffic", seed=16)
     case.write(REG_BINS, 128, 60)
-    case.write(REG_SMOOTH, 3, 62)
-    case.write(REG_HPF, 8, 64)
+    case.write(REG_SMOOTH, 3, 64)
+    case.write(REG_HPF, 8, 68)
     case.idle(70)
     rng = random.Random(8)
     scene = Scene(64, rng)
@@ -882,10 +951,12 @@ def case_reset_traffic():
     case.read_held(REG_SMOOTH)
     case.idle(60)
     case.write(REG_BINS, 128, wait=True)
-    case.idle(60)
-    for offset in ALL_REGISTERS:
-        case.read(offset)
-        case.idle(2)
+    case.idle(34)
+    # BINS is read last, once the waiting write has landed for sure
+    order = [offset for offset in ALL_REGISTERS if offset != REG_BINS] + [REG_BINS]
+    for offset, edge in zip(order, case.spaced(len(order))):
+        case.read(offset, edge)
+    case.idle(52)
     shots(3)
 
     # AXI reset alone in mid-shot, 8 axi_clk cycles
@@ -925,26 +996,23 @@ def case_reset_traffic():
     shots(2, gap=0.1)
 
     # three writes, then a core reset alone and an AXI reset alone: nothing replayed or invented
+    settings = (REG_SMOOTH, REG_CHAN_EN, REG_FADE, REG_BINS, REG_HPF)
     case.idle(DRAIN)
-    case.write(REG_SMOOTH, 9)
-    case.idle(2)
-    case.write(REG_CHAN_EN, 0x3)
-    case.idle(2)
-    case.write(REG_FADE, 0x12340567)
-    case.idle(20)
+    for (offset, value), edge in zip(((REG_SMOOTH, 9), (REG_CHAN_EN, 0x3), (REG_FADE, 0x12340567)), case.spaced(3)):
+        case.write(offset, value, edge)
+    case.idle(24)
     case.core_reset(16)
-    case.idle(40)
-    for offset in (REG_SMOOTH, REG_CHAN_EN, REG_FADE, REG_BINS, REG_HPF):
-        case.read(offset)
-        case.idle(2)
-    case.idle(10)
+    case.idle(36)
+    for offset, edge in zip(settings, case.spaced(len(settings))):
+        case.read(offset, edge)
+    case.idle(24)
     case.axi_reset(16)
     case.idle(20)
     case.read(REG_SMOOTH, wait=True)
-    case.idle(60)
-    for offset in (REG_SMOOTH, REG_CHAN_EN, REG_FADE, REG_BINS, REG_HPF):
-        case.read(offset)
-        case.idle(2)
+    case.idle(52)
+    for offset, edge in zip(settings, case.spaced(len(settings))):
+        case.read(offset, edge)
+    case.idle(18)
     case.write(REG_BINS, 128)
     case.idle(20)
     shots(2)
@@ -957,7 +1025,7 @@ def case_random_start():
     case = Case("random_start", seed=17, start=6, core_length=16, axi_length=16)
     case.read_held(REG_CHAN_EN)
     case.write(REG_BINS, 128, 60)
-    case.write(REG_CHAN_EN, 0xE, 62)
+    case.write(REG_CHAN_EN, 0xE, 64)
     case.idle(70)
     rng = random.Random(9)
     scene = Scene(64, rng)
@@ -998,7 +1066,7 @@ def case_counters():
     enter = logamp_of(typical)
     settings = ((REG_BINS, 130), (REG_FADE, enter | (enter + 48) << 16), (REG_SMOOTH, 4))
     for number, (offset, value) in enumerate(settings):
-        case.write(offset, value, 60 + 2 * number)
+        case.write(offset, value, 60 + CHANNEL_SPACING * number)
     case.idle(71)
     rng = random.Random(12)
     pairs = 67
@@ -1048,8 +1116,45 @@ def case_counters():
     return case
 
 
+def case_lanes1():
+    """One lane per frequency: both resets at their minimum lengths, three shots of 128 beats back to back,
+    then three of 1,024. The first shot of each size primes, and every later one gives real phases."""
+    case = BeatCase("lanes1", seed=21, start=4, core_length=16, axi_length=16)
+    case.write(REG_BINS, 128, 60, resp=OKAY)
+    case.read(REG_BINS, 62)
+    case.idle(70)
+    rng = random.Random(14)
+    scene = Scene(512, rng)
+
+    def shots(bins):
+        for _ in range(3):
+            case.beats(bins, scene.values(noise=30))
+            scene.advance(lambda index, f, lane: rng.randint(-4000, 4000) + 1500 * f)
+
+    shots(128)
+    case.idle(DRAIN)
+    for offset, edge in zip((REG_SHOTS, REG_FRAME_ERR, REG_NOCHAN), case.spaced(3)):
+        case.read(offset, edge)
+    case.idle(6)
+    case.write(REG_BINS, 1024, resp=OKAY)
+    case.idle(8)
+    shots(1024)
+    case.read_all()
+
+    case.run()
+    for number, start in enumerate(case.shot_edges):
+        bins = 128 if number < 3 else 1024
+        shot = case.outputs[start + LATENCY:start + LATENCY + bins]
+        assert all(result is not None for result in shot), (case.name, number)
+        assert all(result.prime == (number % 3 == 0) for result in shot), (case.name, number)
+        if number % 3:
+            assert not any(result.phase_nochan for result in shot), (case.name, number)
+            assert sum(result.phase_data != 0 for result in shot) > bins - 4, (case.name, number)
+    return case
+
+
 CASES = [case_workload, case_combiner, case_highpass, case_framing, case_amplitude, case_settings,
-         case_reset_traffic, case_random_start, case_test_mode, case_counters]
+         case_reset_traffic, case_random_start, case_test_mode, case_counters, case_lanes1]
 
 
 def main():
