@@ -157,17 +157,16 @@ leaves the block 1.91 ns of the 7.143 ns period; each input has one buffer
 (a delay cell for ``phasor_data``) in front of its west register, and the
 group keeps +0.246 ns of setup and +0.168 ns of hold in sign-off (run 025).
 ``phase_*`` leaves 3.5 ns for the packetizer. The AXI4-Lite ports have 6.2 ns
-of their 14.286 ns period on each side, so the handshakes that pass through
-the slave combinationally (``s_axi_awvalid``, ``s_axi_wvalid`` and
-``s_axi_bready`` to ``s_axi_awready`` and ``s_axi_wready``, ``s_axi_rready``
-to ``s_axi_arready``) have 1.66 ns inside the block and keep +0.690 ns. These
-delays are counted from the mean clock arrival at the port registers,
-2.04 ns after ``clk`` at the pin at the slow corner (sign-off, run 025; 2.40 ns
-in 2.2).
-``axi_clk`` must be divided from the source of ``clk`` and rise with it at
-the block's pins; at the registers the block keeps the port registers
-within 0.090 ns of their clock's mean at the slow corner (sign-off clocks,
-run 025). Both resets are
+of their 14.286 ns period on each side. These delays are counted from the
+mean clock arrival at the port registers, 2.04 ns after ``clk`` at the pin at
+the slow corner (sign-off, run 025; 2.40 ns in 2.2). Every AXI4-Lite output,
+the readies included, comes from an ``axi_clk`` flop, so no path runs through
+the block from an AXI input to an AXI output. The AXI port slack with these
+registered readies has not been measured on a layout yet.
+``axi_clk`` must be divided from the source of ``clk``, and the two must rise
+within 50 ps of each other at the block's pins; at the registers the block
+keeps the port registers within 0.090 ns of their clock's mean at the slow
+corner (sign-off clocks, run 025). Both resets are
 asynchronous; their minimum lengths are 16 ``clk`` cycles for ``rst_n`` and
 8 ``axi_clk`` cycles for ``axi_rst_n``, with both clocks running.
 

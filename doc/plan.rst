@@ -25,6 +25,8 @@ Bins are split by parity across two lanes. Bin ``b`` of a shot goes to lane
 in lane 0 and bin ``2k+1`` in lane 1, and both lanes use address ``k``. A
 shot has 128 to 1,024 bins (even), which is 64 to 512 pairs. The sizing
 parameter ``LANES`` of the RTL is 2; the architecture accepts 1 or 2.
+With one lane, bin ``b`` uses address ``b``, and each memory is two banked
+512-word macros selected by one address bit.
 
 Every memory is read once and written once per pair and shot, at the same
 address, with the write a fixed number of cycles after the read. The write
@@ -123,7 +125,7 @@ The step is rounded away from zero, so any nonzero difference moves the state
 by at least one LSB and the state settles exactly on a constant input. With
 ``sh = 0`` the state follows ``L`` at once. In a priming shot the memory is
 not read, ``s' = L`` and ``fade' = 0``. The partition sends the increment,
-mantissa, exponent and ``fade'`` of both lanes to the top.
+mantissa, exponent and ``fade'`` of every lane to the top.
 
 Top data path
 -------------
@@ -189,7 +191,7 @@ pair of such a shot through both levels. In a priming shot:
   bin's amplitude state starts at its own log amplitude with the fade bit
   clear, and the next shot is valid at once;
 * the mean is 0, ``p' = 0`` and ``e' = 0`` are written, and the outputs are
-  0 with ``phase_nochan`` set in both lanes.
+  0 with ``phase_nochan`` set in every lane.
 
 A channel that is enabled in mid-stream needs no priming, because its
 partition keeps running while it is disabled.
@@ -232,8 +234,8 @@ before the last stage has loaded it, even when an early ``phasor_first`` cuts
 a shot to a few pairs, and a shot never runs with a mix of two shots'
 settings.
 
-A write whose AXI handshake completes on ``axi_clk`` edge ``T`` updates the
-live register on the next ``clk`` edge, ``T + 1`` in core cycles. It applies
+A write accepted on ``axi_clk`` edge ``T`` updates the live register on the
+next ``clk`` edge, ``T + 1`` in core cycles. It applies
 to every shot whose ``phasor_first`` is captured by the west register on edge
 ``T + 1`` or later, and to no shot captured on edge ``T`` or earlier.
 
@@ -275,11 +277,11 @@ Clocks
 ------
 
 ``clk`` runs at 7.143 ns (7.692 ns up to release 1.1). ``axi_clk`` is divided from the source of ``clk``
-outside the block and rises with it at the block's pins, with twice the
-period. Every transfer between the two domains is therefore a timed
-synchronous path of one core period, and no crossing needs a synchronizer
-except the reset status paths below. In the ``shift`` mode both clocks run at
-40 ns.
+outside the block and rises with it at the block's pins, within the skew
+given in the integration notes, with twice the period. Every transfer
+between the two domains is therefore a timed synchronous path of one core
+period, and no crossing needs a synchronizer except the reset status paths
+below. In the ``shift`` mode both clocks run at 40 ns.
 
 Resets
 ------
@@ -311,13 +313,17 @@ The core sees the AXI domain in reset, stops taking writes and follows the
 toggle until the reset ends, so no write is replayed or invented. Streaming
 and settings are untouched.
 
-In functional mode the release is exact to the edge. For a reset pin that rises between two
-edges of the clock named below, the first edge of that clock after the rise
-is edge 1. A pair that reaches the west register before its first taking edge
-is dropped, and a transfer that the master holds from the cycle after the
-rise is accepted on the edge in the table and no earlier. After ``rst_n``
-falls, the slave still accepts a transfer on the first ``axi_clk`` edge,
-because its core-up flop takes the cleared first stage only on that edge.
+In functional mode the release is exact to the edge. The edges hold when the
+pin meets the first synchronizer flop's recovery and removal times before
+edge 1. Otherwise each edge of the table can come one edge of its clock
+later. For a reset pin that rises between two edges of the clock named below,
+the first edge of that clock after the rise is edge 1. A pair that reaches the west
+register before its first taking edge is dropped, and a transfer that the
+master holds from the cycle after the rise is accepted on the edge in the
+table and no earlier. After ``rst_n`` falls, the slave still accepts a
+transfer on the first ``axi_clk`` edge, because its ready flops were loaded on
+the edge before. The core reset clears the first stage of the slave's core-up
+flops at once, so no ready is raised on that edge or later.
 
 =====================  ===========  =========================================================
 Event                  Counted on   Edge
@@ -325,20 +331,22 @@ Event                  Counted on   Edge
 ``rst_n`` rises        ``clk``      West register takes its first pair on edge 4. A pair on
                                     edge 3 is dropped.
 ``rst_n`` rises        ``clk``      AXI slave accepts first on the first ``axi_clk`` edge
-                                    that is also ``clk`` edge 16 or later (16 or 17).
-``axi_rst_n`` rises    ``axi_clk``  AXI slave accepts first on edge 5.
+                                    that is also ``clk`` edge 18 or later (18 or 19).
+``axi_rst_n`` rises    ``axi_clk``  AXI slave accepts first on edge 6.
 ``rst_n`` falls        ``axi_clk``  AXI slave accepts last on edge 1, and nothing from edge 2
                                     until the release above.
 =====================  ===========  =========================================================
 
 The core count comes from the two synchronizer stages (edge 2) and the west
 stage's registered copy (edge 3). The configuration reset delay reports the
-configuration settled on edge 10, the receiver arms on edge 11 and the two
-core-up flops of the slave open it for the third ``axi_clk`` edge after that.
+configuration settled on edge 10, the receiver arms on edge 11, the
+slave's core-up synchronizer lets it raise its readies on the third
+``axi_clk`` edge after that, and it accepts on the fourth.
 After an AXI reset the two ``axi_clk`` flops of the AXI-up status rise on edge 2,
-the receiver arms on the next clk edge, and the core-up flops again open the
-slave on the third ``axi_clk`` edge after that. When both resets end close
-together, the slave therefore accepts first on the later of its two edges.
+the receiver arms on the next clk edge, and the slave again raises its readies
+on the third ``axi_clk`` edge after that and accepts on the fourth. When both
+resets end close together, the slave therefore accepts first on the later of
+its two edges.
 
 Write transfer
 --------------
