@@ -71,16 +71,17 @@ build/%/stitched.odb: build/%/global.odb $(call stamps,flow/scan_stitch.tcl) $(l
 build/%/spares.odb: build/%/stitched.odb $(call stamps,flow/spares.tcl) $(layout_inputs)
 	LEVEL=$* $(PNR) flow/spares.tcl > build/$*/spares.log 2>&1
 
-build/%/placed.odb build/%/placed.def: build/%/spares.odb $(call stamps,flow/place.tcl) $(layout_inputs)
+build/%/placed.odb build/%/placed.def: build/%/spares.odb $(call stamps,flow/place.tcl flow/crosstalk.tcl) $(layout_inputs)
 	LEVEL=$* PLACE_STEP=detail $(PNR) flow/place.tcl > build/$*/placed.log 2>&1
 
 build/%/cts.odb: build/%/placed.odb $(call stamps,flow/cts.tcl flow/downsize.tcl) $(layout_inputs)
 	LEVEL=$* $(PNR) flow/cts.tcl > build/$*/cts.log 2>&1
 
-build/%/grt.odb: build/%/cts.odb $(call stamps,flow/global_route.tcl flow/downsize.tcl) $(layout_inputs)
+build/%/grt.odb: build/%/cts.odb $(call stamps,flow/global_route.tcl flow/downsize.tcl flow/crosstalk.tcl) $(layout_inputs)
 	LEVEL=$* $(PNR) flow/global_route.tcl > build/$*/grt.log 2>&1
 
-build/%/final.odb build/%/final.def build/%/final.v &: build/%/grt.odb $(call stamps,flow/detail_route.tcl flow/decap.tcl) $(layout_inputs)
+build/%/final.odb build/%/final.def build/%/final.v &: build/%/grt.odb \
+	$(call stamps,flow/detail_route.tcl flow/decap.tcl flow/crosstalk.tcl scripts/xtalk.py tools/hooks/routed_repair.tcl) $(layout_inputs)
 	LEVEL=$* $(PNR) flow/detail_route.tcl > build/$*/route.log 2>&1
 
 # GDS with the layouts of the cells, the memories and, at the top, the filled partition

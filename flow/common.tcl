@@ -9,7 +9,15 @@ set srams {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_512x16_c2_bm_bist}
 array set cell_corner {slow slow_1p08V_125C fast fast_1p32V_m40C typ typ_1p20V_25C}
 array set sram_corner {slow slow_1p08V_125C fast fast_1p32V_m55C typ typ_1p20V_25C}
 
-set_thread_count 8
+# Detailed routing and repair give the same layout only at the same thread count.
+set_thread_count 4
+
+# Tool settings of a step that OpenROAD's commands do not cover, kept with the tools
+proc source_hook {name} {
+    if {[file exists tools/hooks/$name.tcl]} {
+        uplevel #0 [list source tools/hooks/$name.tcl]
+    }
+}
 
 # The cells' LEF and Liberty are the platform's, which sign-off reads too: its technology LEF names the
 # top via rules apart from the kit's own copy.
@@ -58,6 +66,29 @@ proc save_stage {name} {
 proc read_constraints {{mode func}} {
     read_sdc constraints/${::level}_$mode.sdc
     source $::platform/setRC.tcl
+    if {[info exists ::repair_max_slew]} {
+        set_max_transition $::repair_max_slew [current_design]
+    }
+    scale_wire_capacitance $::platform/setRC.tcl
+}
+
+# Wire values of a file, with the signal capacitance raised for the crosstalk bound
+# The stages that repair set two targets. Under the bound a coupling counts twice for a late arrival,
+# three times for a victim over twice as slow as its neighbour, and about two fifths of a routed wire's
+# capacitance is coupling. So the repairs before routing see each signal wire's capacitance doubled
+# (estimate_cap_factor), and every stage keeps slews under 0.5 ns (repair_max_slew), which keeps the
+# slow victims few. With a factor of 1.5 the partition was still 0.17 ns short of the bound after the
+# routed repair.
+proc scale_wire_capacitance {file} {
+    if {![info exists ::estimate_cap_factor]} return
+    set channel [open $file]
+    set text [read $channel]
+    close $channel
+    foreach line [split $text \n] {
+        if {![regexp {^\s*set_(layer|wire)_rc\s} $line] || [string match "*-clock*" $line] || ![string match "*-capacitance*" $line]} continue
+        regexp {\-capacitance\s+(\S+)} $line -> value
+        uplevel #0 [regsub {\-capacitance\s+\S+} $line "-capacitance [expr {$value * $::estimate_cap_factor}]"]
+    }
 }
 
 # Wire values for estimates from global routes
@@ -68,6 +99,7 @@ proc read_constraints {{mode func}} {
 # estimates from placement keep the platform's values, with which the placement repair was sized.
 proc read_route_wire_values {} {
     source flow/layer_rc_$::level.tcl
+    scale_wire_capacitance flow/layer_rc_$::level.tcl
 }
 
 # Signal layers and global routing capacity

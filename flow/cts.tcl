@@ -1,6 +1,11 @@
 # Clock trees, memory clock branches and timing repair on propagated clocks
 
 source flow/common.tcl
+
+# Repair targets for the crosstalk bound (flow/common.tcl)
+set repair_max_slew 0.5
+set estimate_cap_factor 2.0
+
 load_stage placed {slow fast}
 read_constraints
 set_routing_layers -signal Metal2-Metal5
@@ -48,8 +53,8 @@ proc pin_of {iterm} {
 # from the leaf, whose arrival leaves that lead, up to the clock port's own net. Only nets of the
 # tree's own polarity qualify. At 7.143 ns the read needs a lead of at least 0.7 ns (register setup
 # of 0.30 to 0.36 ns at these slews) and the macros' input hold 0.55 ns, so a shorter lead stops the
-# stage.
-set memory_lead 0.8
+# stage. The top aims at 1.0 ns, because its later repairs took a lead of 0.8 ns down to 0.53 ns.
+set memory_lead [expr {$level eq "pdc_top" ? 1.0 : 0.8}]
 set memory_lead_min 0.7
 foreach memory [$block getInsts] {
     if {![string match RM_IHPSG13_* [[$memory getMaster] getName]]} continue

@@ -1,6 +1,11 @@
 # Detailed routing, fill and the final database
 
 source flow/common.tcl
+
+# Repair target for the crosstalk bound (flow/common.tcl)
+set repair_max_slew 0.5
+
+source flow/crosstalk.tcl
 set ::clock_tree_built 1
 load_stage grt {slow fast}
 read_constraints
@@ -15,16 +20,21 @@ detailed_route -output_drc $build/route_drc.rpt -droute_end_iter 64 -verbose 1
 # on the extracted ones, and the nets that this changes are routed again. Port budgets count from the
 # mean clock arrival, so the constraints are read again on the extracted tree. This extraction reads
 # short nets up to a tenth above sign-off's and long ones alike, and a margin of 0.05 ns covers what
-# the rerouted nets and the two extractions still differ by on the optimistic side. Until release
-# 2.2 the top aimed at 0.15 ns, because its long nets carried up to twice the capacitance that the
-# global routes gave them; with the wire values fitted to extraction (flow/layer_rc_pdc_top.tcl) the
-# estimate reads them as extraction does, and both levels aim at 0.05 ns. Hold aims at 0.10 ns.
+# the rerouted nets and the two extractions still differ by on the optimistic side. Setup is repaired
+# under the crosstalk bound (couplings counted twice for late arrivals, not at all for early ones),
+# which is what the release's crosstalk check times, and hold on the grounded extraction, since hold
+# repaired under the bound took 700 buffers in the partition and cost its grounded setup 0.1 ns.
 extract_for_timing routed
+read_crosstalk_bound routed
 read_constraints
 set_propagated_clock [all_clocks]
 report_timing routed_before_repair
 global_route -start_incremental
+source_hook routed_repair
 repair_timing -setup -setup_margin 0.05
+read_grounded routed
+read_constraints
+set_propagated_clock [all_clocks]
 repair_timing -hold -hold_margin 0.10
 detailed_placement
 

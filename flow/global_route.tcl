@@ -1,6 +1,11 @@
 # Global routing with antenna repair
 
 source flow/common.tcl
+
+# Repair targets for the crosstalk bound (flow/common.tcl)
+set repair_max_slew 0.5
+set estimate_cap_factor 2.0
+
 set ::clock_tree_built 1
 load_stage cts {slow fast}
 read_constraints
@@ -50,6 +55,21 @@ if {$level eq "pdc_top"} {
     check_placement
 }
 
+# Spacing of the top's quiet nets
+# The nets that no timing check sees (resets, scan_en, test_mode and the clock gate enables) are
+# routed at twice the spacing, which keeps the neighbours that couple glitches into them further off.
+# At the top this takes the place of the strong drivers that the partition gets below.
+if {$level eq "pdc_top"} {
+    source flow/crosstalk.tcl
+    create_ndr -name quiet_spacing -spacing *2
+    set spaced 0
+    foreach net [dict values [quiet_nets 1]] {
+        assign_ndr -ndr quiet_spacing -net [$net getName]
+        incr spaced
+    }
+    puts "quiet nets at twice the spacing: $spaced"
+}
+
 # Global routing
 global_route -congestion_report_file $build/grt_congestion.rpt
 estimate_parasitics -global_routing
@@ -59,7 +79,11 @@ report_timing grt_before_repair
 # The memories' address nets run to both lanes' macros and read over their 0.6 ns slew limit once
 # they have routes. The design repair buffers them first, and the buffers that now drive memory
 # inputs are kept, since the setup repair would take them out again. Cells with setup slack to spare
-# are then taken down a size, and the design repair runs once more behind them.
+# are then taken down a size, and the design repair runs once more behind them. In the partition the
+# drivers of the nets that no timing check sees are sized up after that, so that no later step takes
+# them down and detailed routing and its repair under the crosstalk bound see them as they stay. At
+# the top some 1,600 such drivers at a drive of 16 crowded the reference selection's logic, which then
+# missed the bound by 0.36 ns, so the top relies on the spacing above and its bounded wires.
 global_route -start_incremental
 repair_design
 set kept 0
@@ -79,6 +103,8 @@ repair_timing -hold -hold_margin 0.10
 source flow/downsize.tcl
 downsize_cells 0.3
 repair_design
+source flow/crosstalk.tcl
+if {$level ne "pdc_top"} { strengthen_quiet_drivers }
 repair_timing -hold -hold_margin 0.10
 detailed_placement
 global_route -end_incremental

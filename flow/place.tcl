@@ -1,6 +1,11 @@
 # Placement: global placement before the scan chains are stitched, detailed placement after
 
 source flow/common.tcl
+
+# Repair targets for the crosstalk bound (flow/common.tcl)
+set repair_max_slew 0.5
+set estimate_cap_factor 2.0
+
 set step $::env(PLACE_STEP)
 
 if {$step eq "global"} {
@@ -112,6 +117,17 @@ if {$step eq "global"} {
     estimate_parasitics -placement
     unset_case_analysis [get_ports {scan_en test_mode}]
     repair_design -slew_margin 10 -cap_margin 10
+
+    # Wire length of the top's quiet nets
+    # The top's scan_en and reset leaves ran up to a millimetre along the spine beside its busiest
+    # buses, where even a driver of 16 left glitches of half the supply at their far ends. Their wires
+    # are bounded to 250 um. The partition's longest quiet nets (440 um) meet the glitch threshold
+    # without.
+    if {$level eq "pdc_top"} {
+        source flow/crosstalk.tcl
+        bound_quiet_wires 250
+    }
+
     set memory_inputs [get_pins -of_objects [get_cells -filter "is_memory"] -filter "direction == input"]
     set upsized 0
     for {set round 0} {$round < 3} {incr round} {
