@@ -4,7 +4,7 @@ design = "designs/pdc_top.json"
 
 # axi_clk is divided outside the block from the source of clk and rises with it at the pins, so every
 # transfer between the two is a timed path of one core period. That includes the core-up status into
-# the AXI slave's two axi_clk flops, which are there for the core reset's asynchronous assertion.
+# the AXI slave's axi_clk flops, which are there for the core reset's asynchronous assertion.
 related_clocks = [["axi_clk", "clk"]]
 
 # The layout folders of the top and the partition, and the partition's sign-off report; an earlier
@@ -18,6 +18,104 @@ chan_report = "build/signoff/pdc_chan_g140/report.json"
 # The partition's own figures mean nothing for TopMetal2, which the top's straps and fill supply.
 [decks]
 density = true
+
+# Feed points of the supplies
+# TopMetal2 is the kit's top layer, so the chip's grid joins each horizontal TopMetal2 wire of VDD
+# and VSS, the straps and the ring's sides, at its west and east ends (lines written by
+# scripts/feed_points.py from the top's DEF). Each partition draws the power of its own sign-off run
+# on the workload (65.52 mW), which the drop would otherwise take as nothing.
+[power]
+macro_mw.pdc_chan = 65.52
+sources.VDD = [
+    ["TopMetal2", 8.32, 14.58],
+    ["TopMetal2", 3078.56, 14.58],
+    ["TopMetal2", 8.32, 141.58],
+    ["TopMetal2", 3078.56, 141.58],
+    ["TopMetal2", 8.32, 241.58],
+    ["TopMetal2", 3078.56, 241.58],
+    ["TopMetal2", 8.32, 341.58],
+    ["TopMetal2", 3078.56, 341.58],
+    ["TopMetal2", 8.32, 441.58],
+    ["TopMetal2", 3078.56, 441.58],
+    ["TopMetal2", 8.32, 541.58],
+    ["TopMetal2", 3078.56, 541.58],
+    ["TopMetal2", 8.32, 641.58],
+    ["TopMetal2", 3078.56, 641.58],
+    ["TopMetal2", 8.32, 741.58],
+    ["TopMetal2", 3078.56, 741.58],
+    ["TopMetal2", 8.32, 841.58],
+    ["TopMetal2", 3078.56, 841.58],
+    ["TopMetal2", 8.32, 941.58],
+    ["TopMetal2", 3078.56, 941.58],
+    ["TopMetal2", 8.32, 1041.58],
+    ["TopMetal2", 3078.56, 1041.58],
+    ["TopMetal2", 8.32, 1141.58],
+    ["TopMetal2", 3078.56, 1141.58],
+    ["TopMetal2", 8.32, 1241.58],
+    ["TopMetal2", 3078.56, 1241.58],
+    ["TopMetal2", 8.32, 1341.58],
+    ["TopMetal2", 3078.56, 1341.58],
+    ["TopMetal2", 8.32, 1441.58],
+    ["TopMetal2", 3078.56, 1441.58],
+    ["TopMetal2", 8.32, 1541.58],
+    ["TopMetal2", 3078.56, 1541.58],
+    ["TopMetal2", 8.32, 1641.58],
+    ["TopMetal2", 3078.56, 1641.58],
+    ["TopMetal2", 8.32, 1741.58],
+    ["TopMetal2", 3078.56, 1741.58],
+    ["TopMetal2", 8.32, 1841.58],
+    ["TopMetal2", 3078.56, 1841.58],
+    ["TopMetal2", 8.32, 1941.58],
+    ["TopMetal2", 3078.56, 1941.58],
+    ["TopMetal2", 8.32, 2041.74],
+    ["TopMetal2", 3078.56, 2041.74]
+]
+sources.VSS = [
+    ["TopMetal2", 24.32, 30.58],
+    ["TopMetal2", 3062.56, 30.58],
+    ["TopMetal2", 8.32, 91.58],
+    ["TopMetal2", 3078.56, 91.58],
+    ["TopMetal2", 8.32, 191.58],
+    ["TopMetal2", 3078.56, 191.58],
+    ["TopMetal2", 8.32, 291.58],
+    ["TopMetal2", 3078.56, 291.58],
+    ["TopMetal2", 8.32, 391.58],
+    ["TopMetal2", 3078.56, 391.58],
+    ["TopMetal2", 8.32, 491.58],
+    ["TopMetal2", 3078.56, 491.58],
+    ["TopMetal2", 8.32, 591.58],
+    ["TopMetal2", 3078.56, 591.58],
+    ["TopMetal2", 8.32, 691.58],
+    ["TopMetal2", 3078.56, 691.58],
+    ["TopMetal2", 8.32, 791.58],
+    ["TopMetal2", 3078.56, 791.58],
+    ["TopMetal2", 8.32, 891.58],
+    ["TopMetal2", 3078.56, 891.58],
+    ["TopMetal2", 8.32, 991.58],
+    ["TopMetal2", 3078.56, 991.58],
+    ["TopMetal2", 8.32, 1091.58],
+    ["TopMetal2", 3078.56, 1091.58],
+    ["TopMetal2", 8.32, 1191.58],
+    ["TopMetal2", 3078.56, 1191.58],
+    ["TopMetal2", 8.32, 1291.58],
+    ["TopMetal2", 3078.56, 1291.58],
+    ["TopMetal2", 8.32, 1391.58],
+    ["TopMetal2", 3078.56, 1391.58],
+    ["TopMetal2", 8.32, 1491.58],
+    ["TopMetal2", 3078.56, 1491.58],
+    ["TopMetal2", 8.32, 1591.58],
+    ["TopMetal2", 3078.56, 1591.58],
+    ["TopMetal2", 8.32, 1691.58],
+    ["TopMetal2", 3078.56, 1691.58],
+    ["TopMetal2", 8.32, 1791.58],
+    ["TopMetal2", 3078.56, 1791.58],
+    ["TopMetal2", 8.32, 1891.58],
+    ["TopMetal2", 3078.56, 1891.58],
+    ["TopMetal2", 8.32, 1991.58],
+    ["TopMetal2", 3078.56, 1991.58],
+    ["TopMetal2", 24.32, 2025.74],
+    ["TopMetal2", 3062.56, 2025.74]
+]
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
@@ -103,8 +201,9 @@ modes = ["func"]
 reason = "the AXI reset asserts asynchronously and is released through u_reset.u_axi_sync"
 
 # Release 2.3: the top's own logic power on the workload at least 5 % under release 2.2's. The
-# top's power_mw holds neither partition and its macro_power_mw the four memories alone, so the
-# difference is logic (2.2's ECO top gave 101.424 mW with 34.997 mW of memories, so 66.427 mW).
+# top's macro_power_mw holds the four memories and, from release 2.5, the partitions at their
+# macro_mw, which power_mw holds too, so the difference is logic (2.2's ECO top gave 101.424 mW with
+# 34.997 mW of memories, so 66.427 mW).
 [[goal]]
 figure = "logic_power_mw"
 value = "power_mw - macro_power_mw"
