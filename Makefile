@@ -248,9 +248,9 @@ layer-rc-check:
 		$(PNR) scripts/long_net_rc.tcl > build/layer_rc_check/$(LEVEL)_report.txt 2>&1
 	@grep -A24 "estimate over extraction" build/layer_rc_check/$(LEVEL)_report.txt
 
-# Pins and outline of both levels and the partition's abstract pins against release 2.3's layouts
-# (make release-2.3 builds them)
-PINS_RELEASE = build/releases/2.3/build
+# Pins and outline of both levels and the partition's abstract pins against release 2.4's layouts
+# (make release-2.4 builds them, or make route views in a worktree of its commit)
+PINS_RELEASE = build/releases/2.4/build
 pins-check:
 	python3 scripts/compare_pins.py --def $(PINS_RELEASE)/pdc_chan/final.def $(chan)/final.def \
 		--lef $(PINS_RELEASE)/pdc_chan/pdc_chan.lef $(chan)/pdc_chan.lef
