@@ -65,7 +65,7 @@ rst_n                in     1          registered copy of the core reset (the pi
 in_valid             in     1          pair valid
 in_first             in     1          first pair of a shot
 in_prime             in     1          pair belongs to a priming shot
-in_addr              in     9 or 10    memory address (0 with in_first), the pair index with two lanes and the bin index with one
+in_addr              in     11-LANES   memory address (0 with in_first): the pair index with two lanes, the bin index with one
 in_data              in     32*LANES   lane l: I in 32l+31:32l+16, Q in 32l+15:32l
 cfg_smooth_shift     in     4          snapshot of the smoothing shift
 cfg_fade_enter       in     15         snapshot of the fade enter level

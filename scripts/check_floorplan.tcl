@@ -1147,8 +1147,20 @@ if {$final_def_file eq "" && "spare_kept" ni $skipped} {
 
 # Pins
 
-# Expected ports and widths, from the port tables of the interface description.
+# Expected ports and widths, from the port tables of the interface description. Widths may be
+# written in LANES, which takes the RTL's default, the value that the layouts are built with.
+proc rtl_lanes {} {
+  set handle [open [file join $::root rtl top pdc_top.sv]]
+  set text [read $handle]
+  close $handle
+  if {![regexp {parameter\s+int\s+LANES\s*=\s*(\d+)} $text -> lanes]} {
+    error "no default of LANES in rtl/top/pdc_top.sv"
+  }
+  return $lanes
+}
+
 proc interface_ports {section} {
+  set lanes [rtl_lanes]
   set handle [open $::interface_file]
   set lines [split [read $handle] \n]
   close $handle
@@ -1163,7 +1175,8 @@ proc interface_ports {section} {
     if {$inside && [string match ---* [lindex $lines [expr {$n + 1}]]] && [string trim $line] ne ""} {
       break
     }
-    if {$inside && [regexp {^(\w+)\s+(in|out)\s+(\d+)} $line -> name direction width]} {
+    if {$inside && [regexp {^(\w+)\s+(in|out)\s+([0-9LANES*+-]+)\s} "$line " -> name direction width]} {
+      set width [expr [string map [list LANES $lanes] $width]]
       dict set ports $name $width
     }
   }
