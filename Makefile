@@ -212,8 +212,6 @@ proof:
 	bash tests/proofs/run_normalize_sign.sh
 	bash tests/proofs/run_highpass_limit.sh
 	bash tests/proofs/run_highpass_limit.sh --broken
-	bash tests/proofs/run_config_equal.sh
-	bash tests/proofs/run_config_equal.sh --broken
 
 # Power of a saved stage at the typical corner, with the activity of a sign-off run's workload:
 # make stage-power LEVEL=pdc_chan STAGE=grt [ACTIVITY=FILE] [POWER_DB=FILE] [POWER_SOURCES=1] [POWER_SPEF=FILE]

@@ -11,7 +11,9 @@ partition ``pdc_chan``, its layout and its views are those of 2.1.
 From release 2.3 on the change is part of the RTL (``value_ok`` of offset 5 in
 ``pdc_axi_slave`` and ``ID_VALUE`` in ``pdc_regs``), and
 ``tests/proofs/run_config_equal.sh`` proves that RTL equal to 2.2's patched
-one at every output. This document stays as the record of 2.2: the patches in
+one at every output. Release 2.5 registers the slave's readies, so its
+configuration path differs from 2.2's by design; the proof stays in the tree
+outside the build and CI and runs at 2.4's release commit ef49acc. This document stays as the record of 2.2: the patches in
 eco/eco2/, the stage and the scripts named below are at 2.2's release commit
 6440fe2, from which ``make release-2.2`` rebuilds and signs off the ECO top.
 

@@ -213,7 +213,7 @@ ECO top (doc/eco2.rst).
 | rtl/chan, rtl/top, rtl/common | SystemVerilog RTL, one module per file; file lists `pdc_chan.f` and `pdc_top.f` |
 | model/ | bit-exact reference model and its own tests |
 | tb/ | self-checking testbenches of both levels, and the four-state reset benches |
-| tests/ | case generators, generated cases (tests/cases), fault tests of the own checks, the test of whether sign-off's extraction sees fill (tests/fill), the normalizer and high-pass proofs and the proof of the configuration path against release 2.2 (tests/proofs) |
+| tests/ | case generators, generated cases (tests/cases), fault tests of the own checks, the test of whether sign-off's extraction sees fill (tests/fill), the normalizer and high-pass proofs, and the proof of the configuration path against release 2.2, which runs at 2.4's commit ef49acc (tests/proofs) |
 | constraints/ | one SDC per level and mode (`func`, `shift`) over a shared file per level |
 | flow/ | one Tcl script per layout stage, the spare groups and the decap, the crosstalk bound that the repairs read and the drivers of the nets no timing check sees (crosstalk.tcl), the top's pin places (flow/pins), the ECO stage of 1.1 (eco.tcl), the GDS merge, the fill and its keep-out nets, and the pictures |
 | scripts/ | own checks: floorplan, spare and scan targets, scan shift simulation, four-state reset check, TopMetal2 spacing, flat timing, timing with fill, crosstalk delay bound, crosstalk glitches, electromigration of the supply grids, strict antenna deck, the landing checks; density tables and fill pictures; slack by group, power by class and module, the phasor bus and the wire values' fit for the run records; the spare groups' places, the decap capacitance and the marked pictures; the ECO patch of 1.1 (last run for 1.1); GDS layer comparison; hand-off export, resolved constraints, spare lists, manifest and read-back |
@@ -234,6 +234,7 @@ simulation and equivalence programs named in tools/README.rst. The
 | `make route gds views` | clock trees, routing with the decap placed after the routed repair, GDS, fill and the partition's LEF and Liberty views |
 | `make equiv` | equivalence of each routed netlist with its RTL |
 | `make function` | benches, coverage and mutants of both levels |
+| `make bench-lanes1` | the top's bench built with one lane per frequency (shots of 128 and 1,024 bins) and its ready run, in Verilator |
 | `make floorplan-check scan-sim xcheck tm2 flat fill-timing xtalk glitch em fill-repeat proof cases-check check-faults` | the project's own checks; `fill-timing` stands in for the fill that sign-off's extraction does not read, and `xtalk`, `glitch` and `em` for the crosstalk and electromigration that sign-off does not analyse |
 | `make antenna-strict` | the stricter antenna deck on the top's GDS (about 18 minutes) |
 | `make signoff` | builds both levels, checks that a second make call changes nothing, then the whole sign-off of the partition and the top, with the own checks, each run to its verdict (`SIGNOFF_FLAGS=--record` records the figures); until the items of `tb/pending` close, it ends in the failures of `make xtalk` and `make glitch` |
@@ -242,10 +243,11 @@ simulation and equivalence programs named in tools/README.rst. The
 | `make release-1.0` to `make release-2.4` | sign-off of an earlier release from its commit, in a worktree under build/releases |
 | `make stage-power LEVEL=... STAGE=...` | power of a saved stage with the activity of a sign-off run |
 | `make layer-rc`, `make layer-rc-check LEVEL=...` | the wire values fitted to release 2.1's extraction, and the committed values against the current layout |
-| `make ci` | the landing checks (the test command): the proofs (the configuration path against 2.2 with its faults) and the cases against their generators, benches, coverage and mutants, and the flow through routing, side by side; then early and routed sign-off subsets, the floorplan check with its faults, equivalence and the partition's fill made twice, side by side; build/ci starts empty |
+| `make ci` | the landing checks (the test command): the proofs and the cases against their generators, benches, coverage and mutants, and the flow through routing, side by side; then early and routed sign-off subsets, the floorplan check with its faults, equivalence and the partition's fill made twice, side by side; build/ci starts empty |
 
 The scripts of the ECO stage of 1.1 (flow/eco.tcl, scripts/eco_patch.py)
-were last run for release 1.1. ECO 2 of release 2.2 is folded into the RTL;
+were last run for release 1.1, at its commit d9302b2, and are outside the
+build and CI; the layouts of 2.5 need no ECO. ECO 2 of release 2.2 is folded into the RTL;
 its stage, configuration and proofs stay at 2.2's release commit 6440fe2,
 which `make release-2.2` signs off again (doc/eco2.rst).
 
