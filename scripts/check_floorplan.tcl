@@ -4,7 +4,7 @@
 # Optional: FP_DEF (placed DEF), FP_FINAL_DEF (routed DEF, for the spares kept to the end),
 # FP_USED_SPARES (connection list of a metal-only change, for the spares it uses),
 # FP_LEFS (LEF files, technology first), FP_SETTINGS (flow settings files),
-# FP_PENDING (list of known misses, default signoff/pending).
+# FP_PENDING (list of known misses, default tb/pending).
 
 proc env_or {name default} {
   if {[info exists ::env($name)] && $::env($name) ne ""} {
@@ -34,7 +34,7 @@ set settings_files [env_or FP_SETTINGS [lsort [concat \
   [glob -nocomplain [file join $root flow *.tcl]] \
   [glob -nocomplain [file join $root flow *.mk]]]]]
 set interface_file [file join $root doc interface.rst]
-set pending_file [env_or FP_PENDING [file join $root signoff pending]]
+set pending_file [env_or FP_PENDING [file join $root tb pending]]
 
 # Targets
 
