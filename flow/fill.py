@@ -26,6 +26,9 @@ SMALL_METAL = [((2.0, 2.0), (2.6, 2.6), (0, 0)), ((1.0, 1.0), (1.5, 1.5), (0, 0)
 METAL2 = ([((2.0, 2.0), (2.42, 2.42), origin) for origin in ((0, 0), (1.21, 1.21))]
           + [((1.0, 2.0), (1.42, 2.42), (offset, 0)) for offset in (0, 0.36, 0.72, 1.06)]
           + [((1.0, 1.0), (1.42, 1.42), origin) for origin in ((0, 0), (0.71, 0.71))])
+# At the top Metal2 fell short of its global minimum once the layouts were sized for crosstalk
+# (34.32 %), so the top's open ground takes squares of the kit's largest fill, 5 um, and 3 um first.
+METAL2_TOP = [((5.0, 5.0), (5.42, 5.42), (0, 0)), ((3.0, 3.0), (3.42, 3.42), (0, 0))] + METAL2
 METAL3 = [((2.0, 2.0), (2.45, 2.45), (0, 0))] + [((1.0, 1.0), (1.45, 1.45), origin)
                                                  for origin in ((0, 0), (0.72, 0), (0, 0.72), (0.72, 0.72))]
 TOP_METAL = [((5.0, 10.0), (8.1, 13.1), (0, 0)), ((5.0, 5.0), (8.1, 8.1), (0, 0))]
@@ -155,6 +158,8 @@ def metal_fill(task):
     partitions = [box_of(box) for box in partitions]
     segments = {layer: [box_of(box) for box in boxes] for layer, boxes in segments.items()}
     name, number, keepout, passes = METALS[position]
+    if name == "Metal2" and level == "pdc_top":
+        passes = METAL2_TOP
     started = time.monotonic()
     layout = db.Layout()
     layout.read(source)
