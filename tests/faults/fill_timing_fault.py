@@ -62,31 +62,42 @@ def copy_with(name, shapes, clearance=None):
 # Real fill, every corner and mode of the partition
 real = run("real", [], r"fill timing: PASS")
 
-# Metal3 and Metal4 slabs 4 um wide along every segment of the worst setup path, on the layers next to it
-# and 0.3 um clear of every wire of their own layer, as fill with too small a keep-out would lie
+# Slabs 4 um wide along every routed segment of every net, on its own layer and the one above or below,
+# 0.3 um clear of every wire of their layer, as fill with too small a keep-out would lie. Slabs
+# beside the worst setup path alone no longer reach the floor, since that path became a memory read
+# with one short net and 0.2 ns to spare.
 with open(os.path.join(real, "pdc_chan", "worst_setup_nets.txt")) as text:
-    nets = {line.strip() for line in text if not line.startswith("#")}
-slabs = {30: [], 50: []}
+    worst = {line.strip() for line in text if not line.startswith("#")}
+nets = set()
+slabs = {10: [], 30: [], 50: [], 67: []}
 beside = {"Metal2": 30, "Metal3": 50, "Metal4": 30, "Metal5": 50}
+own = {"Metal2": 10, "Metal3": 30, "Metal4": 50, "Metal5": 67}
+with open("build/pdc_chan/final.def") as text:
+    die = re.search(r"DIEAREA \( (\d+) (\d+) \) \( (\d+) (\d+) \)", text.read())
+    inside = db.Box(*(int(value) for value in die.groups())).enlarged(-1000, -1000)
 with open("build/pdc_chan/final.def") as text:
     net = None
     for line in text:
         start = re.match(r"^\s*- (\S+)", line)
         if start:
             net = start.group(1).replace("\\", "")
-        if net not in nets:
+        if net is None:
             continue
         found = re.search(r"(?:ROUTED|NEW) (Metal[2-5]) \( (\d+) (\d+) \) \( (\S+) (\S+) \)", line)
         if found:
             x1, y1 = int(found.group(2)), int(found.group(3))
             x2 = x1 if found.group(4) == "*" else int(found.group(4))
             y2 = y1 if found.group(5) == "*" else int(found.group(5))
-            box = db.Box(min(x1, x2), min(y1, y2), max(x1, x2), max(y1, y2)).enlarged(2000, 2000)
+            box = db.Box(min(x1, x2), min(y1, y2), max(x1, x2), max(y1, y2)).enlarged(2000, 2000) & inside
+            if box.empty():
+                continue
             slabs[beside[found.group(1)]].append(box)
-if not slabs[30] and not slabs[50]:
+            slabs[own[found.group(1)]].append(box)
+            nets.add(net)
+if not worst <= nets:
     sys.exit(f"no routed segment found for the nets of {real}/pdc_chan/worst_setup_nets.txt")
 slab_gds = copy_with("slab", slabs, clearance=300)
-print(f"     slabs over {len(nets)} nets: {len(slabs[30])} on Metal3, {len(slabs[50])} on Metal4")
+print(f"     slabs over {len(nets)} nets: " + ", ".join(f"{len(boxes)} on {layer}/22" for layer, boxes in slabs.items()))
 run("slab", ["--gds", f"pdc_chan={slab_gds}", "--corner", "slow", "--mode", "func"],
     r"problem: pdc_chan func setup at slow with fill is -?[0-9.]+ ns, under the floor of 0.10 ns")
 
