@@ -306,7 +306,7 @@ the limits and the records of 1.0 and 1.1, who worked cases by reading.
      - minor
      - The plan gave the AXI port 7.86 ns, which holds only for registered paths. The handshakes that pass through the slave combinationally keep about 1.66 ns between the two 6.2 ns delays.
      - The plan names these paths, and both runs report them.
-     - Run 015: +0.699 ns in sign-off. Run 016: +0.739 ns setup and +0.221 ns hold.
+     - Run 015: +0.699 ns in sign-off. Run 016: +0.739 ns setup and +0.221 ns hold. Release 2.5 registers the readies, so these paths are gone (E25-7).
 
 Release review of 1.1
 ---------------------
@@ -540,7 +540,7 @@ release 3.0 and withdrawn after that review, so they have no run.
      - minor
      - The top's worst path, ``phasor_valid`` into ``u_west.west_valid``, is driven by an ``sg13g2_buf_2`` over 199 fF.
      - A larger driver at the next base-layer layout. Release 2.4 keeps 2.3's layouts, because neither the density nor the timing with fill forces a new one.
-     - Open. Run 028: the phasor group keeps +0.246 ns of setup without fill and +0.228 ns with it (scripts/fill_timing.py). Run 031: in the trial layouts of release 2.5 the path is driven by an ``sg13g2_buf_16`` and sized inverters, with no ``sg13g2_buf_2``; it closes with the next base-layer layout.
+     - Closed with release 2.5's layout. Run 028: the phasor group kept +0.246 ns of setup without fill and +0.228 ns with it. Run 034: ``phasor_valid`` runs from an ``sg13g2_buf_8`` through inverters of 16, 8, 8 and 16 into ``u_west.west_valid``, with no ``sg13g2_buf_2``.
    * - R23-3
      - minor
      - One landing check failed on files of an earlier, stopped check in the same folder.
@@ -601,7 +601,7 @@ Release 2.5: electromigration and crosstalk
 -------------------------------------------
 
 Rows E25-1 to E25-5 come from a review of the plan of release 2.5 by reading,
-before its first run. Release 2.5 is not released yet; its layouts are 2.4's.
+before its first run.
 
 .. list-table::
    :header-rows: 1
@@ -616,34 +616,73 @@ before its first run. Release 2.5 is not released yet; its layouts are 2.4's.
      - serious
      - One coupling factor for a whole run slows a setup check's capture clock with its data and speeds a hold check's capture clock with its data, so paths without a shared clock branch (``clk`` to ``axi_clk``, the memories' early branches, the port registers) read too good; a slow victim among fast neighbours sees more than twice its coupling.
      - Each check is timed in one on-chip-variation session that reads the extraction with couplings grounded at twice their value for late arrivals (three times where the victim's slew is over twice the neighbour's) and at none for early ones; windows for narrowing come from a session under the plain bound.
-     - ``make xtalk`` (scripts/xtalk.py), with the fault case tests/faults/xtalk_fault.py. Run 030: with every factor at one it gives sign-off's slack at both levels, modes and corners; on 2.4 the bound fails setup by 1.060 ns (partition) and 1.994 ns (top). Run 031: trial layouts sized for the bound meet it at both levels (trial E: top +0.145 / +0.091 ns, flat the same), but none yet with the floors and the glitch threshold; open in tb/pending.
+     - ``make xtalk`` (scripts/xtalk.py), with the fault case tests/faults/xtalk_fault.py. Run 030: with every factor at one it gives sign-off's slack at both levels, modes and corners; on 2.4 the bound fails setup by 1.060 ns (partition) and 1.994 ns (top). Run 031: trial layouts sized for the bound met it at both levels, but not yet with the floors and the glitch threshold. Run 034: release 2.5 meets it, setup +0.035, +0.193 and +0.035 ns and hold +0.075, +0.118 and +0.075 ns (partition, top, flat).
    * - E25-2
      - serious
      - ``scan_en`` and ``test_mode`` are constant in functional mode, so no timing check sees a glitch on them, yet ``scan_en`` selects every scan input and clock gate test enable, and ``test_mode`` the reset muxes.
      - Both trees, in functional mode, are on the glitch list with the same bound and threshold.
-     - ``make glitch`` (scripts/glitch.py), with tests/faults/glitch_fault.py. Run 030: on 2.4 a ``scan_en`` leaf of the top (``net1695``) peaks at 27.93 % of the supply in ngspice. Run 031: drivers of these nets sized to 16 clear the partition (24.77 %), not the top (54.9 % on a 541 fF leaf); open in tb/pending.
+     - ``make glitch`` (scripts/glitch.py), with tests/faults/glitch_fault.py. Run 030: on 2.4 a ``scan_en`` leaf of the top (``net1695``) peaks at 27.93 % of the supply in ngspice. Run 031: drivers of these nets sized to 16 cleared the partition (24.77 %), not the top (54.9 % on a 541 fF leaf). Run 034: release 2.5 peaks at 24.77 % (partition) and 24.59 % (top) (E25-9).
    * - E25-3
      - serious
      - With no negative slack under the bound as the only target, a loss of up to the partition's whole +0.123 ns passes unrecorded.
      - The floors stay on sign-off's grounded figures, the bound is judged at zero, and every level's and the flat run's slack under the bound is tabled beside sign-off's.
-     - Run 030: the table of slack under the bound beside sign-off's at both levels and flat (README, Release 2.5; doc/release.rst, Release 2.5).
+     - Runs 030 and 034: the table of slack under the bound beside sign-off's at both levels and flat (README, Targets and results; doc/release.rst, Release 2.5).
    * - E25-4
      - minor
      - The kit states its current limits per cut and, for narrow lines, as a current, for 11 years at 105 C; the LEF format reads the cut figures per square micron.
      - The cut figures are taken per cut and the narrow-line currents applied, and the hand-off names the basis beside the 125 C timing corner.
-     - ``make em`` (scripts/em.py), with tests/faults/em_fault.py. Run 030: on 2.4 the worst grid shape is at 0.439 of its limit.
+     - ``make em`` (scripts/em.py), with tests/faults/em_fault.py. Run 030: on 2.4 the worst grid shape is at 0.439 of its limit; run 034: 0.520 on 2.5, with the check failing its gate on the activity at the top (2.2 % against 2 %, open in tb/pending).
    * - E25-5
      - minor
      - Couplings across a partition's outline belong to neither level's extraction, though both sides are the block's own wires.
      - The flat run adds them: the partition's wires within 2 um of its outline are extracted with the top's in each placement.
-     - Run 030: 202 partition nets, 24 fF in all as bounded, on 2.4. Run 031, trial E: 202 nets, 26.8 fF; flat setup under the bound +0.145 ns.
+     - Run 030: 202 partition nets, 24 fF in all as bounded, on 2.4. Run 031, trial E: 202 nets, 26.8 fF; flat setup under the bound +0.145 ns. Run 034: 773 nets, 26.6 fF at the slow corner.
+
+Release 2.5: the slave's readies, one lane, the supply's feed
+--------------------------------------------------------------
+
+Rows E25-6 to E25-9 are faults found in release 2.4's RTL, sign-off
+configuration and layouts after its release, each shown with its failing
+case, and the changes of release 2.5 that mend them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 30
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - E25-6
+     - serious
+     - With ``LANES = 1`` the west stage counted a shot's beats against half its bins: a shot of 128 beats gave 64 outputs, each with ``phase_nochan`` set, every shot was a priming shot and FRAME_ERR counted each. One lane had a single 512-word macro per memory, so no storage for bins 512 to 1,023.
+     - The beat count, the partition's ``in_addr`` and the memory addresses take 10 bits with one lane. Each memory is then two 512-word macros, bank selected by bit 0 of the bin address and read data by the registered bank bit. With two lanes the RTL is proved equal to 2.4's and the partition's netlist is unchanged.
+     - ``make bench-lanes1`` (in the landing check): one lane, three shots of 128 beats and three of 1,024, every output against the model 28 cycles after its beat, SHOTS and FRAME_ERR. It failed on 2.4's west stage (2,909 mismatches) and passes.
+   * - E25-7
+     - serious
+     - ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` were combinational functions of the valids, ``s_axi_bready`` and ``s_axi_rready``, against the rule that a slave's outputs change only after a rising clock edge, with no path from an input to an output (AMBA AXI and ACE Protocol Specification, A3.1.1).
+     - Each ready is a flop, raised for one cycle by the edge that sees its request with a free response slot, so the transfer is taken on the next edge. The first acceptance after the resets moves to ``clk`` edge 18 or 19 and ``axi_clk`` edge 6. G140-4's combinational paths are gone.
+     - The top bench checks in every run that no ready changes between ``axi_clk`` edges, apart from the AXI reset's assertion, and its ``axi`` run drives the valids, ``s_axi_bready`` and ``s_axi_rready`` between edges. Every sign-off bench run failed on 2.4's slave (0 of 12); all pass (run 034).
+   * - E25-8
+     - serious
+     - The top's static drop fed VDD and VSS at every TopMetal2 strap along its whole 3,070 um, which the chip cannot do, and took the partitions as drawing nothing.
+     - Sign-off feeds each net at the west and east ends of its horizontal TopMetal2 wires (42 VDD and 44 VSS points), and each partition draws its own sign-off run's power.
+     - Sign-off ir, run 034: XXIR of the supply against the top's 2.0 % (2.4: 0.073 % with ideal straps).
+   * - E25-9
+     - serious
+     - The top's ``scan_en`` and reset leaves ran up to 1,044 um beside the spine's buses and peaked at 47 to 55 % of the supply even behind drivers of 16 (run 031).
+     - The top's quiet nets are bounded to 250 um of wire at placement and routed at twice the spacing; only the partition sizes their drivers to 16.
+     - ``make glitch``, run 033 (trials) and run 034: worst XXGLITCH.
 
 Mutant survivors
 ----------------
 
 The mutation check of the last whole sign-off left five survivors over both
 levels. Four are now caught by new bench runs. The fifth changes no output for
-any input, which a proof shows, and it stays a survivor of the check.
+any input, which a proof shows, and it stays a survivor of the check. Release
+2.5's sign-off (run 034) left that one and, at the top, one address mutant of
+the partition that only the partition's bench can reach.
 
 .. list-table::
    :header-rows: 1
@@ -655,6 +694,9 @@ any input, which a proof shows, and it stays a survivor of the check.
    * - pdc_chan, all, 8
      - rtl/chan/pdc_normalize.sv:41, bit 21 of ``-y0`` stuck at 0 in the quarter turn of lane 1
      - No input reaches it. The shift is set by the leading one of ``abs(re) | abs(im)``, so ``y0`` stays within -2^18 to 2^18 and ``-y0`` never has bit 21 set. tests/proofs/run_normalize_sign.sh proves the normalizer equal to this mutant behind the conjugate product (abc pdr, 5 s), and fails on a copy whose leading-one search ignores ``im``. Still a survivor.
+   * - pdc_top, control, 101
+     - rtl/chan/pdc_chan_address.sv:20, bit 7 of the ``'0`` that ``first`` loads inverted, in ``u_chan3.u_amplitude_address``, so a shot's amplitude addresses start at 128
+     - Not reachable from the top's ports. The mutant moves every shot's amplitude words by 128 alike, which changes nothing while every pair after a reset follows a first, and the top's west stage passes no pair to a partition before a first. The partition's own bench catches it: its restart run sends pairs without first after a reset and fails on the mutant (run 034, applied by hand to a copy). Still a survivor of the top's check.
    * - pdc_chan, control, 93
      - rtl/chan/pdc_chan_address.sv:13, ``u_amplitude_address.address`` never reset
      - Caught by partition run restart. After a reset with the pipeline drained, pairs without first must store their amplitude state from word 0 on, where the next shot reads it.

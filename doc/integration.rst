@@ -6,9 +6,15 @@ copies of the hardened partition ``pdc_chan``. This page says what chip
 integration receives and what it must provide. Ports, registers and
 handshakes are in the interface description (doc/interface.rst).
 
-Release 2.5 is under way: its checks of electromigration and crosstalk are
-run on 2.4's layouts, which remain the delivered block (Electromigration and
-crosstalk, below).
+Release 2.5 lays both levels out again for crosstalk: its layouts meet a
+crosstalk delay bound, a glitch threshold on the nets that no timing check
+sees and the kit's current limits on the supply grids (Electromigration and
+crosstalk, below). The pins with their places, layers and shapes, the
+outline, the supply straps and ring, the memories and the latency are
+2.4's; every mask, the timing views and the power are new. The AXI4-Lite
+readies now come from ``axi_clk`` flops, which moves the handshake's edges
+(doc/interface.rst), and the static drop is measured with the chip's feed
+points at the ends of the TopMetal2 wires.
 
 Release 2.4 is release 2.3 with fill in both levels. The cells, wires,
 pins, outline, views' pins and timing arcs are 2.3's, and the GDS of each
@@ -49,20 +55,20 @@ in the hand-off, and LOCKED decap in the whitespace; both levels were laid
 out again, so every view is new and the clock tree, the insertion delay and
 the power differ (below).
 
-=========================================  ==================  ==================  ==================
-Figure at the slow corner                  2.1                 2.2                 2.3
-=========================================  ==================  ==================  ==================
-Core clock, AXI clock                      7.143, 14.286 ns    7.143, 14.286 ns    7.143, 14.286 ns
-Mean clock arrival at the port registers   2.40 ns             2.40 ns             2.04 ns
-Power on the workload (typical)            375.6 mW            375.6 mW            336.3 mW
-Static IR drop, top and partition          0.068 %, 0.085 %    0.068 %, 0.085 %    0.073 %, 0.056 %
-Decap, top and each partition              443 pF, 354 pF      443 pF, 354 pF      468 pF, 301 pF
-Latency                                    28 cycles           28 cycles           28 cycles
-=========================================  ==================  ==================  ==================
+=========================================  ==================  ==================
+Figure at the slow corner                  2.3 and 2.4         2.5
+=========================================  ==================  ==================
+Core clock, AXI clock                      7.143, 14.286 ns    7.143, 14.286 ns
+Mean clock arrival at the port registers   2.04 ns             1.97 ns
+Power on the workload (typical)            336.3 mW            358.2 mW
+Static IR drop, top and partition          0.073 %, 0.056 %    0.534 %, 0.063 %
+                                           (straps ideal)      (fed at the ends)
+Latency                                    28 cycles           28 cycles
+=========================================  ==================  ==================
 
-The power counts each partition at its own workload run (run 023 for 2.1
-and 2.2, whose partition is 2.1's, and run 025); runs 019 and 021 gave
-339.0 mW with the partitions at their ``shots`` run.
+The power counts each partition at its own workload run (run 025 for 2.3,
+run 034 for 2.5). The decap of 2.5 is placed by the same rules as 2.3's and
+its capacitance was not measured again.
 
 The spare flops (44 at the top, 32 in each partition) have their clock,
 reset and scan pins tied, so a timing tool's setup check reports them as
@@ -75,7 +81,7 @@ they are part of the base layers.
 Views
 -----
 
-``make handoff`` builds the views of both levels of 2.4 into
+``make handoff`` builds the views of both levels of 2.5 into
 ``build/handoff/`` from the final layouts, and ``MANIFEST``
 there lists every file with its sha256 checksum and the commit it was built
 from.
@@ -96,9 +102,8 @@ budgets.rst, signoff-\*.rst, signoff.csv  the budget table and the sign-off reco
 pdc_LEVEL_spares.csv                      each spare cell: group, instance, cell, lower-left corner, orientation, use
 ========================================  =============================================================================
 
-The partition's abstract keeps 2.3's pins, directions, layers and shapes,
-and so does the top's (``make pins-check`` against ``make release-2.3``).
-The views other than the GDS are built from the same DEFs as 2.3's.
+The partition's abstract keeps 2.4's pins, directions, layers and shapes,
+and so does the top's (``make pins-check`` against 2.4's layouts, run 034).
 
 The source constraints (``pdc_top_func.sdc`` and ``pdc_top_shift.sdc``, both
 reading ``pdc_top.sdc``) are the ones the block was signed off with. They
@@ -108,7 +113,7 @@ files (``pdc_top_func_slow.sdc`` and so on) hold that figure as a number per
 corner, written by scripts/resolve_sdc.tcl from the routed layout, and read
 without that installation. Read back in static timing with the handed-over
 netlist and SPEF, they give the sign-off slack of the top exactly, at the
-slow, fast and typical corners (run 028 for 2.4, run 026 for 2.3, run 022 for 2.2, runs/019-both-2.1-signoff.rst for 2.1,
+slow, fast and typical corners (run 034 for 2.5, run 028 for 2.4, run 026 for 2.3, run 022 for 2.2, runs/019-both-2.1-signoff.rst for 2.1,
 runs/016-both-g140-signoff.rst for 2.0, runs/011-handoff-readback.rst for
 1.0).
 
@@ -143,11 +148,13 @@ at a pitch of 100 um for each net with VSS 50 um above VDD (21 VDD and 22 VSS
 pin shapes), joined to a ring of TopMetal1 and TopMetal2 (10 um wide) in the
 40 um offset round the core. TopMetal2 is the kit's top layer, so the chip
 grid cannot cross the block above it: it must join the straps' ends at the
-ring, from the west and east edges, on TopMetal2. The sign-off drop of the
-top (0.073 % at most in run 025) and of the partition (0.056 %) assumes supplies
-ideal at every strap, so chip integration must repeat the drop analysis with
-its own feed points. The requirement's 3 % a rail is shared out as 1.0 % to
-the partition and 2.0 % to the top, which leaves the chip its own share.
+ring, from the west and east edges, on TopMetal2. Sign-off feeds the top at
+both ends of each horizontal TopMetal2 wire (21 of VDD and 22 of VSS, the
+ring's sides among them), with each partition drawing its own run's power,
+and the static drop is 0.534 % at most (6.40 mV, run 034); the partition,
+fed at its TopMetal1 pins, drops 0.063 %. The requirement's 3 % a rail is
+shared out as 1.0 % to the partition and 2.0 % to the top, which leaves the
+chip its own share for its wires to the straps' ends.
 
 Timing at the boundary
 ----------------------
@@ -155,18 +162,18 @@ Timing at the boundary
 The phasor bus must arrive within 5.0 ns of the ``clk`` edge, as in 1.1, which
 leaves the block 1.91 ns of the 7.143 ns period; each input has one buffer
 (a delay cell for ``phasor_data``) in front of its west register, and the
-group keeps +0.246 ns of setup and +0.168 ns of hold in sign-off (run 025).
+group keeps +0.271 ns of setup and +0.194 ns of hold in sign-off (run 034).
 ``phase_*`` leaves 3.5 ns for the packetizer. The AXI4-Lite ports have 6.2 ns
 of their 14.286 ns period on each side. These delays are counted from the
-mean clock arrival at the port registers, 2.04 ns after ``clk`` at the pin at
-the slow corner (sign-off, run 025; 2.40 ns in 2.2). Every AXI4-Lite output,
+mean clock arrival at the port registers, 1.97 ns after ``clk`` at the pin at
+the slow corner (sign-off, run 034; 2.04 ns in 2.3 and 2.4). Every AXI4-Lite output,
 the readies included, comes from an ``axi_clk`` flop, so no path runs through
-the block from an AXI input to an AXI output. The AXI port slack with these
-registered readies has not been measured on a layout yet.
+the block from an AXI input to an AXI output. The AXI inputs keep +2.547 ns
+of setup and +0.220 ns of hold, the outputs +5.168 and +0.449 ns (run 034).
 ``axi_clk`` must be divided from the source of ``clk``, and the two must rise
 within 50 ps of each other at the block's pins; at the registers the block
-keeps the port registers within 0.090 ns of their clock's mean at the slow
-corner (sign-off clocks, run 025). Both resets are
+keeps the port registers' clock arrivals within a port skew of 0.155 ns at
+the slow corner (sign-off clocks, run 034). Both resets are
 asynchronous; their minimum lengths are 16 ``clk`` cycles for ``rst_n`` and
 8 ``axi_clk`` cycles for ``axi_rst_n``, with both clocks running.
 
@@ -186,8 +193,7 @@ run through the partitions (chain ``4f + c`` through partition ``f``'s chain
 so a load takes 473 shift cycles. ``scan_en`` reaches every scan flop through
 a buffer tree. The 22 flops of the reset synchronizers and reset copies are
 not on a chain, nor are the spare flops. A shift simulation of the final
-netlists of run 025 passes every chain (``make scan-sim``), and the release
-run repeats it (runs/026-release-2.3.rst).
+netlists of run 034 passes every chain (``make scan-sim``).
 
 Fill and density
 ----------------
@@ -226,46 +232,42 @@ level's.
 The timing views are those without fill, as sign-off times the block.
 The fill adds capacitance that sign-off's extraction does not read from the
 layout; the project's own extraction with the fill as grounded shapes gives
-the slack with fill (doc/release.rst, Release 2.4). The hand-off SPEF files
+the slack with fill (doc/release.rst, Release 2.5). The hand-off SPEF files
 are written from the DEF and hold no fill.
 
 Electromigration and crosstalk
 ------------------------------
 
-The project's own checks of release 2.5 (doc/plan.rst, Electromigration and
-crosstalk) analyse the supply grid's current density and the crosstalk of
-both levels, which sign-off does not. The figures below are those of the
-delivered block, release 2.4 (run 030). The current limits are the kit's DC
-averages for 11 years at 105 C, below the 125 C corner at which timing is
-signed off; a chip that runs hotter for long must judge the grid again with
-its own limits.
+The project's own checks (doc/plan.rst, Electromigration and crosstalk)
+analyse the supply grid's current density and the crosstalk of both levels,
+which sign-off does not. The current limits are the kit's DC averages for
+11 years at 105 C, below the 125 C corner at which timing is signed off; a
+chip that runs hotter for long must judge the grid again with its own
+limits.
 
 =================================  ========================  ========================
-Figure (run 030)                   ``pdc_chan``              ``pdc_top``
+Figure (run 034)                   ``pdc_chan``              ``pdc_top``
 =================================  ========================  ========================
-Worst grid current over its limit  0.154 (a Metal1 rail)     0.439 (a Metal1 rail)
-Current at 1.32 V, sustained shot  61.9 mA                   337.7 mA
-Setup, slow, sign-off / bound      +0.123 / -1.060 ns        +0.246 / -1.994 ns
-Hold, fast, sign-off / bound       +0.138 / +0.112 ns        +0.131 / +0.089 ns
-Flat, setup / hold under bound     -2.064 / +0.089 ns in the four placements
-Worst glitch after simulation      24.07 %                   27.93 % (``scan_en``)
+Worst grid current over its limit  0.197                     0.520
+Current at 1.32 V, sustained shot  65.8 mA                   359.6 mA
+Setup, slow, sign-off / bound      +0.312 / +0.035 ns          +0.202 / +0.193 ns
+Hold, fast, sign-off / bound       +0.100 / +0.075 ns         +0.122 / +0.118 ns
+Flat, setup under bound            +0.035 ns                   (four placements)
+Flat, hold under bound             +0.075 ns                  (four placements)
+Worst glitch after simulation      24.77 %                    24.59 %
 =================================  ========================  ========================
 
-The grid passes with margin: each TopMetal2 strap end takes at most 18.2 mA
-from the chip, and the chip's wires that join the straps must carry that
-too. The crosstalk bound counts every neighbour inside the block switching
-against each victim, the couplings across the partitions' outlines
-included, and 2.4 does not meet it on setup, by up to 2.06 ns in flat
-timing, so a chip that must hold with every neighbour switching at once
-should not take 2.4's timing as closed under crosstalk. Hold holds under the
-bound. Two nets of the top, a ``scan_en`` leaf and a clock gate's enable,
-peak at 27.93 % and 25.48 % of the supply in ngspice with all their
-neighbours switching at once against them, over the threshold of 25 %
-(an assumption, since the kit's Liberty files carry no noise tables). The
-``scan_en`` leaf is constant in functional mode, and both nets are taken by
-their receivers at a clock edge only.
-These items are open for release 2.5. The glitch check takes the block's
-input ports as driven by ``sg13g2_buf_4``, the constraints' driving cell.
+The grid figures are computed on sign-off's power; the check that makes
+them fails its own gate on the activity at the top (2.2 % under sign-off's
+power against 2 %), which is open. Each TopMetal2 strap end takes at most
+19.4 mA from the chip, and the
+chip's wires that join the straps must carry that too. The crosstalk bound
+counts every neighbour inside the block switching against each victim, the
+couplings across the partitions' outlines included, and the block meets it
+at both levels and flat. The glitch threshold of 25 % of the supply is an
+assumption, since the kit's Liberty files carry no noise tables. The glitch
+check takes the block's input ports as driven by ``sg13g2_buf_4``, the
+constraints' driving cell.
 
 What chip integration must still do
 -----------------------------------
@@ -275,8 +277,8 @@ What chip integration must still do
 - Full-chip DRC and LVS with the SRAMs' own layouts. Sign-off read the SRAMs
   as black boxes. Paired SRAMs stand 2.4 um apart, because abutting ones short
   their wordlines on Metal3.
-- The supply connection at the ring and a drop analysis with the chip's feed
-  points.
+- The supply connection at the straps' ends, and a drop analysis of the
+  chip's own wires to them within its share of the 3 %.
 - The clock relation above (``axi_clk`` divided from the source of ``clk``),
   the reset lengths, and the input and output delays of the budgets.
 - Antennas on the nets into the block's pins, which the chip's router must

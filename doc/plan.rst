@@ -779,33 +779,31 @@ partition's 1.18 ns loss and 148 ps of the top's 2.24 ns (run 030), so the
 loss must be mended in the layout.
 
 On release 2.4 the losses sit in weak drivers on long, coupled wires, so
-the fix is a layout sized for the bound at its cause, the drivers. Under the
+the layout is sized for the bound at its cause, the drivers. Under the
 bound a coupling counts twice or three times, and coupling is 30 % of the
 partition's wire capacitance and 41 % of the top's (release 2.4, without
-fill). The trial layouts of run 031 therefore let every repair before
-routing see signal wire capacitance doubled, keep slews under 0.5 ns in
-every repairing stage, which keeps the slow victims few, and repair setup
-after detailed routing on the extraction under the bound itself, with hold
-on the grounded one. That met the bound at both levels and flat (trial E:
-setup +0.145 ns and hold +0.091 ns at the top). A factor of 1.5 left the
-partition 0.17 ns short, and the routed repair alone 0.9 ns short. Hold
-repaired under the bound took 700 buffers in the partition and cost its
-grounded setup 0.1 ns.
+fill). Every repair before routing therefore sees signal wire capacitance
+doubled, every repairing stage keeps slews under 0.5 ns, which keeps the
+slow victims few, and setup is repaired after detailed routing on the
+extraction under the bound itself, with hold on the grounded one. A factor
+of 1.5 left the partition 0.17 ns short, the routed repair alone 0.9 ns, and
+hold repaired under the bound took 700 buffers in the partition and cost its
+grounded setup 0.1 ns (run 031).
 
-The stronger drivers and the slew target split long nets with small buffers,
-and on the nets that no timing check sees such a buffer holds its net
-weakly: trial E's top peaked at 46.9 % of the supply on a ``scan_en`` leaf.
-Sizing every buffer and inverter on those nets to the drive of 16, on the
-global routes, cleared the partition (24.77 %) but not the top, whose
-largest ``scan_en`` leaves carry up to 541 fF, 59 % of it coupling, and
-reach 54.9 % even so. The same trial's top also lost about 0.3 ns of its
-memories' clock lead between the tree and the extraction, and read +0.060 ns of setup
-on a memory read. A lead of 1.0 ns at the top gave +0.281 ns there (trial H), but
-left the glitches as they were. The worst ``scan_en`` leaf there has five
-loads on 1,044 um of wire, so the next layout must bound the wire length of
-the ``scan_en`` and reset nets with repeaters, with that lead, before
-release 2.5 can ship; until then the flow and the
-layouts stay 2.4's and the open items stand in ``tb/pending``.
+The stronger drivers and the slew target split long nets with small
+buffers, and on the nets that no timing check sees such a buffer holds its
+net weakly. In the partition every buffer and inverter on those nets is
+sized to the drive of 16 on the global routes. At the top that was not
+enough, because its ``scan_en`` and reset leaves ran up to a millimetre
+along the spine, and their far ends took glitches of half the supply
+through their own wire. So the top's quiet nets are bounded to 250 um of
+wire by the design repair at placement, with every other net held, and
+routed at twice the spacing, the clock gate enables included. The top keeps
+its drivers as the repairs leave them: some 1,600 drivers at a drive of 16
+crowded the reference selection's logic, which then missed the bound by
+0.36 ns (run 033). The top's memories lead their read registers by 1.0 ns
+instead of 0.8 ns, since its later repairs took a lead of 0.8 ns down to
+0.53 ns (run 031).
 
 Glitches (``scripts/glitch.py``) are bounded on the nets that no timing check
 sees but whose glitch can change state: every net of the clock trees (the

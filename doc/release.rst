@@ -1,35 +1,76 @@
 Release notes
 =============
 
-Release 2.5, not yet released
------------------------------
+Release 2.5
+-----------
 
-Release 2.5 is to be 2.4 with its electromigration and crosstalk analysed
-and closed. Its three checks are in the project and in ``make signoff``:
-``make em`` (the supply grids' current density against the kit's DC
-limits), ``make xtalk`` (setup and hold under a crosstalk bound, at both
-levels and flat) and ``make glitch`` (a glitch bound, with ngspice, on the
-nets that no timing check sees). On 2.4's layouts the grids pass, but the
-bound and the glitch threshold do not, and the trial layouts sized for the
-bound have not yet met the floors and the threshold together, so 2.5 ships
-nothing yet. The flow and the layouts on the main line are 2.4's.
+Release 2.5 of Chiemsee-PDC lays both levels out again for crosstalk and
+electromigration, and mends two faults of the RTL. Its three new checks of
+the project's own are in ``make signoff``, each with a fault case: ``make
+xtalk`` (setup and hold under a crosstalk bound, at both levels and flat),
+``make glitch`` (a glitch bound, with ngspice, on the nets that no timing
+check sees) and ``make em`` (the supply grids' current density against the
+kit's DC limits). 2.4's layouts passed the grids but missed the bound by up
+to 2.06 ns and the glitch threshold at two nets (run 030).
 
-===================================  ==========================  ==========================
-Figure (run 030, 2.4's layouts)      ``pdc_chan``                ``pdc_top``
-===================================  ==========================  ==========================
-Worst grid current over its limit    0.154                       0.439
-Setup at slow, sign-off / bound      +0.123 / -1.060 ns          +0.246 / -1.994 ns
-Hold at fast, sign-off / bound       +0.138 / +0.112 ns          +0.131 / +0.089 ns
-Flat, setup / hold under the bound   -2.064 / +0.089 ns
-Worst glitch after simulation        24.07 %                     27.93 %
-===================================  ==========================  ==========================
+The new layouts are sized for the bound: the repairs before routing see
+signal wire capacitance doubled, every repair keeps slews under 0.5 ns, and
+setup is repaired after routing under the bound itself. The partition's
+drivers of the nets that no timing check sees are sized to 16; at the top
+those nets are bounded to 250 um of wire and routed at twice the spacing,
+and the memories lead their read registers by 1.0 ns (runs 031 and 033).
+The top's Metal2 fill starts with 5 um squares, which keeps its density over
+the kit's minimum.
 
-The best trial (run 031) met the bound at both levels and flat with setup
-+0.145 ns and hold +0.091 ns at the top, and a later one cleared the
-partition's glitches, but the tops either kept ``scan_en`` leaves over the
-threshold or lost setup on a memory read. The open items are in
-``tb/pending``. ``make release-2.4`` signed 2.4 off again with its own
-layouts (run 032).
+With ``LANES = 1`` a shot now takes all of its bins, over two banked
+512-word macros per memory, and the AXI4-Lite readies come from ``axi_clk``
+flops. With two lanes, as laid out, the partition's netlist is 2.4's, and
+the top's differs in the slave alone: a channel takes a transfer every second
+``axi_clk`` edge at most, and the first acceptance after a release moves to
+``clk`` edge 18 or 19 and ``axi_clk`` edge 6 (doc/interface.rst). The top's
+drop is measured with the chip's feed points at the ends of its TopMetal2
+wires and with each partition's power.
+
+===================================  ============================  ==========================
+Figure                               2.5 (run 034)                 2.4 (runs 028 and 030)
+===================================  ============================  ==========================
+Sign-off                             SIGNOFF PASS, both levels,    SIGNOFF PASS, both levels,
+                                     the top with density rules    the top with density rules
+Setup slack, slow corner             +0.312 / +0.202 ns,           +0.123 / +0.246 ns,
+                                     with fill +0.325 / +0.212     with fill +0.120 / +0.228
+Hold slack, fast corner              +0.100 / +0.122 ns,           +0.138 / +0.131 ns,
+                                     with fill +0.104 / +0.121     with fill +0.140 / +0.131
+Flat, setup / hold with fill         +0.212 / +0.104 ns            +0.120 / +0.131 ns
+Setup / hold under the bound         +0.035 / +0.075 and           -1.060 / +0.112 and
+                                     +0.193 / +0.118 ns            -1.994 / +0.089 ns
+Flat under the bound                 +0.035 / +0.075 ns            -2.064 / +0.089 ns
+Worst glitch after simulation        24.77 / 24.59 %               24.07 / 27.93 %
+Worst grid current over its limit    0.197 / 0.520 (check open)    0.154 / 0.439
+Logic power on the workload          38.373 / 61.162 mW            34.441 / 54.974 mW
+Static IR drop                       0.063 % / 0.534 % (fed at     0.056 % / 0.073 % (every
+                                     the wires' ends)              strap ideal)
+Cell area placed                     0.431 mm2 in the partition    0.365 mm2 in the partition
+Utilization at placement             69.2 % / 71.6 % (missed)      63.8 % / 61.1 %
+Metal2 density of the top            35.09 %                       35.42 %
+Latency                              28 cycles                     28 cycles
+===================================  ============================  ==========================
+
+Pairs of figures are partition / top. The bound and the glitch threshold
+now pass at both levels and flat, and every grid shape is computed under its
+current limit; the electromigration check itself still fails its gate on
+the activity at the top (its timer prices the top 2.2 % under sign-off's
+96.159 mW, against 2 %), which stands in ``tb/pending``. R23-2 closes with
+the new top, whose ``phasor_valid`` path has no ``sg13g2_buf_2``. The cost
+is area and power: the partition's cells grow by 18 % in area and its logic
+power by 11 %, and the placed utilization leaves the floorplan check's
+bands, which stands as a miss in ``tb/pending``. The outline, pins, spare
+groups and decap rules are 2.4's.
+
+Software sees the new handshake edges of the AXI slave; the registers and
+their values are unchanged. Chip integration receives new views of both
+levels with 2.4's pins and outline (``make pins-check``), new timing models,
+every mask new and the drop figure with its own feed points
+(doc/integration.rst). The release's sign-off is run 034.
 
 Release 2.4
 -----------

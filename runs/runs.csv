@@ -94,3 +94,9 @@ ci_0b70c1c,2026-12-27 13:13,0b70c1c,all,ci,,,,,,,landing check started again aft
 release_2.4,2026-12-27 18:19,ef49acc,all,signoff,0.123/0.246,0.000,0.138/0.131,,0,,make release-2.4: SIGNOFF PASS pdc_chan_g140 (29) pdc_top_g140 (30) with the lock not applicable; every own check of 2.4; DEFs and GDS equal to 2.4's; 150 min
 031_H,2026-12-27 18:50,65935fd,pdc_top,trial,0.281,,0.098,,,,trial H (G with the top's memory clock lead at 1.0 ns): top grounded setup +0.281 ns and hold +0.098 ns without fill; glitch 47.63 % on a scan_en leaf
 ci_f3bb7bd,2026-12-27 18:55,f3bb7bd,all,ci,,,,,,,landing check in a fresh clone with an empty HOME beside the trial layouts and a stopped release run: 14 passed 0 failed in 23.4 min
+033_K,2026-12-28 00:40,7d7042d,pdc_top,trial,-0.523,,0.067,,,,trial K (H with the quiet nets bounded to 250 um and spaced twice): glitch 24.89 % (pass); bound missed on the reference selection
+033_v2,2026-12-28 01:05,b0d558a,pdc_top,trial,-0.364,,0.096,,,,trial v2 (K on the mended RTL; routed repair priced at 100 with high effort): bound missed; grounded with fill +0.208 / +0.104
+033_w1,2026-12-28 01:15,b0d558a,pdc_top,trial,0.181,,0.115,,,,trial w1 (v2 with the top's quiet drivers at 8): bound met; glitch 25.27 % on a reset net (fail)
+033_w2,2026-12-28 01:15,b0d558a,pdc_top,trial,0.191,,0.118,,,,trial w2 (v2 without sizing the top's quiet drivers; enables spaced too): bound met; grounded with fill +0.212 / +0.121; glitch 24.58 % (pass); became release 2.5's flow
+033_w3,2026-12-28 01:15,b0d558a,pdc_top,trial,0.046,,0.097,,,,trial w3 (v2 with wire capacitance 2.5 times at the top): bound met; glitch 32.36 % on a scan_en leaf (fail)
+034,2026-12-28 03:42,2675435,all,signoff,0.312/0.202,0.000,0.100/0.122,,0,431189/627133,release 2.5: SIGNOFF PASS pdc_chan_g140 (29; at 09b5fef) and pdc_top_g140 (30); bound +0.035/+0.193/+0.035 ns; glitch 24.77/24.59 %; em FAIL on its activity gate (2.2 % against 2 %); utilization 69.2/71.6 % listed

@@ -23,19 +23,19 @@ pdc_chan_g140,bench_idle_addresses,1
 pdc_chan_g140,bench_latency_cycles,15
 pdc_chan_g140,bench_pairs_checked,3584
 pdc_chan_g140,bench_shots_seen,7
-pdc_chan_g140,cell_area_um2,364723
+pdc_chan_g140,cell_area_um2,431189
 pdc_chan_g140,core_area_um2,1.0588e+06
 pdc_chan_g140,die_area_um2,1.07682e+06
 pdc_chan_g140,excepted_endpoints,0
 pdc_chan_g140,exceptions,4
-pdc_chan_g140,hold_slack_ns,0.137976
-pdc_chan_g140,logic_power_mw,34.4407
+pdc_chan_g140,hold_slack_ns,0.099768
+pdc_chan_g140,logic_power_mw,38.3728
 pdc_chan_g140,period_ns,7.143
-pdc_chan_g140,power_mw,61.5844
-pdc_chan_g140,setup_slack_ns,0.123141
+pdc_chan_g140,power_mw,65.5167
+pdc_chan_g140,setup_slack_ns,0.31162
 pdc_chan_g140,synth_cells,23321
 pdc_chan_g140,timed_endpoints,8474
-pdc_chan_g140,wire_length_um,979871
+pdc_chan_g140,wire_length_um,1.08478e+06
 pdc_top,bench_bins_per_cycle,2
 pdc_top,bench_cycles,3793
 pdc_top,bench_latency_cycles,28
@@ -71,20 +71,20 @@ pdc_top-eco1,wire_length_um,2.50354e+06
 pdc_top_g140,bench_bins_per_cycle,2
 pdc_top_g140,bench_cycles,3793
 pdc_top_g140,bench_latency_cycles,28
-pdc_top_g140,cell_area_um2,525764
+pdc_top_g140,cell_area_um2,627133
 pdc_top_g140,core_area_um2,5.93179e+06
 pdc_top_g140,die_area_um2,6.3528e+06
-pdc_top_g140,excepted_endpoints,1568
+pdc_top_g140,excepted_endpoints,1574
 pdc_top_g140,exceptions,6
-pdc_top_g140,hold_slack_ns,0.130864
-pdc_top_g140,logic_power_mw,54.974
+pdc_top_g140,hold_slack_ns,0.121529
+pdc_top_g140,logic_power_mw,61.1622
 pdc_top_g140,max_delays_ns,47.143
 pdc_top_g140,period_ns,7.143
-pdc_top_g140,power_mw,336.3
-pdc_top_g140,setup_slack_ns,0.246182
-pdc_top_g140,synth_cells,28255
-pdc_top_g140,timed_endpoints,16151
-pdc_top_g140,wire_length_um,2.40788e+06
+pdc_top_g140,power_mw,358.239
+pdc_top_g140,setup_slack_ns,0.201531
+pdc_top_g140,synth_cells,28010
+pdc_top_g140,timed_endpoints,16169
+pdc_top_g140,wire_length_um,2.57319e+06
 pdc_top_g140-eco2,bench_bins_per_cycle,2
 pdc_top_g140-eco2,bench_cycles,3793
 pdc_top_g140-eco2,bench_latency_cycles,28

@@ -9,169 +9,124 @@ their weights, integrates the mean into an unwrapped 32-bit phase, removes
 slow drift with a per-bin high-pass and streams two bins per cycle out. It is
 configured over AXI4-Lite on a clock at half the core clock.
 
-<img src="doc/img/pdc_top.png" alt="pdc_top of release 2.3, routed" width="640">
+<img src="doc/img/pdc_top.png" alt="pdc_top of release 2.5, routed" width="640">
 
-**Release 2.4: SIGNOFF PASS for `pdc_chan_g140` and `pdc_top_g140`**, the
+**Release 2.5: SIGNOFF PASS for `pdc_chan_g140` and `pdc_top_g140`**, the
 top with the kit's density rules, with one constraint set at 7.143 ns
-(140 MHz) for `clk` and 14.286 ns for `axi_clk`. Release 2.4 is release 2.3
-with fill: the same function, cells, wires, pins, outline and views, and
-metal, Activ and GatPoly fill added to each level's GDS as a stage of the
-flow (`flow/fill.py`). The fill keeps the kit's distances, stays 1 um inside
-each outline and off the partitions at the top, and keeps 2 um clear of the
-nets of the setup paths nearest the floor. Sign-off's extraction reads no
-fill, so `scripts/fill_timing.py` stands in for it: it times every endpoint
-of both levels, and flat in the four placements, on an extraction that sees
-the fill.
+(140 MHz) for `clk` and 14.286 ns for `axi_clk`. Release 2.5 lays both
+levels out again so that they meet two checks of the project's own that
+sign-off does not make, a crosstalk delay bound at both levels and flat
+(`make xtalk`) and a crosstalk glitch bound with ngspice on the nets that no
+timing check sees (`make glitch`), and a third, the supply grids' current
+density (`make em`), judges the grids. It also mends two faults of the RTL. With one lane per
+frequency (`LANES = 1`) a shot now takes all of its bins over banked
+memories, and the AXI4-Lite readies come from `axi_clk` flops, so no path
+runs from an AXI input to an AXI output; with two lanes, as laid out, the
+function is 2.4's apart from the handshake's edges (doc/interface.rst). The
+top's static drop is measured with the chip's feed points at the TopMetal2
+wires' ends and with the partitions' power. The pins, outline, memories and
+latency are 2.4's.
 
-**Release 2.5 is under way and not released.** It adds three of the
-project's own checks that sign-off does not make, each in `make signoff`
-with a fault case: electromigration of both supply grids (`make em`), a
-crosstalk delay bound at both levels and flat (`make xtalk`), and a
-crosstalk glitch bound with ngspice on the nets that no timing check sees
-(`make glitch`). On 2.4's layouts the grids pass, but setup fails under the
-crosstalk bound by 1.06 ns (partition), 1.99 ns (top) and 2.06 ns (flat),
-and two nets of the top peak at 27.9 % and 25.5 % of the supply against a
-threshold of 25 % (run 030). Trial layouts sized for the bound (run 031)
-met it at both levels, but none yet met the bound, the floors and the
-glitch threshold at once, so the flow stays 2.4's and the four open items
-stand in `tb/pending`.
+Two items are open and listed in `tb/pending`. The electromigration check
+computes every grid shape under its limit (0.520 at worst), but fails its
+own gate on the activity: its timer session prices 1,492 instances of the
+top, most of them buffers, at no switching power where sign-off's run gives
+them 2.16 mW, and the cause is not yet found. And the repairs
+for the crosstalk bound take the placed cells to 69.2 % of the partition's
+placeable area and 71.6 % of the top's, above the floorplan check's bands of
+62 to 66 % and 60 to 64 % round the starting utilization. The outline is the
+one frozen from the synthesized cells, which fill 64.2 % of the partition.
 
 ## Targets and results
 
-The figures come from the sign-off of both levels with the fill in run 028
-(runs/028-both-2.4-signoff.rst, 2.3's routed layouts filled by the stage of
-commit 53ba178, configurations and checks of commit fb07e59) and the density
-of 2.3 without fill in run 027 (runs/027-both-2.3-density.rst). The release
-run from a clean clone, with every own check run to its end and the hand-off
-read back, is run 029 (runs/029-release-2.4.rst), whose layouts equal run
-028's byte for byte.
+The figures come from run 034 (runs/034-both-2.5-signoff.rst): `make
+signoff` of commit 09b5fef, whose partition sign-off stands, and the top's
+sign-off and the own checks again at commit 2675435, after the top's Metal2
+fill was raised. Both levels' DEFs are those of the trials in run 033 byte
+for byte.
 
-| Target (the block implementation specification, the 140 MHz grade and release 2.4) | Measured | Where |
+| Target (the block implementation specification, the 140 MHz grade and release 2.5) | Measured | Where |
 |---|---|---|
-| The kit's density rules on the top, global and in every 800 um window | every rule met; Metal2 35.42 % against 35 % is the closest | sign-off drc with decks.density, run 028 |
-| Core clock 140 MHz (7.143 ns), AXI clock 70 MHz (14.286 ns), slow corner 1.08 V 125 C with 5% OCV; setup at least +0.10 ns | setup +0.123 ns (pdc_chan), +0.246 ns (pdc_top) at sign-off; with the fill +0.120 and +0.228 ns | sign-off slack and scripts/fill_timing.py, run 028 |
-| Hold at the fast corner at least +0.08 ns | +0.138 ns (pdc_chan), +0.131 ns (pdc_top) at sign-off; with the fill +0.140 and +0.131 ns | sign-off slack and scripts/fill_timing.py, run 028 |
-| Flat timing in all four placements, with the fill | setup +0.123 ns, hold +0.131 ns; with the fill +0.120 and +0.131 ns | make flat and scripts/fill_timing.py, run 028 |
-| Scan shift at 25 MHz (40 ns) | setup +12.66 ns (pdc_chan), +26.40 ns (pdc_top); with the fill +12.62 and +26.31 ns | sign-off slack, mode shift, run 028 |
-| Logic power goals of 2.3, with the fill in | partition 34.441 mW (goal at most 39.321), top's own 54.974 mW (goal at most 63.106) at sign-off; with the fill about 34.69 and 55.51 mW (the fill's extraction adds 0.247 and 0.536 mW to the same activity in `make stage-power`) | sign-off goals, run 028 |
-| Two bins per cycle without stalls | 2.0 bins per cycle | top bench, run 028 |
-| Latency at most 31 cycles, unchanged | exactly 28 (15 through the partition) | benches, run 028 |
-| Whole outline within 7 mm2, 3:2 | 3,086.88 x 2,058 um, 6.353 mm2, 1.49994 | sign-off goals, run 028 (as in 1.0) |
-| Starting utilization 64% partition, 62% top | 63.8% and 61.1% for the logic | floorplan check, run 028 |
+| Core clock 140 MHz (7.143 ns), AXI clock 70 MHz (14.286 ns), slow corner 1.08 V 125 C with 5% OCV; setup at least +0.10 ns | setup +0.312 ns (pdc_chan), +0.202 ns (pdc_top) at sign-off; with the fill +0.325 and +0.212 ns | sign-off slack and scripts/fill_timing.py, run 034 |
+| Hold at the fast corner at least +0.08 ns | +0.100 ns (pdc_chan), +0.122 ns (pdc_top) at sign-off; with the fill +0.104 and +0.121 ns | sign-off slack and scripts/fill_timing.py, run 034 |
+| Flat timing in all four placements, with the fill | setup +0.202 ns, hold +0.100 ns; with the fill +0.212 and +0.104 ns | make flat and scripts/fill_timing.py, run 034 |
+| No negative slack under the crosstalk bound, both levels and flat | setup +0.035 ns (pdc_chan), +0.193 ns (pdc_top), +0.035 ns (flat); hold +0.075, +0.118, +0.075 ns | make xtalk (scripts/xtalk.py), run 034 |
+| No glitch over 25 % of the supply on clock, reset, synchronizer, clock gate enable, memory control, scan_en and test_mode nets | 24.77 % (pdc_chan), 24.59 % (pdc_top) at most after simulation | make glitch (scripts/glitch.py), run 034 |
+| Every supply segment and cut at or under the kit's DC limit (11 years at 105 C), at 1.32 V on the workload's sustained shots | worst 0.520 of its limit at the top (a Metal1 rail), 0.197 in the partition, on sign-off's power; **the check fails** its own gate on the activity: its timer prices the top at 94.000 mW against sign-off's 96.159 mW, 2.2 % apart against 2 % | make em (scripts/em.py), run 034; tb/pending |
+| Static IR drop 3% per rail (1.0% partition, 2.0% top), the top fed at its TopMetal2 wires' ends | 0.063 %, 0.534 % | sign-off ir, run 034 |
+| The kit's density rules on the top, global and in every 800 um window | every rule met; Metal2 35.09 % against 35 % is the closest | sign-off drc with decks.density, run 034 |
+| Scan shift at 25 MHz (40 ns) | setup +12.336 ns (pdc_chan), +25.945 ns (pdc_top) | sign-off slack, mode shift, run 034 |
+| Logic power goals of 2.3 | partition 38.373 mW (goal at most 39.321), top's own 61.162 mW (goal at most 63.106) | sign-off goals, run 034 |
+| Two bins per cycle without stalls; one bin per cycle with one lane | 2.0 bins per cycle; every beat of shots of 128 and 1,024 bins with one lane | top bench and make bench-lanes1, run 034 |
+| Latency at most 31 cycles, unchanged | exactly 28 (15 through the partition), also with one lane | benches, run 034 |
+| AXI4-Lite: outputs change only after a rising `axi_clk` edge, no path from input to output | every ready from a flop; the bench checks every ready edge in every run | top bench, run 034 |
+| Whole outline within 7 mm2, 3:2 | 3,086.88 x 2,058 um, 6.353 mm2, 1.49994 | sign-off goals, run 034 (as in 1.0) |
+| Starting utilization 64% partition, 62% top | **missed at placement**: 69.2 % and 71.6 % for the logic, against bands of 62 to 66 % and 60 to 64 % | floorplan check, run 034; tb/pending |
 | 20 SRAMs | 4 in each partition, 4 in the top | flow |
-| Static IR drop 3% per rail (1.0% partition, 2.0% top) | 0.056%, 0.073% | sign-off ir, run 028 |
-| TopMetal2 wide-line spacing 5 um, fill included | no violation | scripts/check_tm2_spacing.py, run 028 |
-| DRC and LVS without waiver, with the fill | 0 markers with the kit's extra rules and the density rules, LVS clean with the fill, on both levels; the strict antenna deck finds 0 markers on the filled top | sign-off drc, lvs, run 028 |
-| Full scan, chains of at most about 1,000 flops | 4 chains of 473 (partition), 24 chains at the top, longest 468 | scan shift simulation, run 028 |
-| Pins, outline and the partition's abstract pins as 2.3's | all 488 DEF pins of the top and 205 of the partition, the die areas and the partition's LEF pins equal to 2.3's | make pins-check against make release-2.3, run 028 |
-| Spares and LOCKED decap as 2.3's | 16 and 22 groups, 12,979 and 20,191 decap cells, unchanged | floorplan check, run 028 |
-| The routed netlists equal to the RTL | equivalence of both levels | make equiv, run 028 |
-| Release 2.5: every supply segment and cut at or under the kit's DC limit (11 years at 105 C), at 1.32 V on the workload's sustained shots | met: worst 0.439 of its limit at the top (a Metal1 rail), 0.154 in the partition; a TopMetal2 strap at most 18.2 of 160 mA | make em (scripts/em.py), run 030 |
-| Release 2.5: no negative slack under the crosstalk bound, both levels and flat | **not met** on 2.4: setup -1.060 ns (partition), -1.994 ns (top), -2.064 ns (flat); hold +0.112, +0.089, +0.089 ns | make xtalk (scripts/xtalk.py), run 030; tb/pending |
-| Release 2.5: no glitch over 25 % of the supply on clock, reset, synchronizer, clock gate enable, memory control, scan_en and test_mode nets | **not met** on 2.4: 27.93 % and 25.48 % on two top nets after simulation; partition 24.07 % at most | make glitch (scripts/glitch.py), run 030; tb/pending |
+| TopMetal2 wide-line spacing 5 um, fill included | no violation | scripts/check_tm2_spacing.py, run 034 |
+| DRC and LVS without waiver, with the fill | 0 markers with the kit's extra rules and the density rules, LVS clean, on both levels | sign-off drc, lvs, run 034 |
+| Full scan, chains of at most about 1,000 flops | 4 chains of 473 (partition), 24 chains at the top, longest 468; the shift simulation passes every chain | floorplan check and make scan-sim, run 034 |
+| Pins, outline and the partition's abstract pins as 2.4's | all 488 DEF pins of the top and 205 of the partition, the die areas and the partition's LEF pins equal to 2.4's | make pins-check against 2.4's layouts, run 034 |
+| The routed netlists equal to the RTL | equivalence of both levels | make equiv, run 034 |
 
 Density of the top's GDS with the four filled partitions, by layer, from
-sign-off's density deck and scripts/density_table.py (runs 027 and 028). No
-window is over a maximum; the highest is Metal3's 42.21 %.
+scripts/density_table.py on the GDS of run 034, which gives the density
+deck's global figures. No window is over a maximum.
 
-| Layer | 2.3 without fill | 2.4 with fill | Kit's global limits | Lowest window with fill (limit) |
+| Layer | 2.4 | 2.5 | Kit's global limits | Lowest window (limit) |
 |---|---|---|---|---|
-| Activ | 35.02 % | 38.55 % | 35 to 55 % | 37.15 % (25 %) |
-| GatPoly | 17.89 % | 18.06 % | 15 % or more | no window rule |
-| Metal1 | 33.22 % | 38.21 % | 35 to 60 % | 36.43 % (25 %) |
-| Metal2 | 21.00 % | 35.42 % | 35 to 60 % | 27.59 % (25 %) |
-| Metal3 | 25.35 % | 37.69 % | 35 to 60 % | 27.91 % (25 %) |
-| Metal4 | 22.75 % | 36.78 % | 35 to 60 % | 27.53 % (25 %) |
-| Metal5 | 16.59 % | 40.95 % | 35 to 60 % | 33.56 % (25 %) |
-| TopMetal1 | 15.59 % | 32.44 % | 25 to 70 % | no window rule |
-| TopMetal2 | 20.77 % | 44.41 % | 25 to 70 % | no window rule |
+| Activ | 38.55 % | 39.27 % | 35 to 55 % | 37.71 % (25 %) |
+| GatPoly | 18.06 % | 17.12 % | 15 % or more | no window rule |
+| Metal1 | 38.21 % | 38.64 % | 35 to 60 % | 36.82 % (25 %) |
+| Metal2 | 35.42 % | 35.09 % | 35 to 60 % | 25.84 % (25 %) |
+| Metal3 | 37.69 % | 37.27 % | 35 to 60 % | 28.00 % (25 %) |
+| Metal4 | 36.78 % | 37.18 % | 35 to 60 % | 27.45 % (25 %) |
+| Metal5 | 40.95 % | 42.02 % | 35 to 60 % | 35.23 % (25 %) |
+| TopMetal1 | 32.44 % | 34.25 % | 25 to 70 % | no window rule |
+| TopMetal2 | 44.41 % | 44.41 % | 25 to 70 % | no window rule |
 
-Worst slack with and without the fill, from `scripts/fill_timing.py` (run
-028), in ns. Without fill the script gives sign-off's figures.
+Worst slack in ns: sign-off's (which `scripts/fill_timing.py` gives without
+fill), with the fill, and under the crosstalk bound (`scripts/xtalk.py`,
+run 034).
 
-| Figure | Partition without / with fill | Top without / with fill | Floor |
-|---|---|---|---|
-| Setup, slow corner, func | +0.123 / +0.120 | +0.246 / +0.228 | +0.10 |
-| Hold, fast corner, func | +0.138 / +0.140 | +0.131 / +0.131 | +0.08 |
-| Setup, slow corner, shift | +12.658 / +12.619 | +26.404 / +26.312 | 0 |
-| Hold, slow corner, func | +0.392 / +0.387 | +0.377 / +0.333 | 0 |
-| Flat, four placements, setup at slow / hold at fast | +0.123 / +0.131 without, +0.120 / +0.131 with | | +0.10 / +0.08 |
+| Figure | Partition: sign-off / fill / bound | Top: sign-off / fill / bound | Flat: without / with fill / bound | Floor |
+|---|---|---|---|---|
+| Setup, slow corner, func | +0.312 / +0.325 / +0.035 | +0.202 / +0.212 / +0.193 | +0.202 / +0.212 / +0.035 | +0.10, bound 0 |
+| Hold, fast corner, func | +0.100 / +0.104 / +0.075 | +0.122 / +0.121 / +0.118 | +0.100 / +0.104 / +0.075 | +0.08, bound 0 |
+| Setup, slow corner, shift | +12.336 / +12.308 / +11.805 | +25.945 / +25.948 / +25.054 | | 0 |
 
-The fill takes the partition's setup down by 3 ps and the top's by 18 ps;
-the group that loses most is the partition's memory inputs (0.154 ns, with
-2.6 ns to spare). The 20 longest nets of the partition, the `in_data` bus
-at 1.3 to 1.7 mm, gain 3.5 to 14.4 % of capacitance, and the top's longest
-0.7 to 15.5 %; the clock trunks gain under 1 %. The fill is taken as
-grounded, which overstates its capacitance, and the coupling across a
-partition's outline is seen by neither level's extraction. Without the
-2 um keep-out round the nets of the setup paths nearest the floor, a first
-fill took the partition's setup to +0.037 ns.
+The crosstalk bound counts each coupling twice for late arrivals (three
+times for a victim over twice its neighbour's slew) and not at all for early
+ones, in one on-chip-variation session a check, on the extraction with the
+fill; with every factor at one it gives sign-off's slack. The layouts meet
+it by sizing for it: the repairs before routing see wire capacitance
+doubled and keep slews under 0.5 ns, and setup is repaired after routing
+under the bound itself. The nets that no timing check sees are held against
+glitches by drivers of 16 in the partition, and at the top by repeaters
+every 250 um of wire and twice the routing spacing (runs 031 and 033).
 
 Closed: both configurations sign off, the top with the density rules; the
-own checks pass, each seen to fail on a bad input, the timing with fill
-among them; flat timing closes in the four placements with and without the
-fill; the fill stage repeats byte for byte; the filled hand-off reads back
-with sign-off's slack; `make release-2.3` and `make release-2.4` sign those
-releases off again with their own layouts (runs 028 and 032); and the
-supply grids meet the kit's current limits. Open: the crosstalk delay bound
-and the glitch threshold (release 2.5, `tb/pending`), which need a new
-layout, and with it the phasor valid input's `sg13g2_buf_2` (R23-2).
+crosstalk bound and the glitch threshold are met at both levels and flat;
+the top's drop is measured with the chip's feed
+points; the one-lane build and the registered AXI readies are tested by the
+top's bench, each test seen to fail on 2.4's RTL; the other own checks pass,
+each seen to fail on a bad input; and the fill stage repeats byte for byte. Open
+(`tb/pending`): the electromigration check's activity gate at the top, and
+the placed utilization above the floorplan check's bands.
 Sign-off's extraction, power and drop read no fill, so the timing with fill
-is the project's own script and the power with fill an estimate. Metal2 is
-0.42 points over its global minimum, and the partition alone is under it
-(33.91 %), which the top covers. The kit's deck judges no window that
-crosses the block's edge, and the SRAMs stay black boxes to DRC and LVS. No
-dynamic drop is analysed, and the normalizer's sign-bit mutant survives,
-proved unreachable (doc/design_review.rst, Mutant survivors).
-
-### Release 2.5: electromigration and crosstalk of 2.4's layouts
-
-The project's checks on 2.4's layouts and sign-off runs (run 030). The
-crosstalk bound counts each coupling twice for late arrivals (three times
-for a victim over twice its neighbour's slew) and not at all for early
-ones, in one on-chip-variation session a check, on the extraction with the
-fill; with every factor at one it gives sign-off's slack.
-
-| Figure | Partition | Top | Flat |
-|---|---|---|---|
-| Setup at slow, sign-off / under the bound | +0.123 / -1.060 ns | +0.246 / -1.994 ns | +0.120 (grounded, with fill) / -2.064 ns |
-| Hold at fast, sign-off / under the bound | +0.138 / +0.112 ns | +0.131 / +0.089 ns | +0.131 / +0.089 ns |
-| Scan shift setup under the bound | +12.395 ns | +24.863 ns | |
-| Worst glitch after simulation (threshold 25 %) | 24.07 % | 27.93 % | |
-| Worst grid current over its limit | 0.154 | 0.439 | |
-| Grid current at 1.32 V | 61.9 mA a partition | 337.7 mA | |
-
-| Layer or cut | Kit's limit | Worst ratio, partition | Worst ratio, top |
-|---|---|---|---|
-| Metal1 | 1 mA/um, 0.36 mA narrow | 0.154 | 0.439 |
-| Metal2, Metal3 | 2 mA/um, 0.6 mA narrow | no current | 0.027, 0.006 |
-| Metal4 | 2 mA/um | 0.023 | 0.150 |
-| Metal5 | 2 mA/um | 0.025 | 0.155 |
-| TopMetal1 | 15 mA/um | 0.006 | 0.137 |
-| TopMetal2 | 16 mA/um | no straps | 0.114 |
-| Via1 to Via3 | 0.4 mA a cut | 0.018 | 0.045 |
-| Via4 | 0.4 mA a cut | 0.018 | 0.048 |
-| TopVia1 | 1.4 mA a cut | 0.027 | 0.176 |
-| TopVia2 | 10 mA a cut | no cuts | 0.078 |
-
-The losses under the bound sit in weak drivers on long coupled wires: an
-`sg13g2_nor2_1` over 64 fF, two thirds of it coupling, in the partition, and
-repair chains of `sg13g2_buf_2` over 700 um wires with slews up to 1.9 ns at
-the top. Narrowing by neighbours that are constant in the mode or switch
-outside the victim's window gains 64 and 148 ps only. The trial layouts of
-run 031 repair for the bound (wire capacitance doubled in the repairs before
-routing, slews under 0.5 ns, the routed setup repair under the bound) and
-size the drivers of the quiet nets; the best partition meets the bound
-(+0.035 / +0.075 ns) and the glitch threshold (24.77 %), but the tops either
-miss the setup floor on a memory read (+0.060 ns) or peak at 46.9 to 54.9 %
-on `scan_en` leaves of up to 541 fF. A memory clock lead of 1.0 ns at the
-top mends the first (+0.281 ns, trial H); the leaves, with as few as five
-loads on 1,044 um of wire, need repeaters in the next layout.
+is the project's own script. The kit's deck judges no window that crosses
+the block's edge, and the SRAMs stay black boxes to DRC and LVS. No dynamic
+drop is analysed. The normalizer's sign-bit mutant survives, proved
+unreachable, and at the top an address mutant of the partition survives
+that only the partition's own bench can reach (doc/design_review.rst, Mutant
+survivors). Timing with one lane is not checked: no `LANES = 1` netlist is
+synthesized or laid out.
 
 ### Earlier releases
 
 | Release | Clock | Setup / hold, partition | Setup / hold, top | Record |
 |---|---|---|---|---|
+| 2.4 (commit ef49acc) | 140 MHz | +0.123 / +0.138 ns (2.3's layouts with fill) | +0.246 / +0.131 ns | runs/028, runs/029 |
 | 2.3 (commit 431d7ac) | 140 MHz | +0.123 / +0.138 ns | +0.246 / +0.131 ns | runs/025, runs/026 |
 | 2.2 (commit 6440fe2) | 140 MHz | +0.160 / +0.100 ns (2.1's partition) | +0.246 / +0.089 ns (ECO top) | runs/021, runs/022 |
 | 2.1 (commit 6ace1b0) | 140 MHz | +0.160 / +0.100 ns | +0.246 / +0.089 ns | runs/019, runs/020 |
@@ -237,7 +192,7 @@ simulation and equivalence programs named in tools/README.rst. The
 | `make bench-lanes1` | the top's bench built with one lane per frequency (shots of 128 and 1,024 bins) and its ready run, in Verilator |
 | `make floorplan-check scan-sim xcheck tm2 flat fill-timing xtalk glitch em fill-repeat proof cases-check check-faults` | the project's own checks; `fill-timing` stands in for the fill that sign-off's extraction does not read, and `xtalk`, `glitch` and `em` for the crosstalk and electromigration that sign-off does not analyse |
 | `make antenna-strict` | the stricter antenna deck on the top's GDS (about 18 minutes) |
-| `make signoff` | builds both levels, checks that a second make call changes nothing, then the whole sign-off of the partition and the top, with the own checks, each run to its verdict (`SIGNOFF_FLAGS=--record` records the figures); until the items of `tb/pending` close, it ends in the failures of `make xtalk` and `make glitch` |
+| `make signoff` | builds both levels, checks that a second make call changes nothing, then the whole sign-off of the partition and the top, with the own checks, each run to its verdict (`SIGNOFF_FLAGS=--record` records the figures) |
 | `make handoff` | the hand-off views of both levels into build/handoff, with the spare lists and a manifest |
 | `make handoff-readback` | static timing of the handed-over views at the slow, fast and typical corners |
 | `make release-1.0` to `make release-2.4` | sign-off of an earlier release from its commit, in a worktree under build/releases |
