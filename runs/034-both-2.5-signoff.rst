@@ -50,7 +50,7 @@ make check-faults           every fault case passes (floorplan, scan, reset, Top
                             antenna, decap, GDS layers, fill timing, crosstalk, glitch)
                             except em_fault's narrow strap: caught (5.984 of its limit)
                             but with the activity gate's problem beside it (below). The
-                            fill timing fault was strengthened (commit 8e77294)
+                            fill timing fault was strengthened (commit ef90566)
 make pins-check             205 and 488 pins, the die areas and the partition's LEF pins
                             as 2.4's (8d72f134525ab141 and 704f4997e590bdaa, rebuilt)
 make bench-lanes1           lanes1 and axi_ready pass
