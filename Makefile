@@ -282,6 +282,7 @@ check-faults: $(chan)/final.def $(top)/final.def $(chan)/pdc_chan.lef $(top)/fin
 	python3 tests/faults/xtalk_fault.py
 	python3 tests/faults/glitch_fault.py
 	python3 tests/faults/em_fault.py
+	bash tests/faults/lanes1_faults.sh
 
 # Whole sign-off of both levels, partition first, then the project's own checks
 # Every layout is built before the first sign-off run, and a second make call must find nothing to do,

@@ -1118,13 +1118,30 @@ def case_counters():
 
 def case_lanes1():
     """One lane per frequency: both resets at their minimum lengths, three shots of 128 beats back to back,
-    then three of 1,024. The first shot of each size primes, and every later one gives real phases."""
+    then three of 1,024, with the high-pass off, so that each output is the integrated phase read back from
+    the phase memories. The first shot of each size primes, and every later one gives real phases. Then the
+    high-pass is turned on (shift 4) for three more shots of 1,024: each output is then the drift state read
+    back from the drift memories, so a bin whose state lands in the wrong bank or row is seen.
+
+    Each bin and frequency keeps one of two amplitudes throughout, well under the fade level (in about
+    three of ten) or well over it, and never all four under, so that each bin's fade bits, and with them
+    its mean, depend on the amplitude state that its partitions read back from their amplitude memories."""
     case = BeatCase("lanes1", seed=21, start=4, core_length=16, axi_length=16)
     case.write(REG_BINS, 128, 60, resp=OKAY)
     case.read(REG_BINS, 62)
+    enter = logamp_of(3000)
+    case.write(REG_FADE, enter | (enter + 4) << 16, 64, resp=OKAY)
     case.idle(70)
     rng = random.Random(14)
     scene = Scene(512, rng)
+    fades = random.Random(15)
+    for index in range(512):
+        for lane in range(2):
+            faded = [fades.random() < 0.3 for _ in range(4)]
+            if all(faded):
+                faded[fades.randrange(4)] = False
+            for f in range(4):
+                scene.amplitude[index][f][lane] = 1200.0 if faded[f] else 8000.0
 
     def shots(bins):
         for _ in range(3):
@@ -1139,17 +1156,30 @@ def case_lanes1():
     case.write(REG_BINS, 1024, resp=OKAY)
     case.idle(8)
     shots(1024)
+    case.idle(6)
+    case.write(REG_HPF, 4, resp=OKAY)
+    case.idle(8)
+    shots(1024)
     case.read_all()
 
     case.run()
+    assert len(case.shot_edges) == 9, case.name
     for number, start in enumerate(case.shot_edges):
         bins = 128 if number < 3 else 1024
         shot = case.outputs[start + LATENCY:start + LATENCY + bins]
         assert all(result is not None for result in shot), (case.name, number)
-        assert all(result.prime == (number % 3 == 0) for result in shot), (case.name, number)
-        if number % 3:
+        assert all(result.prime == (number in (0, 3)) for result in shot), (case.name, number)
+        if number not in (0, 3):
             assert not any(result.phase_nochan for result in shot), (case.name, number)
             assert sum(result.phase_data != 0 for result in shot) > bins - 4, (case.name, number)
+    # with the high-pass on, the second and third shots give each bin its own drift state: neighbouring
+    # bins, and bins two apart, differ nearly everywhere
+    for number in (7, 8):
+        start = case.shot_edges[number] + LATENCY
+        data = [case.outputs[start + index].phase_data for index in range(1024)]
+        for distance in (1, 2):
+            assert sum(data[index] != data[index + distance] for index in range(1024 - distance)) > 1000, \
+                (case.name, number, distance)
     return case
 
 
