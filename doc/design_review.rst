@@ -668,12 +668,12 @@ case, and the changes of release 2.5 that mend them.
      - serious
      - The top's static drop fed VDD and VSS at every TopMetal2 strap along its whole 3,070 um, which the chip cannot do, and took the partitions as drawing nothing.
      - Sign-off feeds each net at the west and east ends of its horizontal TopMetal2 wires (42 VDD and 44 VSS points), and each partition draws its own sign-off run's power.
-     - Sign-off ir, run 034: XXIR of the supply against the top's 2.0 % (2.4: 0.073 % with ideal straps).
+     - Sign-off ir, run 034: 0.534 % (6.40 mV) of the supply against the top's 2.0 % (2.4: 0.073 % with ideal straps).
    * - E25-9
      - serious
      - The top's ``scan_en`` and reset leaves ran up to 1,044 um beside the spine's buses and peaked at 47 to 55 % of the supply even behind drivers of 16 (run 031).
      - The top's quiet nets are bounded to 250 um of wire at placement and routed at twice the spacing; only the partition sizes their drivers to 16.
-     - ``make glitch``, run 033 (trials) and run 034: worst XXGLITCH.
+     - ``make glitch``, run 033 (trials) and run 034: worst 24.77 % of the supply in the partition and 24.59 % at the top (run 034).
 
 Mutant survivors
 ----------------
