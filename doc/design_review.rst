@@ -658,7 +658,7 @@ case, and the changes of release 2.5 that mend them.
      - serious
      - With ``LANES = 1`` the west stage counted a shot's beats against half its bins: a shot of 128 beats gave 64 outputs, each with ``phase_nochan`` set, every shot was a priming shot and FRAME_ERR counted each. One lane had a single 512-word macro per memory, so no storage for bins 512 to 1,023.
      - The beat count, the partition's ``in_addr`` and the memory addresses take 10 bits with one lane. Each memory is then two 512-word macros, bank selected by bit 0 of the bin address and read data by the registered bank bit. With two lanes the RTL is proved equal to 2.4's and the partition's netlist is unchanged.
-     - ``make bench-lanes1`` (in the landing check): one lane, three shots of 128 beats and three of 1,024, every output against the model 28 cycles after its beat, SHOTS and FRAME_ERR. It failed on 2.4's west stage (2,909 mismatches) and passes.
+     - ``make bench-lanes1`` (in the landing check): one lane, three shots of 128 beats and three of 1,024 with the high-pass off, then three of 1,024 with it on, every output against the model 28 cycles after its beat, and every register read at its end. Each bin keeps its own amplitudes, some under the fade level, so every memory's state reaches an output (One-lane memory faults, below). It failed on 2.4's west stage (2,909 mismatches) and passes.
    * - E25-7
      - serious
      - ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` were combinational functions of the valids, ``s_axi_bready`` and ``s_axi_rready``, against the rule that a slave's outputs change only after a rising clock edge, with no path from an input to an output (AMBA AXI and ACE Protocol Specification, A3.1.1).
@@ -742,3 +742,33 @@ The whole sign-off of release 2.0 (run 016), on the RTL with ECO 1 folded in,
 gave 29 of 30 and 20 of 20 at the partition and 30 of 30 and 20 of 20 at the
 top. Its one survivor is the normalizer's sign bit above, in RTL that 2.0 did
 not change, so no mutant of the new RTL escapes the locked bench.
+
+One-lane memory faults
+----------------------
+
+Sign-off builds two lanes, so its mutants never reach the one-lane banks of
+the memories (``g_phase_odd``, ``g_drift_odd``, ``g_phasor_odd``,
+``g_amplitude_odd``). ``make bench-lanes1`` reads the state of each of them
+back through an output: the phasor and phase memories through the integrated
+phase with the high-pass off, the drift memories through the drift state that
+the last three shots give out with the high-pass on (shift 4), and the
+amplitude memories through the fade bits, since each bin and frequency keeps
+an amplitude well under or well over the fade level and a bin that reads
+another's state gets other fade bits and another mean. With the high-pass off
+the drift state is cleared and reaches no output, so the drift memories need
+the high-pass shots; with every amplitude alike the amplitude state decides no
+fade bit.
+
+tests/faults/lanes1_faults.sh (in ``make check-faults``) changes one line of
+each bank in a copy of the RTL and requires the lanes1 run to fail with
+mismatches: the even bank's write enable of the drift memories from bit 1 of
+the address instead of bit 0 (``rtl/top/pdc_core_path.sv``, ``g_drift_odd``),
+the even read enable, the odd write and read enables, the registered bank bit
+and the write row of the drift memories, the even write and read enables of
+the phase memories, the even write enable and bank bit of the partition's
+phasor memories, and the even write and read enables, the odd write enable
+and the bank bit of its amplitude memories. In run 035 all fourteen fail the
+bench (288 to 2,690 mismatches). The script's own failing case is the case
+files of commit 55a2337, with the high-pass off and every amplitude alike:
+there the six drift cases and the four amplitude cases pass the bench, and the
+script fails (run 035).

@@ -43,7 +43,10 @@ The figures come from run 034 (runs/034-both-2.5-signoff.rst): `make
 signoff` of commit 09b5fef, whose partition sign-off stands, and the top's
 sign-off and the own checks again at commit 2675435, after the top's Metal2
 fill was raised. Both levels' DEFs are those of the trials in run 033 byte
-for byte.
+for byte. The one-lane bench's figures and its fault cases come from run 035
+(runs/035-pdc_top-lanes1-memories.rst), at commit 63c9818, which changed
+only that bench's case and added its fault script; no RTL or layout changed
+after run 034.
 
 | Target (the block implementation specification, the 140 MHz grade and release 2.5) | Measured | Where |
 |---|---|---|
@@ -57,7 +60,7 @@ for byte.
 | The kit's density rules on the top, global and in every 800 um window | every rule met; Metal2 35.09 % against 35 % is the closest | sign-off drc with decks.density, run 034 |
 | Scan shift at 25 MHz (40 ns) | setup +12.336 ns (pdc_chan), +25.945 ns (pdc_top) | sign-off slack, mode shift, run 034 |
 | Logic power goals of 2.3 | partition 38.373 mW (goal at most 39.321), top's own 61.162 mW (goal at most 63.106) | sign-off goals, run 034 |
-| Two bins per cycle without stalls; one bin per cycle with one lane | 2.0 bins per cycle; every beat of shots of 128 and 1,024 bins with one lane | top bench and make bench-lanes1, run 034 |
+| Two bins per cycle without stalls; one bin per cycle with one lane | 2.0 bins per cycle; every beat of shots of 128 and 1,024 bins with one lane | top bench, run 034; make bench-lanes1, run 035 |
 | Latency at most 31 cycles, unchanged | exactly 28 (15 through the partition), also with one lane | benches, run 034 |
 | AXI4-Lite: outputs change only after a rising `axi_clk` edge, no path from input to output | every ready from a flop; the bench checks every ready edge in every run | top bench, run 034 |
 | Whole outline within 7 mm2, 3:2 | 3,086.88 x 2,058 um, 6.353 mm2, 1.49994 | sign-off goals, run 034 (as in 1.0) |
@@ -109,7 +112,10 @@ Closed: both configurations sign off, the top with the density rules; the
 crosstalk bound and the glitch threshold are met at both levels and flat;
 the top's drop is measured with the chip's feed
 points; the one-lane build and the registered AXI readies are tested by the
-top's bench, each test seen to fail on 2.4's RTL; the other own checks pass,
+top's bench, each test seen to fail on 2.4's RTL; the one-lane bench reads
+the state of every memory back through an output, and each of fourteen
+one-line faults in the one-lane memories' bank and row selects fails it
+(tests/faults/lanes1_faults.sh in `make check-faults`, run 035); the other own checks pass,
 each seen to fail on a bad input; and the fill stage repeats byte for byte. Open
 (`tb/pending`): the electromigration check's activity gate at the top, and
 the placed utilization above the floorplan check's bands.
@@ -189,7 +195,7 @@ simulation and equivalence programs named in tools/README.rst. The
 | `make route gds views` | clock trees, routing with the decap placed after the routed repair, GDS, fill and the partition's LEF and Liberty views |
 | `make equiv` | equivalence of each routed netlist with its RTL |
 | `make function` | benches, coverage and mutants of both levels |
-| `make bench-lanes1` | the top's bench built with one lane per frequency (shots of 128 and 1,024 bins) and its ready run, in Verilator |
+| `make bench-lanes1` | the top's bench built with one lane per frequency and its ready run, in Verilator: shots of 128 and 1,024 bins with fading channels, the last three with the high-pass on, so that every memory's state reaches an output |
 | `make floorplan-check scan-sim xcheck tm2 flat fill-timing xtalk glitch em fill-repeat proof cases-check check-faults` | the project's own checks; `fill-timing` stands in for the fill that sign-off's extraction does not read, and `xtalk`, `glitch` and `em` for the crosstalk and electromigration that sign-off does not analyse |
 | `make antenna-strict` | the stricter antenna deck on the top's GDS (about 18 minutes) |
 | `make signoff` | builds both levels, checks that a second make call changes nothing, then the whole sign-off of the partition and the top, with the own checks, each run to its verdict (`SIGNOFF_FLAGS=--record` records the figures) |
