@@ -102,3 +102,4 @@ ci_f3bb7bd,2026-12-27 18:55,f3bb7bd,all,ci,,,,,,,landing check in a fresh clone 
 034,2026-12-28 03:42,2675435,all,signoff,0.312/0.202,0.000,0.100/0.122,,0,431189/627133,release 2.5: SIGNOFF PASS pdc_chan_g140 (29; at 09b5fef) and pdc_top_g140 (30); bound +0.035/+0.193/+0.035 ns; glitch 24.77/24.59 %; em FAIL on its activity gate (2.2 % against 2 %); utilization 69.2/71.6 % listed
 ci_36eb81a,2026-12-28 04:46,36eb81a,all,ci,,,,,,,landing check in a fresh clone of 36eb81a's tree with an empty HOME, beside no other run: 14 passed 0 failed in 17.2 min
 035,2026-12-28 09:48,63c9818,pdc_top,bench,,,,,,,make bench-lanes1 PASS (6812 edges; high-pass shots and fade levels); tests/faults/lanes1_faults.sh 14 of 14 fault cases fail the bench (288 to 2690 mismatches); on 55a2337's case 10 of 14 pass it (script exit 1)
+ci_8d7f2ba,2026-12-28 10:09,8d7f2ba,all,ci,,,,,,,landing check in a fresh clone of 8d7f2ba with an empty HOME, beside no other run: 14 passed 0 failed in 21.6 min (bench_lanes1 76 s)
